@@ -78,13 +78,13 @@ cts-top: stitch-top
 	  $(TOP_TREE_ENV) STAGE_IN=stitch STAGE_OUT=cts $(OPENROAD_RUN) -log build/rop/cts.log flow/rop/clock_tree.tcl)
 
 groute-top: cts-top
-	$(call stage,build/rop/groute.odb,build/rop/cts.odb.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/stages/global_route.tcl flow/stages/vt_balance.tcl flow/rop/midline.tcl,\
-	  $(TOP_TREE_ENV) STAGE_IN=cts STAGE_OUT=groute $(OPENROAD_RUN) -log build/rop/groute.log flow/stages/global_route.tcl)
+	$(call stage,build/rop/groute.odb,build/rop/cts.odb.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/global_route.tcl flow/stages/vt_balance.tcl flow/rop/midline.tcl,\
+	  $(TOP_TREE_ENV) STAGE_IN=cts STAGE_OUT=groute $(OPENROAD_RUN) -log build/rop/groute.log flow/rop/global_route.tcl)
 
 # Congestion of the stitched top before its tree, with scan_en buffered
 congestion-top: stitch-top
-	$(call stage,build/rop/congestion.odb,build/rop/stitch.odb.hash $(STAGES) $(TOP_TREE_SDC) flow/stages/global_route.tcl flow/rop/midline.tcl,\
-	  $(TOP_TREE_ENV) STAGE_IN=stitch STAGE_OUT=congestion $(OPENROAD_RUN) -log build/rop/congestion.log flow/stages/global_route.tcl)
+	$(call stage,build/rop/congestion.odb,build/rop/stitch.odb.hash $(STAGES) $(TOP_TREE_SDC) flow/rop/global_route.tcl flow/rop/midline.tcl,\
+	  $(TOP_TREE_ENV) STAGE_IN=stitch STAGE_OUT=congestion $(OPENROAD_RUN) -log build/rop/congestion.log flow/rop/global_route.tcl)
 
 # Top routing, ECO on the routed database, GDS
 .PHONY: route-top route-extract-top eco-top eco-route-top final-top gds-top signoff-top
@@ -100,8 +100,8 @@ route-extract-top: route-top
 	  $(TOP_TREE_ENV) STAGE_IN=route $(OPENROAD_RUN) -log build/rop/route_extract.log flow/stages/extract.tcl)
 
 eco-top: route-extract-top
-	$(call stage,build/rop/eco.odb,build/rop/route_extracted.spef.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/stages/eco.tcl,\
-	  LD_PRELOAD=$(JEMALLOC) $(TOP_TREE_ENV) STAGE_IN=route STAGE_OUT=eco $(OPENROAD_RUN) -log build/rop/eco.log flow/stages/eco.tcl)
+	$(call stage,build/rop/eco.odb,build/rop/route_extracted.spef.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/eco.tcl,\
+	  LD_PRELOAD=$(JEMALLOC) $(TOP_TREE_ENV) STAGE_IN=route STAGE_OUT=eco $(OPENROAD_RUN) -log build/rop/eco.log flow/rop/eco.tcl)
 
 eco-route-top: eco-top
 	$(call stage,build/rop/eco_route.odb,build/rop/eco.odb.hash $(STAGES) $(TOP_TREE_SDC) flow/stages/detail_route.tcl,\

@@ -11,8 +11,9 @@ which went from 3 to 8 ps so that flat timing across the hierarchy, which
 reads hold inside a block a few picoseconds worse, keeps some margin. The run
 was ``make gds-slice handoff-slice`` on CPUs 7 to 14 at eight threads, and the
 sign-off run was ``signoff run signoff/rop_slice.toml -j 4 --record`` on CPUs
-3 to 6. Commit c53ad6b later changes ``global_route.tcl`` and ``eco.tcl`` only
-where the level is the top.
+3 to 6. The top's routing range later went into the top's own copies of the
+two stages (``flow/rop/global_route.tcl`` and ``flow/rop/eco.tcl``), so the
+slice's stage scripts are those of this run and its stages stay up to date.
 
 Run times::
 

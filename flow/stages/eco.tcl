@@ -43,12 +43,9 @@ foreach inst [$block getInsts] {
 # across the hierarchy, which reads hold inside a block a few picoseconds
 # worse than the block's own run does.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-# At the top the range ends on M8 without capacity, as in the global route.
 set top_layer [expr {$level eq "rop" ? "M7" : "M6"}]
-set range_end [expr {$level eq "rop" ? "M8" : "M6"}]
-set_routing_layers -signal M2-$range_end -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_global_routing_layer_adjustment $range_end [expr {$range_end eq $top_layer ? 0.25 : 1.0}]
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -repair_tns 100

@@ -46,17 +46,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Routing layers
-# Signals on M2 to M7 at the top and M2 to M6 in a slice, M8 and M9 for power
-# only. At the top the signal range ends on M8, which gets no capacity. With
-# the range ending on M7, next to the slices' obstructed M6, the global router
-# gave M7 no capacity over the slices, and the top-row slices' nets overflowed
-# by 230,571.
+# Signals on M2 to M7 at the top and M2 to M6 in a slice, M8 and M9 for power only
 set top_layer [expr {$level eq "rop" ? "M7" : "M6"}]
-set range_end [expr {$level eq "rop" ? "M8" : "M6"}]
-set_routing_layers -signal M2-$range_end -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-set_global_routing_layer_adjustment $range_end [expr {$range_end eq $top_layer ? 0.25 : 1.0}]
 
 global_route -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt

@@ -1,0 +1,87 @@
+# Timing ECO on the top's routed database: repair on extracted wires and an incremental global route
+#
+# The top's copy of the slice's ECO stage, with the top's routing range. The
+# slice's stage script is kept as the slice was signed off with it.
+
+source flow/stages/load.tcl
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set stage $::env(STAGE_OUT)
+
+set_propagated_clock [all_clocks]
+source flow/stages/tree_constraints.tcl
+
+# Extracted wires, from a session of their own
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$::env(STAGE_IN)_extracted.spef
+}
+puts "before the ECO"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# The detailed route stage doubled the global router's gcells for its own
+# workers, so the global router's are set again for the incremental route.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set step [expr {([lindex $grid_x 1] - [lindex $grid_x 0]) / 2}]
+set die [$block getDieArea]
+$grid resetGrid
+$grid addGridPatternX [$die xMin] [expr {([$die dx] + $step - 1) / $step}] $step
+$grid addGridPatternY [$die yMin] [expr {([$die dy] + $step - 1) / $step}] $step
+
+# Placement before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair
+# The margins cover the estimates that repair makes for the nets it changes,
+# which have no extracted wires yet. The hold margin also covers flat timing
+# across the hierarchy, which reads hold inside a block a few picoseconds
+# worse than the block's own run does.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The range ends on M8 without capacity, as in the global route.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 8 -repair_tns 100
+puts "after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+detailed_placement
+global_connect
+
+# Wires of every net on a new, resized or moved cell are rerouted.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "[dict size $changed] nets to reroute"
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+
+# The detailed route runs in a session of its own, because this one's
+# extracted parasitics and timing graph would take it past the flow's memory.
+write_db $build/$stage.odb

@@ -1,0 +1,110 @@
+# Global route of the top: congestion, then repair on the routed parasitics once the tree is built
+#
+# The top's copy of the slice's global-route stage, with the top's routing
+# range and its midline count. The slice's stage script is kept as the slice
+# was signed off with it, so that the slice's stages stay up to date.
+
+source flow/stages/load.tcl
+source flow/stages/timing_report.tcl
+
+set reports $build/reports
+file mkdir $reports
+set stage $::env(STAGE_OUT)
+
+# A level routed before its clock tree is routed for its congestion alone.
+set clocked [expr {$::env(STAGE_IN) eq "cts"}]
+if {$clocked} {
+  set_propagated_clock [all_clocks]
+  source flow/stages/tree_constraints.tcl
+}
+
+# Edge pins
+# A pin on a horizontal layer along the south or north edge can only be
+# reached by a via from below, and on the outermost track that via's lower
+# metal would stand outside the die, so the router finds no access. Such
+# pins move one track inward.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} {
+        continue
+      }
+      set step 0
+      if {[$box yMin] == [$die yMin]} {
+        set step [$layer getPitch]
+      } elseif {[$box yMax] == [$die yMax]} {
+        set step [expr {-[$layer getPitch]}]
+      }
+      if {$step != 0} {
+        set x1 [$box xMin]
+        set x2 [$box xMax]
+        set y1 [expr {[$box yMin] + $step}]
+        set y2 [expr {[$box yMax] + $step}]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+      }
+    }
+  }
+}
+
+# Routing layers
+# Signals on M2 to M7, M8 and M9 for power only. The signal range ends on M8,
+# which gets no capacity. With the range ending on M7, next to the slices'
+# obstructed M6, the global router gave M7 no capacity over the slices, and
+# the top-row slices' nets overflowed by 230,571.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
+
+global_route -allow_congestion -verbose \
+  -congestion_report_file $reports/congestion.rpt
+
+if {$clocked} {
+  set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set_dont_use $dont_use
+  estimate_parasitics -global_routing
+  puts "before repair"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # Electrical repair
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+  # Timing repair
+  # Hold keeps a smaller margin than at the tree, since these wires are routed.
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 5 -repair_tns 100
+  source flow/stages/vt_balance.tcl
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+  # Antennas
+  # The kit's technology LEF states no antenna rules and its library has no
+  # diode, so the check must find nothing. A violation stops the stage,
+  # because there is no cell to repair it with.
+  set antenna_nets [check_antennas -report_file $reports/${stage}_antennas.txt]
+  if {$antenna_nets > 0} {
+    error "$antenna_nets nets break the antenna rules"
+  }
+
+  global_connect
+  check_placement -verbose
+}
+
+source flow/rop/midline.tcl
+
+write_db $build/$stage.odb
+
+if {$clocked} {
+  estimate_parasitics -global_routing
+  report_stage $stage
+}

@@ -83,12 +83,11 @@ top's 32 slice chains are not connected to its scan pins, and the top's flat
 timing does not yet join the nets across the slice pins. All three are listed
 in `signoff/pending`. These checks need Icarus Verilog and OpenSTA (`sta`).
 
-Known weaknesses of the flow: the top's tree stage (`flow/rop/clock_tree.tcl`)
-repeats the repair part of the slice's (`flow/stages/clock_tree.tcl`) as a
-copy, kept apart so that the signed-off slice's stages were not changed
-under it. The shared global route and ECO scripts changed after slice-route-2
-in their top-level branches only, so a rebuild reruns the slice from its
-global route.
+Known weaknesses of the flow: the top's tree, global-route and ECO stages
+(`flow/rop/clock_tree.tcl`, `global_route.tcl`, `eco.tcl`) repeat much of the
+slice's stages in `flow/stages/` as copies, kept apart so that the signed-off
+slice's stage scripts stay those it was run with and its stages stay up to
+date.
 
 ## Tools
 
