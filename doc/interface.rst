@@ -561,7 +561,10 @@ format that they will be used with. Reads and writes of an address from 0x1C up
 (bits [7:2] above 6) are answered with SLVERR (2'b10), a read returns 0 and a
 write changes nothing. All other accesses are answered with OKAY. The slave
 accepts a write's address and data in either order, and the readies and
-response latency are otherwise those of AXI4-Lite.
+response latency are otherwise those of AXI4-Lite. While the AXI reset is
+applied, from its falling edge and before any register clock edge, the
+readies and ``axi_bvalid`` and ``axi_rvalid`` are low and ``axi_bresp`` and
+``axi_rresp`` are OKAY.
 
 STATUS.store_dropped is set within 32 ``clk`` cycles of a dropped STORE being
 taken at its port, and stays set until software writes 1 to it.

@@ -847,7 +847,13 @@ block, so the shadow registers take their reset values and no AXI4-Lite
 transfer is accepted during the reset, while the core domain continues with
 its current and sweep states. No ready or valid of a core-domain port is
 asserted from the edge on which ``rst_n`` falls, and the AXI4-Lite readies are
-low while the register domain is in reset. The shader clusters and the
+low while the register domain is in reset. The B and R valids are low and
+both responses OKAY from the moment the register domain's reset is applied,
+before the register clock has an edge: the AXI reset's synchronizer is cleared
+at once, and its output masks the response flops, which reset only on a
+register clock edge. Without the mask, with both resets applied from power-up,
+those outputs were unknown until the register clock started after the core
+reset. The shader clusters and the
 writeback receiver take the same ``rst_n``, as the interface specification
 states.
 
@@ -865,8 +871,9 @@ slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. At the top the
 slices' 32 chains and four chains of the top's own flops come out on
 ``scan_in[35:0]`` and ``scan_out[35:0]``. Chain 4k+j of the top is chain j of
 slice k, for k from 0 to 7 and j from 0 to 3, and chains 32 to 35 hold the
-top's own flops. The ``scan_out`` ports are tied low in the RTL and the layout
-flow connects them.
+top's own flops. In the RTL, ``scan_out[31:0]`` are the slices' chain outputs
+and ``scan_out[35:32]`` are tied low; the layout flow's stitch stage replaces
+those four ties by the ends of the top's own chains.
 
 Clock gates are ICG cells of LVT or RVT behind the ``rop_clock_gate`` wrapper
 (``ICGx1_ASAP7_75t_R``), with the test enable SE tied to ``scan_en`` so that

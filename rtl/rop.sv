@@ -620,10 +620,12 @@ module rop
 
   assign wb_valid = wb_valid_registered && rst_n;
 
-  // scan chains are stitched in the layout flow
+  // Scan: the slices' chains run on bits 0 to 31, four a slice. The top's
+  // own four chains, on bits 32 to 35, are stitched in the layout flow.
   logic scan_unused;
 
-  assign scan_unused = ^{scan_in[35:32], slice_scan_out};
-  assign scan_out = '0;
+  assign scan_unused = ^scan_in[35:32];
+  assign scan_out[31:0] = slice_scan_out;
+  assign scan_out[35:32] = '0;
 
 endmodule

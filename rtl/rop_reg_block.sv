@@ -2,7 +2,10 @@
 // one write and one read at a time. A write takes effect on the edge on which
 // its later half (address or data) is accepted, and a read samples the
 // registers on the edge on which its address is accepted, so a read and a
-// write on the same edge read the old value. Both readies stay low in reset.
+// write on the same edge read the old value. Both readies stay low in reset,
+// and both valids are held low and both responses at OKAY from the moment the
+// reset is applied: the response flops reset only on a register clock edge,
+// and that clock stands still while the core reset is applied.
 module rop_reg_block (
   input  logic        clk,
   input  logic        rst_n,
@@ -60,6 +63,16 @@ module rop_reg_block (
   logic        read_mapped;
   logic        write_mapped;
   logic        byte_address_unused;
+  logic        b_valid;
+  logic [1:0]  b_resp;
+  logic        r_valid;
+  logic [1:0]  r_resp;
+
+  // responses, held by the reset until their flops have seen a clock edge
+  assign axi_bvalid = b_valid && rst_n;
+  assign axi_bresp = b_resp & {2{rst_n}};
+  assign axi_rvalid = r_valid && rst_n;
+  assign axi_rresp = r_resp & {2{rst_n}};
 
   // handshakes
   assign axi_awready = rst_n && !address_held && !axi_bvalid;
@@ -84,14 +97,14 @@ module rop_reg_block (
     if (!rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      axi_bvalid <= 1'b0;
-      axi_bresp <= RESP_OKAY;
+      b_valid <= 1'b0;
+      b_resp <= RESP_OKAY;
     end else begin
       if (write) begin
         address_held <= 1'b0;
         data_held <= 1'b0;
-        axi_bvalid <= 1'b1;
-        axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+        b_valid <= 1'b1;
+        b_resp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
       end else begin
         if (address_accept) begin
           address_held <= 1'b1;
@@ -99,8 +112,8 @@ module rop_reg_block (
         if (data_accept) begin
           data_held <= 1'b1;
         end
-        if (axi_bvalid && axi_bready) begin
-          axi_bvalid <= 1'b0;
+        if (b_valid && axi_bready) begin
+          b_valid <= 1'b0;
         end
       end
     end
@@ -175,15 +188,15 @@ module rop_reg_block (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_rvalid <= 1'b0;
+      r_valid <= 1'b0;
       axi_rdata <= '0;
-      axi_rresp <= RESP_OKAY;
+      r_resp <= RESP_OKAY;
     end else if (read) begin
-      axi_rvalid <= 1'b1;
+      r_valid <= 1'b1;
       axi_rdata <= read_data;
-      axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      r_resp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
     end else if (axi_rready) begin
-      axi_rvalid <= 1'b0;
+      r_valid <= 1'b0;
     end
   end
 
