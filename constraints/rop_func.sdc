@@ -66,6 +66,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 360 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
+# With scan_en held at 0, scan_in reaches only the SI pins of scan flops,
+# which then do not select it, and scan_out only repeats the last flop of a
+# chain. Neither carries a function, so their setup is left to shift, where
+# the chains run. The own scan-shift check traces every chain from its
+# scan_in to its scan_out. Hold stays timed.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # Resets
 # Both resets assert asynchronously and are released by two-flop
 # synchronizers, so their wires need only a bound of one core period and no

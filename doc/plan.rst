@@ -873,7 +873,10 @@ slices' 32 chains and four chains of the top's own flops come out on
 slice k, for k from 0 to 7 and j from 0 to 3, and chains 32 to 35 hold the
 top's own flops. In the RTL, ``scan_out[31:0]`` are the slices' chain outputs
 and ``scan_out[35:32]`` are tied low; the layout flow's stitch stage replaces
-those four ties by the ends of the top's own chains.
+those four ties by the ends of the top's own chains. In ``func`` a
+``scan_out`` bit follows the last flop of its chain and has no function, and
+``scan_in`` reaches only SI pins, which the flops do not select. Both are
+timed for setup in ``shift`` only, and for hold in both modes.
 
 Clock gates are ICG cells of LVT or RVT behind the ``rop_clock_gate`` wrapper
 (``ICGx1_ASAP7_75t_R``), with the test enable SE tied to ``scan_en`` so that

@@ -56,6 +56,32 @@ proc scan_ends {net parity} {
   return $ends
 }
 
+# Loads of a scan_in port
+# Function mode leaves the setup of paths from scan_in untimed, because such a
+# path ends only on SI pins. Any other load behind a scan_in port, through
+# buffers and inverters, fails the check.
+proc other_loads {net} {
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^SDFH} $cell] && $pin eq "SI"} {
+      continue
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend others {*}[other_loads [$output getNet]]
+        }
+      }
+    } else {
+      lappend others "[$inst getName]/$pin"
+    }
+  }
+  return $others
+}
+
 # Chains
 set count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*\]}]]
 if {$count == 0} {
@@ -68,6 +94,11 @@ set failed 0
 set stitched 0
 for {set chain 0} {$chain < $count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set others [other_loads $net]
+  if {[llength $others]} {
+    puts "FAIL scan_chains scan_in\[$chain\] also reaches [llength $others] pins other than SI: [lrange $others 0 4]"
+    set failed 1
+  }
   set length 0
   set parity 0
   set end "an unconnected pin after $length flops"
