@@ -3,6 +3,10 @@
 // and the head is read by an AND-OR over the entries with a one-hot read
 // pointer. The head reads zero while the queue is empty, so a caller can OR a
 // bypass into it. A push into an empty queue is at the head in the next cycle.
+// The entry under the write pointer loads whenever write is high, which must
+// hold in every cycle with a push and may hold without one. A caller whose
+// push is decided late passes its early valid as write, so that the clock
+// gates' enables do not wait for the decision.
 module rop_top_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8
@@ -10,6 +14,7 @@ module rop_top_fifo #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
+  input  logic                       write,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -54,7 +59,7 @@ module rop_top_fifo #(
 
     rop_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(push && write_select[i]),
+      .enable(write && write_select[i]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -64,6 +69,14 @@ module rop_top_fifo #(
     end
 
     assign entry[i] = value;
+  end
+
+  // A write without a push must find the entry under the write pointer free.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!push || write);
+      assert (!write || push || count != COUNT_BITS'(DEPTH));
+    end
   end
 
   // head

@@ -1,6 +1,10 @@
 // Two-entry output register. It accepts a push whenever its second entry is
 // free, which depends on its own flops only, so the consumer's ready reaches no
-// further than the head's load. Both entries load on gated clocks.
+// further than the head's load. Both entries load on gated clocks. An entry
+// loads whenever it may take a push, whether or not one comes, because a push
+// is decided late by the arbiters and a clock gate's enable must be ready
+// about a clock gate's lead before the registers' edge. An entry that loads
+// without a push stays invalid.
 module rop_top_pipe #(
   parameter int WIDTH = 8
 ) (
@@ -23,8 +27,8 @@ module rop_top_pipe #(
   logic             tail_clk;
 
   assign space = !tail_valid;
-  assign head_load = (pop && (tail_valid || push)) || (push && !head_valid);
-  assign tail_load = push && head_valid && !pop;
+  assign head_load = pop || !head_valid;
+  assign tail_load = head_valid && !tail_valid && !pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

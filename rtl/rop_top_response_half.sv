@@ -73,6 +73,7 @@ module rop_top_response_half
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
+      .write(rsp_valid[s]),
       .push(push),
       .push_data(incoming),
       .pop(head_pop[s]),
