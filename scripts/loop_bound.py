@@ -5,7 +5,9 @@ import argparse
 import re
 import sys
 
-LIMIT = 15
+# The bench counts a loop from the STORE's cycle to the first beat's, one
+# less than the cycles it spans, so the 15-cycle bound is a count of 14.
+LIMIT = 14
 
 parser = argparse.ArgumentParser()
 parser.add_argument("logs", nargs="+")
@@ -31,6 +33,6 @@ if not loops:
 
 worst, source = max(loops)
 passed = worst <= LIMIT
-print(f"{'PASS' if passed else 'FAIL'} loop_bound: worst programmable-blend loop {worst} cycles "
+print(f"{'PASS' if passed else 'FAIL'} loop_bound: worst programmable-blend loop counted {worst} "
       f"({source}), limit {LIMIT}")
 sys.exit(0 if passed else 1)

@@ -5,7 +5,8 @@ module rop_tb;
 
   import rop_tb_pkg::*;
 
-  localparam int LOOP_BOUND = 15;
+  // A loop is counted from the STORE's cycle to the first beat's, one less than the cycles that it spans.
+  localparam int LOOP_BOUND = 14;
   localparam int LOOP_SETTLE = 6;
   localparam int WATCHDOG_CYCLES = 6000;
   localparam longint CYCLE_LIMIT = 200000;
@@ -2644,6 +2645,126 @@ module rop_tb;
     loop_case_bound = LOOP_BOUND;
   endtask
 
+  // FETCH loops in slice 4 while the previous tile is swept, with 0 to 30 other entries of the slice's table held
+  // by empty FETCHes, and once with the second FETCH admitted into an entry that a STORE has just freed. Four
+  // STOREs of a FETCH in slice 6 end in the cycle of the loop's STORE, so the SWEEP that they hold back reaches
+  // slice 4 in the next cycle and takes the read that the released FETCH would have made then. That FETCH's first
+  // beat meets plain beats of slices 0, 1 and 5 at its port, in three alignments with their round robin, and must
+  // still go first, so that the loop keeps to the specification's bound. The loops start 170 cycles after the
+  // TILE_END, when the sweep has passed every index that they use.
+  task automatic run_loop_during_sweep();
+    int tile_end;
+    int fetch_a;
+    int fetch_b;
+    int stream;
+    int other;
+    int freed;
+    int last;
+    int held [$];
+    int loops [$];
+    int timed_stores [$];
+    int west [3] = '{0, 1, 5};
+    int loop;
+    int longest;
+    int measured;
+    restart_unit();
+    longest = 0;
+    measured = 0;
+    for (int variant = 0; variant <= 31; variant++) begin
+      logic [1:0] port;
+      logic [1:0] first_port;
+      logic [1:0] stream_port;
+      logic [1:0] held_port;
+      bit reuse;
+      int fill;
+      phase_clear();
+      held.delete();
+      loops.delete();
+      timed_stores.delete();
+      reuse = variant == 31;
+      fill = reuse ? 0 : variant;
+      port = 2'(variant % 4);
+      first_port = port + 2'd1;
+      stream_port = port + 2'd2;
+      held_port = port + 2'd3;
+      tile_end = gen_op(held_port, OP_TILE_END, 0, 0, 0, 0);
+
+      // table entries held until the loops are done
+      for (int k = 0; k < fill; k++) begin
+        other = gen_op(held_port, OP_FETCH, slice_x(4, 3 + k), slice_y(4, 3 + k), 4'h0, 64'h0);
+        void'(gen_store(held_port, op_tag[other], slice_x(4, 3 + k), slice_y(4, 3 + k), 4'h0, 64'h0));
+        held.push_back(store_port.size() - 1);
+      end
+
+      for (int align = 0; align < 3; align++) begin
+        // an entry taken before the first FETCH and freed before the second
+        if (reuse) begin
+          other = timed_op(held_port, OP_FETCH, slice_x(4, 3 + align), slice_y(4, 3 + align), 4'h0, 64'h0,
+                           tile_end, 156 + 60 * align);
+          void'(gen_store(held_port, op_tag[other], slice_x(4, 3 + align), slice_y(4, 3 + align), 4'h0, 64'h0));
+          freed = store_port.size() - 1;
+        end
+
+        fetch_a = timed_op(first_port, OP_FETCH, slice_x(4, align), slice_y(4, align), 4'hf, 64'h0, tile_end,
+                           170 + 60 * align);
+        timed_store(first_port, fetch_a, 4'hf, test_color(13000 + 8 * variant + 2 * align), fetch_a, 24);
+        timed_stores.push_back(store_port.size() - 1);
+
+        // one STORE per sample, the last in the cycle of the loop's STORE
+        stream = timed_op(stream_port, OP_FETCH, slice_x(6, align), slice_y(6, align), 4'hf, 64'h0, fetch_a, 0);
+        for (int s = 0; s < 4; s++) begin
+          timed_store(stream_port, stream, 4'(1 << s), test_color(13300 + 16 * variant + 4 * align + s), fetch_a,
+                      21 + s);
+          timed_stores.push_back(store_port.size() - 1);
+        end
+
+        fetch_b = timed_op(port, OP_FETCH, slice_x(4, align), slice_y(4, align), 4'hf, 64'h0, reuse ? fetch_a : -1,
+                           reuse ? 10 : 0);
+        timed_store(port, fetch_b, 4'hf, test_color(13001 + 8 * variant + 2 * align), -1, 0);
+        loops.push_back(fetch_b);
+        if (reuse) begin
+          store_anchor[freed] = fetch_a;
+          store_anchor_delay[freed] = 4;
+        end
+
+        for (int k = 0; k < 3; k++) begin
+          other = timed_op(port, OP_FETCH, slice_x(west[k], align), slice_y(west[k], align), 4'hf, 64'h0, fetch_a,
+                           18 + align);
+          timed_store(port, other, 4'hf, test_color(13600 + 16 * variant + 4 * align + k), -1, 0);
+        end
+        last = fetch_a;
+      end
+      foreach (held[i]) begin
+        store_anchor[held[i]] = last;
+        store_anchor_delay[held[i]] = 60;
+      end
+      run_timed_phase("FETCH loops during the previous tile's sweep");
+
+      // The STOREs must be taken in the planned cycles, or the SWEEP is not held back to the loop's STORE.
+      foreach (timed_stores[i]) begin
+        int index;
+        longint planned;
+        index = timed_stores[i];
+        planned = op_accept[store_anchor[index]] + store_anchor_delay[index];
+        if (store_accept[index] != planned)
+          fail($sformatf("bench: STORE of tag %h taken at cycle %0d, planned for cycle %0d", store_tag[index],
+                         store_accept[index], planned));
+      end
+
+      // every loop is one that the bench can time
+      foreach (loops[i]) begin
+        if (op_loop_start[loops[i]] < 0) begin
+          fail($sformatf("loop of FETCH tag %h during the sweep was not measured", op_tag[loops[i]]));
+        end else begin
+          loop = int'(op_answer_cycle[loops[i]] - op_loop_start[loops[i]]);
+          if (loop > longest) longest = loop;
+        end
+      end
+      measured += loops.size();
+    end
+    $display("%0d loops during a sweep, the longest %0d cycles", measured, longest);
+  endtask
+
   // Port 0 holds its fetch returns while the answers of its BLENDs fill the response path of slice 4, whose table is
   // full. The BLENDs of port 1 were answered and their answers taken, so they must still read, write and free
   // their entries. That admits the BLENDs of port 2 that wait for entries, and the BLEND after them in slice 0.
@@ -2824,6 +2945,7 @@ module rop_tb;
         loop_minimum = 8;
         run_file("tests/cases/scenario_loop.txt");
         run_loop_contention();
+        run_loop_during_sweep();
       end
       "wbstall": begin
         loop_minimum = 1;
