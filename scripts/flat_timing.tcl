@@ -18,19 +18,29 @@ proc stop {item text} {
   exit 1
 }
 
+proc first {items {count 5} {separator {, }}} {
+  if {$items eq ""} { return "" }
+  return " [join [lrange $items 0 [expr {$count - 1}]] $separator]"
+}
+
 proc corner_file {pattern} {
   global corner
   return [string map [list % $corner] $pattern]
 }
 
 # Inputs
+# At the top both SPEFs are those of scripts/join_spef.py: the top's, with
+# every net across a slice pin joined with the slice's half, and the slice's
+# nets on no port.
 set netlists [list $::env(SLICE_NETLIST)]
-set slice_spef [corner_file $::env(SLICE_SPEF)]
-set spefs [list $slice_spef]
 if {$level eq "rop"} {
   lappend netlists $::env(TOP_NETLIST)
-  set top_spef [corner_file $::env(TOP_SPEF)]
-  lappend spefs $top_spef
+  set top_spef [corner_file $::env(JOINED_SPEF)]
+  set slice_spef [corner_file $::env(INTERNAL_SPEF)]
+  set spefs [list $top_spef $slice_spef]
+} else {
+  set slice_spef [corner_file $::env(SLICE_SPEF)]
+  set spefs [list $slice_spef]
 }
 set sdc constraints/${level}_$mode.sdc
 foreach file [concat $netlists $spefs [list $sdc]] {
@@ -65,16 +75,27 @@ result 1 link "[llength $netlists] netlists, [llength $slices] slice instances"
 
 # Parasitics
 # Each network is reduced as it is read, which keeps the flat top in memory.
-# A net across a slice pin has its halves in two files, and OpenSTA joins
-# them nowhere, so its driver is reported as partly annotated.
-if {$level eq "rop"} {
-  read_spef -reduce $top_spef
-  foreach slice $slices {
-    read_spef -reduce -path [get_full_name $slice] $slice_spef
+# A net across a slice pin is one network of the joined top SPEF. Read with
+# -path, the slice's half of such a net would stay a network of its own,
+# which sta joins nowhere. Any warning of read_spef names an element that was
+# dropped, so it fails the parasitics item. The output is caught by sta's own
+# redirect, because with_output_to_variable runs its body in a procedure and
+# discards its errors.
+sta::redirect_string_begin
+set spef_failed [catch {
+  if {$level eq "rop"} {
+    read_spef -reduce $top_spef
+    foreach slice $slices {
+      read_spef -reduce -path [get_full_name $slice] $slice_spef
+    }
+  } else {
+    read_spef -reduce $slice_spef
   }
-} else {
-  read_spef -reduce $slice_spef
-}
+} spef_error]
+set spef_report [sta::redirect_string_end]
+puts -nonewline $spef_report
+if {$spef_failed} { stop parasitics "read_spef failed: $spef_error" }
+set spef_warnings [regexp -all -inline -line {^Warning.*$} $spef_report]
 
 # Constraints after the tree
 # At the top the port budgets count from the mean arrival over every register
@@ -94,9 +115,10 @@ if {$gates ne ""} {
 }
 
 # Annotation
-# A driver whose net has no load, such as the tree's dummy clock loads, has no
-# wire to annotate and is left out of the count. A partly annotated driver is
-# followed by its loads without wire, indented by two spaces.
+# An unannotated driver whose net has no load, such as the tree's dummy clock
+# loads, has no wire to annotate and is left out of the count. A partly
+# annotated driver is followed by its loads without wire, indented by two
+# spaces, and always fails.
 # Loads are found in the timing graph, since a net that leaves a slice has
 # its loads on the far side of the slice's pin.
 proc loaded {name} {
@@ -110,15 +132,21 @@ proc loaded {name} {
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set found {}
+set kind ""
 set listed 0
 set unannotated {}
+set partial {}
 set strange {}
 foreach line [split $annotation \n] {
   if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
     dict set found $kind $count
-  } elseif {[regexp {^ (\S+)$} $line -> pin]} {
+  } elseif {[regexp {^ (\S+)$} $line -> pin] && $kind ne ""} {
     incr listed
-    if {[loaded $pin]} { lappend unannotated $pin }
+    if {$kind eq "partially unannotated"} {
+      lappend partial $pin
+    } elseif {[loaded $pin]} {
+      lappend unannotated $pin
+    }
   } elseif {$line ne "" && ![regexp {^  \S+$} $line]} {
     lappend strange $line
   }
@@ -126,8 +154,11 @@ foreach line [split $annotation \n] {
 if {[dict size $found] != 2 || $strange ne "" || $listed != [tcl::mathop::+ {*}[dict values $found]]} {
   result 0 parasitics "report not understood: [string range $annotation 0 400]"
 } else {
-  result [expr {$unannotated eq ""}] parasitics \
-    "[llength $unannotated] loaded drivers not fully annotated [join [lrange $unannotated 0 4] {, }] ([expr {$listed - [llength $unannotated]}] drive no load)"
+  set idle [expr {[dict get $found unannotated] - [llength $unannotated]}]
+  set text "[llength $unannotated] loaded drivers unannotated[first $unannotated] ($idle drive no load),"
+  append text " [llength $partial] partly annotated[first $partial],"
+  append text " [llength $spef_warnings] read_spef warnings[first $spef_warnings 2 {; }]"
+  result [expr {$unannotated eq "" && $partial eq "" && $spef_warnings eq ""}] parasitics $text
 }
 
 # Unconstrained endpoints

@@ -1,6 +1,7 @@
 # Own checks of the routed levels: flat timing, scan shift and the four-state run after reset
 
 STA ?= sta
+PYTHON ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys
 IVERILOG ?= iverilog
@@ -25,23 +26,82 @@ LEVEL_NETLISTS = $(if $(filter rop,$(LEVEL)),$(TOP_NETLIST)) $(SLICE_NETLIST)
 # Flat timing
 # One sta session for each mode and corner. Each prints its PASS and FAIL
 # lines, and a session that stops before its last line fails.
+# At the top, scripts/join_spef.py first joins the top's and the slice's SPEF
+# of each corner. A join that fails leaves no joined SPEF, so the sessions of
+# its corner fail on their inputs.
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast typical
 FLAT_DIR = build/$(LEVEL)/flat_timing
+JOINED_SPEF = $(FLAT_DIR)/joined_%.spef
+INTERNAL_SPEF = $(FLAT_DIR)/slice_internal_%.spef
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  test $(LEVEL) = rop || break; \
+	  log=$(FLAT_DIR)/join_$$corner.log; \
+	  $(CHECK_PINNED) $(PYTHON) scripts/join_spef.py --top-design rop --slice-design rop_slice \
+	    --top-spef $(subst %,$$corner,$(TOP_SPEF)) --slice-spef $(subst %,$$corner,$(SLICE_SPEF)) \
+	    --top $(subst %,$$corner,$(JOINED_SPEF)) --internal $(subst %,$$corner,$(INTERNAL_SPEF)) > $$log 2>&1; \
+	  grep -q '^PASS join_spef' $$log || { grep '^FAIL join_spef' $$log || tail -3 $$log; \
+	    echo "FAIL $(LEVEL) $$corner join_spef, see $$log"; failed=1; }; \
+	done; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(FLAT_DIR)/$${mode}_$$corner.log; \
 	    LEVEL=$(LEVEL) MODE=$$mode CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
+	      TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
+	      JOINED_SPEF=$(JOINED_SPEF) INTERNAL_SPEF=$(INTERNAL_SPEF) \
 	      $(CHECK_PINNED) $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	    grep -E '^(PASS|FAIL) ' $$log; \
 	    grep -q "^PASS $(LEVEL) $$mode $$corner flat_timing" $$log || failed=1; \
 	  done; \
 	done; \
+	test $$failed -eq 0
+
+# SPEF join on a small two-level case, and on bad inputs made from it
+# Each line is a case name, its top and slice SPEF, and the outcome expected
+# of the join and then of the sta session (join fails, join passes and sta
+# fails, or both pass). The case "unjoined" reads the SPEFs as they are.
+JOIN_CASE = tests/cases/checks/join_spef
+JOIN_CASE_DIR = build/join_spef_case
+JOIN_CASES = good $(JOIN_CASE)/case_top.spef $(JOIN_CASE)/case_slice.spef pass \
+  no_port_net $(JOIN_CASE)/case_top.spef $(JOIN_CASE_DIR)/no_port_net.spef join_fails \
+  wrong_design $(JOIN_CASE)/case_top.spef $(JOIN_CASE)/case_top.spef join_fails \
+  no_such_pin $(JOIN_CASE_DIR)/no_such_pin.spef $(JOIN_CASE)/case_slice.spef join_fails \
+  no_top_net $(JOIN_CASE_DIR)/no_top_net.spef $(JOIN_CASE)/case_slice.spef sta_fails
+
+.PHONY: join-spef-case
+
+join-spef-case:
+	@mkdir -p $(JOIN_CASE_DIR)
+	@awk '/^\*D_NET \*4 /{skip=1} !skip; /^\*END/{skip=0}' $(JOIN_CASE)/case_slice.spef > $(JOIN_CASE_DIR)/no_port_net.spef
+	@sed 's/\*1:d_in\[1\]/*1:d_in[2]/' $(JOIN_CASE)/case_top.spef > $(JOIN_CASE_DIR)/no_such_pin.spef
+	@awk '/^\*D_NET q1 /{skip=1} !skip; /^\*END/{skip=0}' $(JOIN_CASE)/case_top.spef > $(JOIN_CASE_DIR)/no_top_net.spef
+	@failed=0; \
+	set -- $(JOIN_CASES); \
+	while [ $$# -gt 0 ]; do \
+	  name=$$1; joined=$(JOIN_CASE_DIR)/$${name}_joined.spef; internal=$(JOIN_CASE_DIR)/$${name}_internal.spef; \
+	  $(CHECK_PINNED) $(PYTHON) scripts/join_spef.py --top-design case_top --slice-design case_slice --top-spef $$2 --slice-spef $$3 \
+	    --top $$joined --internal $$internal > $(JOIN_CASE_DIR)/$$name.log 2>&1 && join=pass || join=fails; \
+	  sta=none; \
+	  if [ $$join = pass ]; then \
+	    PLATFORM_DIR=$(PLATFORM_DIR) JOINED_SPEF=$$joined INTERNAL_SPEF=$$internal \
+	      $(CHECK_PINNED) $(STA) -no_splash -exit scripts/join_spef_case.tcl >> $(JOIN_CASE_DIR)/$$name.log 2>&1 \
+	      && sta=pass || sta=fails; \
+	  fi; \
+	  case $$4 in pass) test $$join$$sta = passpass;; join_fails) test $$join = fails;; sta_fails) test $$join$$sta = passfails;; esac \
+	    && outcome=PASS || { outcome=FAIL; failed=1; }; \
+	  echo "$$outcome join_spef_case $$name: join $$join, sta $$sta, expected $$4"; \
+	  grep -E '^(FAIL|PASS) join_spef' $(JOIN_CASE_DIR)/$$name.log | sed 's/^/  /'; \
+	  shift 4; \
+	done; \
+	PLATFORM_DIR=$(PLATFORM_DIR) JOINED_SPEF=$(JOIN_CASE)/case_top.spef INTERNAL_SPEF=$(JOIN_CASE)/case_slice.spef \
+	  $(CHECK_PINNED) $(STA) -no_splash -exit scripts/join_spef_case.tcl > $(JOIN_CASE_DIR)/unjoined.log 2>&1 \
+	  && { echo "FAIL join_spef_case unjoined: sta passes, expected sta_fails"; failed=1; } \
+	  || echo "PASS join_spef_case unjoined: sta fails, expected sta_fails"; \
+	grep -E '^(FAIL|PASS) join_spef' $(JOIN_CASE_DIR)/unjoined.log | sed 's/^/  /'; \
 	test $$failed -eq 0
 
 # Cell models

@@ -80,8 +80,22 @@ placement): flat timing passes in every mode and corner (func SS setup
 of 2,314 and 2,315 flops in 4,694 cycles. On the current RTL the X check
 fails (AXI B and R outputs unknown for three cycles after both resets), the
 top's 32 slice chains are not connected to its scan pins, and the top's flat
-timing does not yet join the nets across the slice pins. All three are listed
-in `signoff/pending`. These checks need Icarus Verilog and OpenSTA (`sta`).
+timing has not run on a routed top. All three are listed in `signoff/pending`.
+These checks need Icarus Verilog and OpenSTA (`sta`).
+
+At the top, the flat timing first joins the top's SPEF and the slice's SPEF of
+each corner with `scripts/join_spef.py`, so that every net across a slice pin
+is one network with the leaf pins of both sides. The slice's nets on no port
+are read once per slice instance, as before. On a stitched and unrouted trial
+of the top, with estimated parasitics and no clock tree at the top, the join
+took 10 s and 160 MB, and no loaded driver was left unannotated or partly
+annotated (2,682 partly annotated without the join). The wire at the request
+valid pin of slice 0 then took 66 ps in the path, where it took none before.
+A session on that trial did not fit in 12 GB with clock reconvergence
+pessimism removal on, and took 6 minutes and 4.6 GB with it off. Every slice
+flop of the trial now sees the top's untreed clock (44 ns of latency, against
+0.4 ns without the join), which we take to be the cause, though it has not been
+shown.
 
 Known weaknesses of the flow: the top's tree, global-route and ECO stages
 (`flow/rop/clock_tree.tcl`, `global_route.tcl`, `eco.tcl`) repeat much of the
@@ -142,7 +156,8 @@ The project's own checks, each seen to fail once on a bad input:
 | `check-slvt-slice`, `check-slvt-top` | SLVT share of each level, at most 35% | fault `slvt_everywhere.tcl` |
 | `check-supply-slice`, `check-supply-top` | every instance on VDD and VSS | fault `cut_supply.tcl` |
 | `check-loop-bound` | the worst programmable-blend loop in the bench logs, at most 15 cycles | `tests/cases/checks/loop_over_bound.log` |
-| `flat-timing` (`LEVEL=rop_slice` or `rop`) | OpenSTA on the final netlists with each SPEF, one session per mode and corner: link, annotation, unconstrained endpoints, setup and hold | a missing SPEF, an unknown cell, a SPEF short of nets, RVT flops, an unclocked flop |
+| `flat-timing` (`LEVEL=rop_slice` or `rop`) | OpenSTA on the final netlists with each SPEF, one session per mode and corner: link, annotation (no partly annotated driver, no read_spef warning), unconstrained endpoints, setup and hold; at the top on the SPEF joined across the slice pins | a missing SPEF, an unknown cell, a SPEF short of nets, RVT flops, an unclocked flop, a slice SPEF without a port's net, a SPEF of another design |
+| `join-spef-case` | the join and the annotation on the small two-level case in `tests/cases/checks/join_spef` | a slice SPEF without a port's net, a SPEF of another design, a top pin on no slice port, a top SPEF without a boundary net, the SPEF read without the join |
 | `scan-shift` | every chain traced from scan_in to scan_out in the final netlist, then shifted in Icarus (four-state) | an SI tied low, an SE tied low |
 | `x-check` | Icarus run of the RTL in which no control output of `rop` is unknown after both resets at their minimum length, or after each alone | a writeback FIFO without its reset |
 
