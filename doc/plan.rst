@@ -800,6 +800,18 @@ on the register domain, so all flops shift on one clock and ``clk_reg`` does
 not exist in ``shift``. The setup uncertainty is 27 ps and the hold uncertainty
 8 ps, with 5% OCV derates early and late.
 
+At the top, ``clk`` has two trees. The tree builder builds the top's own tree
+over its registers and clock gates, with the slices' clock pins off the net. The
+slices hang on an H of our own, fed from the clock port: a centre buffer in the
+channel between the rows, a trunk for each row, one buffer for each pair of
+slices and a leaf below each slice's pin. The leaves are evened out by delay
+buffers, and then whichever tree is early gets a delay chain at its root, until
+a slice's flops (its pin's arrival plus the mean of its view's clock tree
+path) come within 10 ps of the mean arrival at the top's registers. The tree
+builder cannot do this itself, because it puts the clock gates on the same
+macro tree as the slices and then delays every register to the slices' flops,
+which left the gated registers 300 ps ahead of the free ones.
+
 The divider is reset synchronously from ``rst_n`` through a plain two-flop
 synchronizer (``rop_sync``) on ``clk``, whose assertion and release are both
 timed. Because the divider flop only changes on an edge of ``clk``, a core

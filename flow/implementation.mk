@@ -74,8 +74,9 @@ stitch-top: place-top
 	  $(TOP_TREE_ENV) STAGE_IN=place STAGE_OUT=stitch $(OPENROAD_RUN) -log build/rop/stitch.log flow/stages/scan_stitch.tcl)
 
 cts-top: stitch-top
-	$(call stage,build/rop/cts.odb,build/rop/stitch.odb.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/clock_tree.tcl flow/stages/vt_balance.tcl,\
-	  $(TOP_TREE_ENV) STAGE_IN=stitch STAGE_OUT=cts $(OPENROAD_RUN) -log build/rop/cts.log flow/rop/clock_tree.tcl)
+	$(call stage,build/rop/cts.odb,build/rop/stitch.odb.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/clock_tree.tcl flow/rop/slice_tree.tcl flow/stages/vt_balance.tcl,\
+	  $(TOP_TREE_ENV) STAGE_IN=stitch STAGE_OUT=top_tree $(OPENROAD_RUN) -log build/rop/top_tree.log flow/rop/clock_tree.tcl && \
+	  $(TOP_TREE_ENV) STAGE_IN=top_tree STAGE_OUT=cts $(OPENROAD_RUN) -log build/rop/cts.log flow/rop/slice_tree.tcl)
 
 groute-top: cts-top
 	$(call stage,build/rop/groute.odb,build/rop/cts.odb.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/global_route.tcl flow/stages/vt_balance.tcl flow/rop/midline.tcl,\

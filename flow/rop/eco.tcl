@@ -48,11 +48,17 @@ foreach inst [$block getInsts] {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The range ends on M8 without capacity, as in the global route.
 set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 8 -repair_tns 100
+# Repair works on the worst tenth of the violating endpoints. At the top
+# each endpoint took about five seconds of arrival and required-time
+# search, so a repair of all 1,817 after the tree would have taken
+# about two and a half hours.
+set repair_share 10
+repair_timing -setup -setup_margin 5 -repair_tns $repair_share
+repair_timing -hold -hold_margin 8 -repair_tns $repair_share
 puts "after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -55,8 +55,13 @@ foreach bterm [$block getBTerms] {
 # which gets no capacity. With the range ending on M7, next to the slices'
 # obstructed M6, the global router gave M7 no capacity over the slices, and
 # the top-row slices' nets overflowed by 230,571.
+# M7 keeps its full capacity. Over the bottom row it is the only layer, and
+# carries the top row's wires straight down with no pin to reach, so it needs
+# no room kept for the detailed router. With a quarter kept, three columns
+# there overflowed by one along the whole row.
 set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0
 set_global_routing_layer_adjustment M8 1.0
 
 global_route -allow_congestion -verbose \
@@ -80,8 +85,13 @@ if {$clocked} {
   # Timing repair
   # Hold keeps a smaller margin than at the tree, since these wires are routed.
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-  repair_timing -hold -hold_margin 5 -repair_tns 100
+  # Repair works on the worst tenth of the violating endpoints. At the top
+  # each endpoint took about five seconds of arrival and required-time
+  # search, so a repair of all 1,817 after the tree would have taken
+  # about two and a half hours.
+  set repair_share 10
+  repair_timing -setup -setup_margin 0 -repair_tns $repair_share
+  repair_timing -hold -hold_margin 5 -repair_tns $repair_share
   source flow/stages/vt_balance.tcl
   global_route -start_incremental
   detailed_placement
