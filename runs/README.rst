@@ -137,8 +137,18 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - 230,571, then 1,309
      - not run
      - as top-place-6
+   * - `top-probe-2`_
+     - a71fe19, 629d9d3, 6033ead
+     - trial trees, repairs and global routes by hand
+     - -204.4 (tree, before repair)
+     - -17,470.3 (tree, before repair)
+     - -344.4 (tree, before repair)
+     - 753, then none over the slices and 263 in the band
+     - not run
+     - 76,311 cells placed at a71fe19
 
 .. _top-probe-1: top-probe-1.rst
+.. _top-probe-2: top-probe-2.rst
 .. _top-place-3: top-place-3.rst
 .. _top-place-4: top-place-4.rst
 .. _top-place-5: top-place-5.rst

@@ -18,70 +18,76 @@ thin north strip.
 
 The slice `rop_slice` is signed off: the full run of the `signoff` command on
 it ended in SIGNOFF PASS (run slice-route-2, RTL of commit 83cea82, flow of
-commit d89d428, record in `runs/signoff.csv` since commit 6c1554d). The top
-`rop` is not signed off. It is placed and stitched, its clock tree and global
-route have been diagnosed on trial runs (top-probe-1), and it has not been
-routed. RTL freeze has not been declared.
+commit d89d428, record in `runs/signoff.csv` since commit 6c1554d). The slice's
+RTL and stage scripts are unchanged since, so its stages are up to date.
 
-The figures below come from slice-route-2, from top-place-6 (RTL of 34e313b,
-flow of b80996c), from top-probe-1 (trial trees and global routes on the
-database of top-place-6), from the sign-off run of slice-route-2 for the bench
-and coverage, and from the run mutants-3 (`--only lock,design,bench,mutants` on
-the RTL and testbench of b641120) for the top's mutants.
-[runs/README.rst](runs/README.rst) lists every run.
+The top `rop` is not signed off and has not been routed. On the RTL of commit
+6033ead it is placed and stitched, and its clock tree stage has been rebuilt:
+the top's own tree, a tree of our own for the slices, and delay chains that
+balance the slices' flops and the register block against the top's registers
+(record top-probe-2). After the tree the top misses setup by 204 ps on
+clock-gate enables whose pop crosses the band, and hold by 344 ps from the
+register block into the SI pins of the tile-state registers in the channel
+between the rows. Repair of all the violating endpoints did not finish in an
+hour, so the tree and routing stages now repair the worst tenth. RTL freeze has
+not been declared, since these misses call for RTL changes.
+
+The figures below come from slice-route-2 and its sign-off run (the slice,
+coverage), from top-place-6 (RTL of 34e313b) and top-probe-1 and top-probe-2
+(trial trees, global routes and repairs), from the bench run bench-tb5 (RTL of
+6033ead, testbench of 419d277), from the mutant runs mutants-4 (top, commit
+e9d21b4) and slice-mutants-5 (slice, commit 419d277), and from the top's
+synthesis at 6033ead. [runs/README.rst](runs/README.rst) lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
-| core clock at SS, top | 909 ps | WNS -1.4 ps after placement (ideal clock); -279.4 ps after the tree, before repair (open) | top-place-6, top-probe-1 |
+| core clock at SS, top | 909 ps | WNS -33.8 ps after placement (ideal clock); -204.4 ps setup and -344.4 ps hold after the tree, before repair (open) | top-probe-2 |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
 | shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc and constrained pass at the slice | slice-route-2 |
-| SLVT share | at most 35% | slice 30.1%, top 19.8% | slice-place-4, top-place-6 |
+| SLVT share | at most 35% | slice 30.1%, top 21.4% | slice-place-4, top placement at 6033ead |
 | slice utilization | 54% | 48.6% placed, 54.3% with the planned 15% growth, 54% routed | slice-place-4, slice-route-2 |
 | channels between slices | at most 12 um | 9.966 to 10.030 um | own floorplan check on the top placed at commit 81ac9e3 |
 | slice DRC and LVS | no class beyond a stock block's | DRC and LVS pass | slice-route-2 sign-off |
 | static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top not run | slice-route-2 sign-off |
-| top global route | no overflow | 1,309 after three passes (open); 2,160 signal nets across the midline; band 58.6 um | top-probe-1 |
+| top global route | no overflow | none over the slices with M7 at full capacity; 263 in the band after two extra passes (open) | top-probe-2 |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
-| sustained blend rate | at least 7.0 samples per cycle | 7.12 | bench `test=workload`, slice-route-2 |
-| programmable-blend loop | at most 15 cycles | worst measured 12 | bench `test=loop`, slice-route-2 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.7% branches | slice-route-2 sign-off |
+| sustained blend rate | at least 7.0 samples per cycle | 7.12 | bench `test=workload`, bench-tb5 |
+| programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | worst count 13 (14 cycles) | bench `test=loop`, bench-tb5 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.7% branches (slice); 99.66% lines, 99.62% branches (top, RTL of 9a36cd4) | slice-route-2 sign-off, coverage-1 |
 | slice size | 54,000 cells planned, 1.5x ceiling | 58,789 cells, buffers and ties aside | slice-route-2 sign-off |
-| top size | 32,000 cells planned, 1.5x ceiling (48,000) | 55,895 logic cells (open) | top-place-6 synthesis |
-| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | mutants-3 |
-| mutants, slice | as at the top | 26 of 30, 16 of 20 | slice-route-2 sign-off |
+| top size | 32,000 cells planned, 1.5x ceiling (48,000) | 55,767 logic cells (open) | top synthesis at 6033ead |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | mutants-4 |
+| mutants, slice | as at the top | 29 of 30, 19 of 20 | slice-mutants-5 |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
 and in the run records. The largest are the top's size, which stays over its
 ceiling after three reductions (the aligned resolve sum, the bottom row fed
 straight from the band and one shared tile-state stage), the top's timing after
-its clock tree, where clock-gate enables fed across the band miss by up to
-279 ps before repair, and the top's routing and sign-off.
+its clock tree, and the top's routing and sign-off.
 
 Mutants that the bars allow but no test catches yet: at the top, number 92 of
-mutants-3 (the slice's request-buffer count left out of the core reset; a reset
+mutants-4 (the slice's request-buffer count left out of the core reset; a reset
 of the minimum length appears to drain that buffer before it ends, which has
-been reasoned from the RTL and not proved); at the slice, numbers 101 and 102
-in control logic of slice-route-2 (a FETCH released by a retirement that
-misses its direct first read loses its first-beat mark; the specification
-gives no bound for the cases that reach it). Of the other slice survivors,
-9, 10, 30 and 99 are caught by the tests of commit 1c3227c, each seen failing
-on the mutated build of slice-route-2; 100 is argued equivalent (the reset
-value of an entry's urgent bit is overwritten when the entry is allocated),
-and 8 (the resolve data left out of reset) changes only the slice's resolve
-data pin while its valid is low, which no output of `rop` shows. Neither
-argument is a proof. The mutant check has not been rerun with the new tests. The top's drop figure, once
-measured, is a lower bound, because the grid is fed over the whole of its M9
-straps.
+been reasoned from the RTL and not proved) and number 4 of mutants-4 (one bit
+of the exponent test in the one-minus-alpha unit of slice 0's lane 3 stuck at
+1; not yet studied). At the slice, 101 and 102 are caught since commit 419d277
+by loops that meet a SWEEP in `test=loop`, each seen failing on the mutated
+design. Survivor 100 is argued equivalent (an entry's urgent bit is read only
+while the entry is busy and released, and allocation clears it), and 8 (the
+resolve data left out of reset) changes only the slice's resolve data pin
+while its valid is low, which the top never loads. Neither argument is a proof.
+The top's drop figure, once measured, is a lower bound, because the grid is fed
+over the whole of its M9 straps.
 
 The own checks give, on the routed slice of slice-route-1 (the same RTL and
 placement): flat timing passes in every mode and corner (func SS setup
 +6.5 ps, FF hold +2.2 ps), and the scan shift passes through its four chains
-of 2,314 and 2,315 flops in 4,694 cycles. On the current RTL the X check
-fails (AXI B and R outputs unknown for three cycles after both resets), the
-top's 32 slice chains are not connected to its scan pins, and the top's flat
-timing has not run on a routed top. All three are listed in `signoff/pending`.
-These checks need Icarus Verilog and OpenSTA (`sta`).
+of 2,314 and 2,315 flops in 4,694 cycles. The X check passes on the RTL of
+6033ead (17 control outputs known from cycle 8 to 1351). The slices' 32 chains
+reach the top's scan pins in the RTL since a71fe19; the top's chains and its
+flat timing have not run on a routed top, and both stay listed in
+`signoff/pending`. These checks need Icarus Verilog and OpenSTA (`sta`).
 
 At the top, the flat timing first joins the top's SPEF and the slice's SPEF of
 each corner with `scripts/join_spef.py`, so that every net across a slice pin
@@ -98,10 +104,15 @@ flop of the trial now sees the top's untreed clock (44 ns of latency, against
 shown.
 
 Known weaknesses of the flow: the top's tree, global-route and ECO stages
-(`flow/rop/clock_tree.tcl`, `global_route.tcl`, `eco.tcl`) repeat much of the
-slice's stages in `flow/stages/` as copies, kept apart so that the signed-off
-slice's stage scripts stay those it was run with and its stages stay up to
-date.
+(`flow/rop/clock_tree.tcl`, `slice_tree.tcl`, `global_route.tcl`, `eco.tcl`)
+repeat much of the slice's stages in `flow/stages/` as copies, kept apart so
+that the signed-off slice's stage scripts stay those it was run with and its
+stages stay up to date. The top's repair after the tree works on the worst
+tenth of the violating endpoints only. The balance between the slices' tree
+and the top's tree is known only to within about 40 ps, because the measured
+mean of the top's registers moved between readings with no change to its tree
+(top-probe-2). The top's func SDC leaves the setup of the scan ports to shift,
+with the chain trace as its evidence that scan_in reaches only SI pins.
 
 ## Tools
 
@@ -155,10 +166,10 @@ The project's own checks, each seen to fail once on a bad input:
 | `check-floorplan-slice`, `check-floorplan-top` | utilization, keep-outs, pin sides, macro orientation, slice rows, channel widths, outline, scan flops and chains, routing layers, and the south pin order against `doc/interface.rst` | faults in `signoff/rop_slice.toml`; a routing range ending on M5 or set inside another command, and a closed-layer range without its zero adjustment |
 | `check-slvt-slice`, `check-slvt-top` | SLVT share of each level, at most 35% | fault `slvt_everywhere.tcl` |
 | `check-supply-slice`, `check-supply-top` | every instance on VDD and VSS | fault `cut_supply.tcl` |
-| `check-loop-bound` | the worst programmable-blend loop in the bench logs, at most 15 cycles | `tests/cases/checks/loop_over_bound.log` |
+| `check-loop-bound` | the worst programmable-blend loop in the bench logs, a count of at most 14 (15 cycles) | `tests/cases/checks/loop_over_bound.log`, `loop_count_15.log` |
 | `flat-timing` (`LEVEL=rop_slice` or `rop`) | OpenSTA on the final netlists with each SPEF, one session per mode and corner: link, annotation (no partly annotated driver, no read_spef warning), unconstrained endpoints, setup and hold; at the top on the SPEF joined across the slice pins | a missing SPEF, an unknown cell, a SPEF short of nets, RVT flops, an unclocked flop, a slice SPEF without a port's net, a SPEF of another design |
 | `join-spef-case` | the join and the annotation on the small two-level case in `tests/cases/checks/join_spef` | a slice SPEF without a port's net, a SPEF of another design, a top pin on no slice port, a top SPEF without a boundary net, the SPEF read without the join |
-| `scan-shift` | every chain traced from scan_in to scan_out in the final netlist, then shifted in Icarus (four-state) | an SI tied low, an SE tied low |
+| `scan-shift` | every chain traced from scan_in to scan_out in the final netlist, no scan_in reaching any pin but SI, then shifted in Icarus (four-state) | an SI tied low, an SE tied low, `tests/cases/checks/scan_in_to_d.v` |
 | `x-check` | Icarus run of the RTL in which no control output of `rop` is unknown after both resets at their minimum length, or after each alone | a writeback FIFO without its reset |
 
 Other targets: `make place-slice`, `make place-top` (with every stage before
