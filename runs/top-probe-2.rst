@@ -65,16 +65,22 @@ top-row tile-state register in the channel between the rows, clocked at
 Repair
 ------
 
-``repair_timing -setup -repair_tns 100`` after the tree stood at its first
-iteration for over an hour, twice, with 1,792 and 1,817 violating endpoints.
-Stack samples showed it in the full arrival and required-time searches that it
-runs for each endpoint, about five seconds each on the top. Asked for the worst
-tenth of the endpoints (``-repair_tns 10``, 224 of 2,249 with the port budgets
-given against a plain ``-clock``, a scratch SDC), it made 1,418 moves in about
-seven minutes. Port budgets as numbers did not speed up the full repair (1,817
-endpoints, still at its first iteration after eight minutes), so the SDC keeps
-its reference pins. The top's tree, global-route and ECO stages now repair the
-worst tenth of the violating endpoints.
+``repair_timing -setup`` after the tree made no move that it reported within
+the times below. Stack samples showed it in the full arrival and
+required-time searches that it runs between moves. The same database and
+script were used throughout, the balanced tree of 6033ead::
+
+    SDC as committed, all 1,792 endpoints           no move in over an hour
+    SDC as committed, worst tenth (179)             no move in 25 minutes
+    port budgets as numbers, all 1,817              no move in 8 minutes
+    port budgets as numbers, worst tenth (181)      no move in 17 minutes
+    plain -clock budgets, worst tenth (224 of 2,249) 1,418 moves in about 7 minutes
+
+The last ran with budgets that left out the mean clock arrival, so its worst
+endpoints were ports with short cones, and it does not show that the
+reference pins are the cause. The cause is not known. The tree and routing
+stages of the top now repair the worst tenth of the violating endpoints, which
+bounds the work but has not been seen to finish either.
 
 Global route
 ------------
@@ -98,8 +104,7 @@ the band, on the horizontal layers, after only two passes.
 Open
 ----
 
-The top's tree stage with the bounded repair, its global route with the full
-pass count, and every later stage had not finished when this record was
-written. The clock-gate enables of the response output registers need an RTL
+No tree stage with repair has finished on the top, so its global route with
+the full pass count and every later stage have not run. The clock-gate enables of the response output registers need an RTL
 change (the consumer's pop reaches the gate across the band), and the
 tile-state registers in the row channel sit far from the top's tree.

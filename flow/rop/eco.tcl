@@ -52,10 +52,8 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
-# Repair works on the worst tenth of the violating endpoints. At the top
-# each endpoint took about five seconds of arrival and required-time
-# search, so a repair of all 1,817 after the tree would have taken
-# about two and a half hours.
+# Repair works on the worst tenth of the violating endpoints. At the top a
+# repair of all of them after the tree made no move in over an hour.
 set repair_share 10
 repair_timing -setup -setup_margin 5 -repair_tns $repair_share
 repair_timing -hold -hold_margin 8 -repair_tns $repair_share

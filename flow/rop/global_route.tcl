@@ -85,10 +85,8 @@ if {$clocked} {
   # Timing repair
   # Hold keeps a smaller margin than at the tree, since these wires are routed.
   estimate_parasitics -global_routing
-  # Repair works on the worst tenth of the violating endpoints. At the top
-  # each endpoint took about five seconds of arrival and required-time
-  # search, so a repair of all 1,817 after the tree would have taken
-  # about two and a half hours.
+  # Repair works on the worst tenth of the violating endpoints. At the top a
+  # repair of all of them after the tree made no move in over an hour.
   set repair_share 10
   repair_timing -setup -setup_margin 0 -repair_tns $repair_share
   repair_timing -hold -hold_margin 5 -repair_tns $repair_share

@@ -337,10 +337,8 @@ report_worst_slack -min -digits 1
 # the slice timed alone.
 set hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10
-# Repair works on the worst tenth of the violating endpoints. At the top
-# each endpoint took about five seconds of arrival and required-time
-# search, so a repair of all 1,817 after the tree would have taken
-# about two and a half hours.
+# Repair works on the worst tenth of the violating endpoints. At the top a
+# repair of all of them after the tree made no move in over an hour.
 set repair_share 10
 repair_timing -setup -setup_margin 0 -repair_tns $repair_share
 

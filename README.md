@@ -28,9 +28,12 @@ balance the slices' flops and the register block against the top's registers
 (record top-probe-2). After the tree the top misses setup by 204 ps on
 clock-gate enables whose pop crosses the band, and hold by 344 ps from the
 register block into the SI pins of the tile-state registers in the channel
-between the rows. Repair of all the violating endpoints did not finish in an
-hour, so the tree and routing stages now repair the worst tenth. RTL freeze has
-not been declared, since these misses call for RTL changes.
+between the rows. Repair after the tree made no move in over an hour on all
+the violating endpoints, and none in 25 minutes on the worst tenth, which the
+tree and routing stages now ask for; the cause is not known (top-probe-2). So
+no tree stage of the top has finished, and the top has no global route, GDS or
+sign-off run. RTL freeze has not been declared, since these misses call for RTL
+changes.
 
 The figures below come from slice-route-2 and its sign-off run (the slice,
 coverage), from top-place-6 (RTL of 34e313b) and top-probe-1 and top-probe-2
@@ -108,7 +111,7 @@ Known weaknesses of the flow: the top's tree, global-route and ECO stages
 repeat much of the slice's stages in `flow/stages/` as copies, kept apart so
 that the signed-off slice's stage scripts stay those it was run with and its
 stages stay up to date. The top's repair after the tree works on the worst
-tenth of the violating endpoints only. The balance between the slices' tree
+tenth of the violating endpoints only, and has not been seen to finish. The balance between the slices' tree
 and the top's tree is known only to within about 40 ps, because the measured
 mean of the top's registers moved between readings with no change to its tree
 (top-probe-2). The top's func SDC leaves the setup of the scan ports to shift,
