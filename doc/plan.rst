@@ -754,7 +754,11 @@ design excludes neither case, and both are open. The four-FETCH limit is a
 rule of the interface, which the design relies on and does not enforce. The
 bench measures the loops of each run and prints the worst one, from the
 cycle in which the STORE is accepted to the cycle of the first beat, which is
-one less than the number of rows that the loop takes in the table. In the
+one less than the number of rows that the loop takes in the table, so the
+limit of 15 cycles is a count of 14. In ``test=loop`` a FETCH released while a
+SWEEP reaches its slice loses its first read to the SWEEP, which costs the loop
+2 cycles; 32 sweeps with three such loops each count at most 13 in the bench
+run bench-tb5 (commit 419d277). In the
 bench run main-bench-3 (commit 1c3227c) the worst measured loop is 12 cycles, in
 ``test=order`` (84 loops measured, 278 not, because the next FETCH or an
 operation before it had not yet reached the unit) and in ``test=loop`` (74
@@ -1322,7 +1326,7 @@ Budgets
        accepted to their last writeback beat, measured 7.12
    * - programmable-blend loop
      - 12 cycles planned (11 for the bottom row), 15 at full load, 15 allowed,
-       13 the worst measured
+       a count of 13 the worst measured (bench-tb5)
    * - tile sweep
      - 512 cycles, overlapped with the next tile
    * - south band
