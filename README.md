@@ -152,10 +152,9 @@ lock,design,bench,mutants` at the top and `--only lock,design,bench` at the
 slice), and the slice from synthesis through a placement without repair with
 the supply, floorplan and SLVT checks, the top's synthesis, and `signoff run
 --early` on the placed slice and the synthesized top. From an empty build
-folder and an empty HOME it took 18 minutes 21 seconds on five pinned cores
-while other runs shared the machine (commit dd6b383), most of it the mutant
-check, which caught 29 of 30 and 19 of 20 there with the testbench of
-1c3227c.
+folder and an empty HOME it took 14 minutes 29 seconds on five pinned cores
+while other runs shared the machine (commit 07a221a), most of it the mutant
+check.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each level,
 and then the project's own checks (`make own-checks`). Every part runs even
