@@ -54,12 +54,15 @@ gds-slice: final-slice sram
 SLICE_VIEW_ENV = LEVEL=rop_slice PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=build/rop_slice/views/rop_slice_views.sdc
 
 handoff-slice: final-slice
-	$(call stage,build/rop_slice/views/rop_slice.lef,build/rop_slice/final.odb.hash $(STAGES) constraints/rop_slice_func.sdc flow/rop_slice/handoff_views.tcl,\
+	$(call stage,build/rop_slice/views/rop_slice.lef,build/rop_slice/final.odb.hash $(STAGES) constraints/rop_slice_func.sdc flow/rop_slice/handoff_views.tcl flow/rop_slice/pin_clearance.py,\
 	  mkdir -p build/rop_slice/views && \
 	  grep -v '^set_driving_cell' constraints/rop_slice_func.sdc > build/rop_slice/views/rop_slice_views.sdc && \
 	  for corner in slow fast typical; do \
 	    $(SLICE_VIEW_ENV) STAGE_IN=final CORNER=$$corner $(OPENROAD_RUN) -log build/rop_slice/views_$$corner.log flow/rop_slice/handoff_views.tcl || exit 1; \
-	  done)
+	  done && \
+	  $(PINNED) $(OPENROAD) -python -no_splash -exit flow/rop_slice/pin_clearance.py build/rop_slice/final.odb \
+	    build/rop_slice/views/rop_slice_occupied.lef build/rop_slice/views/rop_slice.lef > build/rop_slice/views_pins.log 2>&1 && \
+	  tail -1 build/rop_slice/views_pins.log)
 
 signoff-slice: gds-slice handoff-slice
 	$(PINNED) signoff run signoff/rop_slice.toml -j $(NUM_CORES) --out build/signoff/rop_slice

@@ -72,7 +72,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $si_delay_cell -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name scan_hold_$si_delays -net_name scan_hold_$si_delays
+      -buffer_name scan_hold_$si_delays -net_name scan_hold_net_$si_delays
     incr si_delays
   }
   estimate_parasitics -placement

@@ -35,18 +35,18 @@ $grid addGridPatternX [$die xMin] [expr {([$die dx] + $step - 1) / $step}] $step
 $grid addGridPatternY [$die yMin] [expr {([$die dy] + $step - 1) / $step}] $step
 
 # Net names
-# The slices' tree and its balance delays (flow/rop/slice_tree.tcl) give each
-# buffer and its output net one name, which a Verilog netlist cannot hold in
-# one module, so such nets take a suffix here.
-set renamed 0
+# A Verilog netlist cannot hold an instance and a net of one name in one
+# module, and the stages name their nets apart from their buffers, so such a
+# pair stops the ECO before it writes a netlist-bound database.
+set clashes {}
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
   }
 }
-puts "$renamed nets renamed"
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share their name with an instance: [lrange $clashes 0 9]"
+}
 
 # Placement before the edits
 set before {}

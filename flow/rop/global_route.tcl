@@ -109,11 +109,25 @@ if {$clocked} {
   }
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  # Repair on the global route's parasitics reroutes the nets of every move
+  # (about four seconds a move here), and after the delay chains it took two
+  # hours to clear the last 895 endpoints (top-route-2). It is bounded to
+  # four passes here, and the ECO on extracted wires repairs what is left.
+  repair_timing -hold -hold_margin $hold_margin -max_passes 4 -verbose
   source flow/stages/vt_balance.tcl
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+  # Electrical repair again
+  # The first repair found 680 slew misses and mended them, but after setup
+  # repair, 9,022 hold delays, their legalisation and the incremental routes
+  # 326 pins broke the slew limit at the end of the stage (top-route-2).
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design_2.rpt
 
   # Antennas
   # The kit's technology LEF states no antenna rules and its library has no

@@ -43,11 +43,13 @@ if {[llength $divider] != 1 || [[lindex $divider 0] getNet] ne "NULL"} {
 # channel between the rows, a trunk buffer for each row, one for each pair
 # of slices, and a leaf buffer below each slice's clock pin. The leaves are
 # then balanced against each other by buffers ahead of the early ones.
+# Each buffer's output net takes the buffer's name with _net, since one
+# Verilog module cannot hold an instance and a net of one name.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 proc clock_buffer {name x y input} {
   global block buffer_master
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
@@ -216,7 +218,7 @@ for {set round 0} {$round < 12} {incr round} {
     lassign [[$block findInst slice_clock_leaf_$index] getLocation] x y
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta::find_pin slice_clock_leaf_$index/A] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name slice_clock_delay_$leaf_delays -net_name slice_clock_delay_$leaf_delays
+      -buffer_name slice_clock_delay_$leaf_delays -net_name slice_clock_delay_net_$leaf_delays
     incr leaf_delays
   }
   estimate_parasitics -placement
@@ -252,7 +254,7 @@ proc add_delay {count early} {
   for {set i 0} {$i < $count} {incr i} {
     set input [[lindex $loads 0] getNet]
     set buffer [odb::dbInst_create $block $master clock_balance_$delays]
-    set net [odb::dbNet_create $block clock_balance_$delays]
+    set net [odb::dbNet_create $block clock_balance_net_$delays]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
@@ -336,4 +338,13 @@ report_worst_slack -min -digits 1
 # trees again.
 detailed_placement
 check_placement -verbose
+set clashes {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share their name with an instance: [lrange $clashes 0 9]"
+}
 write_db $build/$::env(STAGE_OUT).odb

@@ -21,6 +21,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 write_timing_model -scene $corner -library_name rop_slice_$corner -cell_name rop_slice $views/rop_slice_$corner.lib
+# The abstract obstructs each occupied layer whole. On the pins' layer that
+# obstruction also covers the pins, so flow/rop_slice/pin_clearance.py then
+# opens a window round each pin with the slice's real shapes in it.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/rop_slice.lef
+  write_abstract_lef -bloat_occupied_layers $views/rop_slice_occupied.lef
 }
