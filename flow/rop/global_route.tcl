@@ -111,9 +111,10 @@ if {$clocked} {
   report_tns -min -digits 1
   # Repair on the global route's parasitics reroutes the nets of every move
   # (about four seconds a move here), and after the delay chains it took two
-  # hours to clear the last 895 endpoints (top-route-2). It is bounded to
-  # four passes here, and the ECO on extracted wires repairs what is left.
-  repair_timing -hold -hold_margin $hold_margin -max_passes 4 -verbose
+  # hours to clear the last 895 endpoints (top-route-2). A bound of four
+  # passes did not shorten it (top-route-3), so it is bounded to 200 of its
+  # iterations, and the ECO on extracted wires repairs what is left.
+  repair_timing -hold -hold_margin $hold_margin -max_iterations 200 -verbose
   source flow/stages/vt_balance.tcl
   global_route -start_incremental
   detailed_placement

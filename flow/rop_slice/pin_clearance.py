@@ -1,20 +1,13 @@
-# Clears the slice's signal pins in its abstract LEF.
+# Slice abstract: pins on M6 cleared of the whole-layer obstruction
 #
-# write_abstract_lef -bloat_occupied_layers writes one obstruction over the
-# whole of each occupied layer, and that obstruction covers the slice's own
-# pins on M6, so that the top's detailed router can reach no pin without a
-# short. This script keeps the whole-layer obstruction on every layer but the
-# pins' one. On the pins' layer it leaves a window of one routing pitch round
-# each signal pin, and inside the windows it puts back, as obstructions, the
-# slice's real shapes on that layer (wires, vias, special wires), less the
-# pin shapes themselves. Outside the windows the layer stays obstructed.
+# write_abstract_lef -bloat_occupied_layers obstructs the pins' layer whole,
+# pins included, so the top's router reaches no pin without a short. Here
+# each signal pin gets a window one pitch wide round it and round the M6
+# shapes of its own net there, which join the pin as more rectangles. An
+# obstruction that abuts a pin would break the end-of-line rule of every wire
+# that ends on it. Other shapes in a window stay obstructions.
 #
-# Usage (OpenROAD's Python):
 #   openroad -python -exit pin_clearance.py SLICE.odb IN.lef OUT.lef
-#
-# It fails when a pin lies on more than one layer, when a shape of another
-# net overlaps a pin, when a pin has no free part left, or when the LEF has
-# no OBS entry for the pins' layer.
 
 import sys
 
@@ -112,9 +105,11 @@ def main():
     dbu = block.getDbUnitsPerMicron()
 
     pins = []
+    pin_nets = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
+        pin_nets[bterm.getName()] = bterm.getNet().getName()
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 pins.append((bterm.getNet().getName(), box.getTechLayer().getName(),
@@ -148,15 +143,22 @@ def main():
                 while it.getNextShape(shape):
                     s = shape.shape
                     if s.isVia():
+                        # The via's own box on the pins' layer, placed by the
+                        # offset of its whole outline
                         via = s.getTechVia() or s.getVia()
-                        names = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
-                        if layer_name not in names:
-                            continue
-                    elif s.getTechLayer().getName() != layer_name:
-                        continue
-                    b = (s.xMin(), s.yMin(), s.xMax(), s.yMax())
-                    if in_window(b):
-                        shapes.append((net.getName(), b))
+                        cuts = list(via.getBoxes())
+                        x0 = s.xMin() - min(c.xMin() for c in cuts)
+                        y0 = s.yMin() - min(c.yMin() for c in cuts)
+                        boxes = [(x0 + c.xMin(), y0 + c.yMin(), x0 + c.xMax(), y0 + c.yMax())
+                                 for c in cuts
+                                 if c.getTechLayer() is not None and c.getTechLayer().getName() == layer_name]
+                    elif s.getTechLayer().getName() == layer_name:
+                        boxes = [(s.xMin(), s.yMin(), s.xMax(), s.yMax())]
+                    else:
+                        boxes = []
+                    for b in boxes:
+                        if in_window(b):
+                            shapes.append((net.getName(), b))
         for swire in net.getSWires():
             for sbox in swire.getWires():
                 if sbox.getTechLayer() is None or sbox.getTechLayer().getName() != layer_name:
@@ -177,12 +179,27 @@ def main():
             if snet != net and overlap(sbox, pbox):
                 fail(f"a shape of {snet} overlaps the pin of {net} at {pbox}")
 
+    # Shapes of a pin's own net that reach its window join the pin whole, and
+    # the window grows by one pitch round each of them.
+    window_of = {}
+    for (net, _, pbox), w in zip(pins, windows):
+        window_of.setdefault(net, []).append(w)
+    extensions = {}
+    others = []
+    for snet, sbox in shapes:
+        if any(overlap(sbox, w) for w in window_of.get(snet, [])):
+            extensions.setdefault(snet, []).append(sbox)
+        else:
+            others.append(sbox)
+    windows += [(b[0] - pitch, b[1] - pitch, b[2] + pitch, b[3] + pitch)
+                for boxes in extensions.values() for b in boxes]
     solids = []
-    for _, sbox in shapes:
+    for sbox in others:
         pieces = [sbox]
         for _, _, pbox in pins:
             pieces = [q for p in pieces for q in subtract(p, pbox)]
         solids += pieces
+    own_boxes = [b for boxes in extensions.values() for b in boxes]
 
     # Each pin keeps a free part: its own box is never an obstruction
     # (checked on the result below)
@@ -215,11 +232,39 @@ def main():
         for r in rects:
             if overlap(r, pbox):
                 fail(f"the result still obstructs the pin of {net} at {pbox}")
+    for net, boxes in extensions.items():
+        for b in boxes:
+            for r in rects:
+                if overlap(r, b):
+                    fail(f"the result obstructs a shape of {net} at {b}")
     new = [f"     RECT  {r[0] / dbu:g} {r[1] / dbu:g} {r[2] / dbu:g} {r[3] / dbu:g} ;" for r in rects]
     lines[layer_at + 1:layer_at + 2] = new
+
+    # Extra shapes of each pin, after its own rectangle
+    added = 0
+    k = 0
+    while k < obs_at:
+        words = lines[k].split()
+        if len(words) == 2 and words[0] == "PIN" and words[1] in pin_nets:
+            net = pin_nets[words[1]]
+            j = k
+            while not lines[j].strip().startswith("RECT"):
+                j += 1
+            indent = lines[j][:len(lines[j]) - len(lines[j].lstrip())]
+            extra = [f"{indent}RECT  {b[0] / dbu:g} {b[1] / dbu:g} {b[2] / dbu:g} {b[3] / dbu:g} ;"
+                     for b in extensions.get(net, [])]
+            lines[j + 1:j + 1] = extra
+            added += len(extra)
+            obs_at += len(extra)
+            k = j + 1 + len(extra)
+            continue
+        k += 1
+    if added != len(own_boxes):
+        fail(f"placed {added} of {len(own_boxes)} pin shapes in the LEF")
     open(lef_out, "w").write("\n".join(lines))
     print(f"pin_clearance: {len(pins)} signal pins on {layer_name}, windows of {pitch} dbu, "
-          f"{len(shapes)} own shapes in the windows, {len(rects)} obstruction rectangles on {layer_name}")
+          f"{len(shapes)} shapes in the windows, {added} of them added to their pins, "
+          f"{len(rects)} obstruction rectangles on {layer_name}")
 
 
 main()
