@@ -175,10 +175,20 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - none after 10 extra passes, 16% of M2-M6 kept
      - 1,100 (pass 7, stopped)
      - 118,299 cells, 55,850 logic cells, SLVT 15.1%, 211,031 um2 with the slices (79%)
+   * - `top-route-3`_
+     - 6033ead
+     - global route with repair (stage stopped after its report); probe routes of the slice's abstract
+     - -290.1 (global route)
+     - -132,238 (global route)
+     - -93.0 (global route)
+     - none, 16% of M2-M6 kept
+     - not run (probe first passes 25,244 and 23,624)
+     - 117,693 cells, 55,850 logic cells, SLVT 15.5%, 211,041 um2 with the slices (79%)
 
 .. _top-probe-1: top-probe-1.rst
 .. _top-route-1: top-route-1.rst
 .. _top-route-2: top-route-2.rst
+.. _top-route-3: top-route-3.rst
 .. _top-probe-3: top-probe-3.rst
 .. _top-probe-2: top-probe-2.rst
 .. _top-place-3: top-place-3.rst

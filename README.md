@@ -23,31 +23,37 @@ RTL and stage scripts are unchanged since, so its stages are up to date.
 
 The top `rop` is not signed off. On the RTL of commit 6033ead it is placed
 and stitched, its tree stage finishes (record top-route-1), and its global
-route after the tree has no overflow and is saved with its repair (record
-top-route-2). The global route now keeps 16% of M2 to M6 for the detailed
-router instead of 25%. With 25% the passes that cleared the overflow detoured
-nets through the band, one net of the slices' tree among them, and setup and
-hold missed by 1.5 ns (top-route-1). After the global route the top misses
-setup by 301.6 ps (TNS -136.4 ns) and hold by 31.6 ps (TNS -0.2 ns), and 326
-pins break the slew limit, on the global route's parasitics. The worst paths
-show where the misses come from (top-probe-3, top-route-2): on-chip variation
-over about 690 ps of insertion delay, the tile-state registers in the row
-channel that drive all eight slices, round trips across the band into
-clock-gate enables, and trees that are balanced at SS on placement estimates
-but not at FF or on the routed clock nets. These call for changes to the
-trees and the RTL, so RTL freeze has not been declared. The own scan-shift check
-passed through all 36 chains of the top on a netlist written from the tree
-stage's database (top-route-2). The top's detailed route on this global
-route was stopped in its 8th pass at 1,100 violations, most of them at the
-slices' south edges, where the slice's abstract LEF covers its own pins with
-its obstruction (top-route-2). The abstract must be written again, which
-reruns the top from its floorplan. The top has no GDS or sign-off run yet.
+route after the tree has no overflow (records top-route-2 and top-route-3).
+Its detailed route has not yet finished. In top-route-2 it stalled at 1,100
+violations at the slices' south edges, because the slice's abstract LEF
+covered the slice's own M6 pins with its whole-layer obstruction. The
+hand-off now clears the pins (`flow/rop_slice/pin_clearance.py`, commits
+efaa814 and 8e40842). In the first pass of probe routes with two earlier
+versions of that abstract, the slice-edge violations fell from 4,249 to
+2,719 once the pins' own stubs joined the pins, and the end-of-line
+misses against the slice went. The present version has not been routed, and
+whether the slice edges clear in later passes is not known. The new abstract
+reruns the top from its floorplan. The top-route-3 global route (commit efaa814) misses
+setup by 290.1 ps (TNS -132.2 ns) and hold by 93.0 ps (TNS -5.0 ns) on its
+parasitics, and 100 pins break the slew limit. Its worst paths are the
+clock-gate enables of the halves' output registers, a round trip from a half
+to the merge at the middle of the band and back into its pop (-290.1 ps),
+distributor registers that miss setup and hold at once (-274.4 ps), and
+registers in and near the row channel that the top's tree clocks up to 136 ps
+after the mean of its free registers (top-route-3). These call for changes to the trees and the RTL, so
+RTL freeze has not been declared. Clock-gate clones and a shorter buffer
+distance in the top's tree were probed and not taken (top-route-3). The own
+scan-shift check passed through all 36 chains of the top on a netlist
+written from the tree stage's database (top-route-2). The top has no GDS or
+sign-off run yet.
 
 The figures below come from slice-route-2 and its sign-off run (the slice),
 from top-place-6 (RTL of 34e313b), top-probe-1 to top-probe-3 (trial trees,
 global routes and repairs), top-route-1 (the top's stages at commit cafa1a8
 and later, RTL of 6033ead) and top-route-2 (the top's global route at commit
-f8c1fc4, RTL of 6033ead), from the bench runs bench-tb5 (RTL of 6033ead,
+f8c1fc4, RTL of 6033ead) and top-route-3 (the top from its floorplan at
+commit efaa814, RTL of 6033ead, with probes of the slice's abstract and the
+top's tree), from the bench runs bench-tb5 (RTL of 6033ead,
 testbench of 419d277) and bench-tb6 (testbench of 41207e0), from the mutant
 runs mutants-4 (top, commit e9d21b4), mutants-5 (top, commit 0182201),
 mutants-6 (top, commit 41207e0) and slice-mutants-5 (slice, commit 419d277),
@@ -57,7 +63,7 @@ from coverage-3 (top, commit 41207e0), and from the top's synthesis at
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
-| core clock at SS, top | 909 ps | WNS -33.8 ps after placement (ideal clock); after the tree stage -202.6 ps setup (TNS -42.6 ns), hold +4.8 ps on placement estimates; after global route -301.6 ps setup (TNS -136.4 ns), hold -31.6 ps on its parasitics (open) | top-route-1, top-route-2 |
+| core clock at SS, top | 909 ps | WNS -33.8 ps after placement (ideal clock); after the tree stage -202.6 ps setup (TNS -42.6 ns), hold +4.8 ps on placement estimates; after global route -290.1 ps setup (TNS -132.2 ns), hold -93.0 ps (TNS -5.0 ns) on its parasitics (open) | top-route-1, top-route-3 |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
 | shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc and constrained pass at the slice | slice-route-2 |
 | SLVT share | at most 35% | slice 30.1%, top 21.4% | slice-place-4, top placement at 6033ead |
@@ -65,7 +71,7 @@ from coverage-3 (top, commit 41207e0), and from the top's synthesis at
 | channels between slices | at most 12 um | 9.966 to 10.030 um | own floorplan check on the top placed at commit 81ac9e3 |
 | slice DRC and LVS | no class beyond a stock block's | DRC and LVS pass | slice-route-2 sign-off |
 | static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top not run | slice-route-2 sign-off |
-| top global route | no overflow | none after the tree of 6033ead with 16% of M2 to M6 kept (10 extra passes, 1,773,195 um); with 25% kept, none after 44 extra passes, whose detours missed setup and hold by 1.5 ns | top-route-1, top-route-2 |
+| top global route | no overflow | none after the tree of 6033ead with 16% of M2 to M6 kept (10 extra passes, 1,773,195 um); with 25% kept, none after 44 extra passes, whose detours missed setup and hold by 1.5 ns | top-route-1, top-route-2, top-route-3 |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
 | sustained blend rate | at least 7.0 samples per cycle | 7.12 | bench `test=workload`, bench-tb5 |
 | programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | worst count 13 (14 cycles) | bench `test=loop`, bench-tb5 |
@@ -185,8 +191,8 @@ lock,design,bench,mutants` at the top and `--only lock,design,bench` at the
 slice), and the slice from synthesis through a placement without repair with
 the supply, floorplan and SLVT checks, the top's synthesis, and `signoff run
 --early` on the placed slice and the synthesized top. From an empty build
-folder and an empty HOME it took 12 minutes 53 seconds on five pinned cores
-while other runs shared the machine (commit cafa1a8), most of it the mutant
+folder and an empty HOME it took 15 minutes 8 seconds on five pinned cores
+while other runs shared the machine (commit efaa814), most of it the mutant
 check.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each level,
