@@ -191,7 +191,23 @@ obstruction rectangles on M6)::
 
     pin_clearance: 414 signal pins on M6, windows of 64 dbu, 829 shapes in the windows, 829 of them added to their pins, 3 obstruction rectangles on M6
 
-That version has not been routed. The first version was stopped in its third
-pass and the second in its third pass, so neither shows whether the slice
-edges clear later. The old abstract's route of top-route-2 has no report of
-its first pass to compare with.
+That version has not been routed. The first probe was stopped in its third
+pass. The second finished its third pass with 20,878 violations (top-route-2:
+19,221 after its third pass), and its slice-edge violations did not fall
+(2,813, of them 1,005 end-of-line keep-outs from net to net on M6 and 345 rect
+only), so with that version they do not clear with more passes. Part of the
+end-of-line misses may come from the same via outlines, which stood 11 nm
+above and below the pins' row, but that has not been shown. The old
+abstract's route of top-route-2 has no report of its first pass to compare
+with.
+
+With the present abstract
+-------------------------
+
+At the end of the session the top's stages ran again from the hand-off
+through the tree stage with the abstract of commit 8e40842 (``make
+stitch-top``, then ``make tree-top``). The slice's views and the placement
+changed with it: after placement WNS -2.4 ps and hold -13.6 ps (SLVT 21.3%),
+against -33.8 and -14.7 ps, and after the tree stage -148.9 ps setup and
+-273.1 ps hold on placement estimates, against -204.4 and -344.4 ps. The
+tree's repair, the global route and the detailed route have not run on it.

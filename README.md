@@ -31,8 +31,9 @@ hand-off now clears the pins (`flow/rop_slice/pin_clearance.py`, commits
 efaa814 and 8e40842). In the first pass of probe routes with two earlier
 versions of that abstract, the slice-edge violations fell from 4,249 to
 2,719 once the pins' own stubs joined the pins, and the end-of-line
-misses against the slice went. The present version has not been routed, and
-whether the slice edges clear in later passes is not known. The new abstract
+misses against the slice went, but in the third pass they had not fallen
+(2,813). The present version leaves out the vias' outlines, which caused 345
+of them, and has not been routed. The new abstract
 reruns the top from its floorplan. The top-route-3 global route (commit efaa814) misses
 setup by 290.1 ps (TNS -132.2 ns) and hold by 93.0 ps (TNS -5.0 ns) on its
 parasitics, and 100 pins break the slew limit. Its worst paths are the
