@@ -33,8 +33,9 @@ versions of that abstract, the slice-edge violations fell from 4,249 to
 2,719 once the pins' own stubs joined the pins, and the end-of-line
 misses against the slice went, but in the third pass they had not fallen
 (2,813). The present version leaves out the vias' outlines, which caused 345
-of them, and has not been routed. The new abstract
-reruns the top from its floorplan. The top-route-3 global route (commit efaa814) misses
+of them, and has not been routed. With it the top's stages ran again through
+the tree stage (-148.9 ps setup, -273.1 ps hold on placement estimates,
+top-route-3). The top-route-3 global route (commit efaa814) misses
 setup by 290.1 ps (TNS -132.2 ns) and hold by 93.0 ps (TNS -5.0 ns) on its
 parasitics, and 100 pins break the slew limit. Its worst paths are the
 clock-gate enables of the halves' output registers, a round trip from a half
