@@ -76,7 +76,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # the worst 1% of the endpoints, then a faster threshold voltage on the
 # critical cells.
 repair_timing -setup -setup_margin 5 -repair_tns 1 -max_iterations 3 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+# Hold repair is bounded as in the global route, where an unbounded repair
+# of the top took more than two hours (top-route-3).
+repair_timing -hold -hold_margin 8 -max_iterations 200 -verbose
 puts "after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
