@@ -51,7 +51,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 STAGES = flow/stages/load.tcl flow/stages/cell_counts.tcl
 
 .PHONY: all slice top sram synth-slice floorplan-slice scan-slice grid-slice place-slice \
-        synth-top synth-report-top floorplan-top scan-top grid-top place-top early-slice early-top cases model
+        synth-top synth-report-top floorplan-top scan-top grid-top bump-sources place-top early-slice early-top \
+        cases model
 
 all: place-slice place-top
 
@@ -135,6 +136,15 @@ grid-top: scan-top
 	$(call stage,build/rop/grid.odb,build/rop/scan.odb.hash $(STAGES) flow/rop/grid.tcl,\
 	  $(TOP_ENV) STAGE_IN=scan STAGE_OUT=grid $(OPENROAD_RUN) -log build/rop/grid.log flow/rop/grid.tcl)
 
+# Bump sources
+# Sign-off feeds the top's grid at the bumps of flow/rop/bump_plan.toml. The
+# fragment is committed, so that sign-off reads no build file for it, and must
+# be written again whenever the grid or the plan changes.
+BUMP_SOURCES = $(PINNED) $(OPENROAD) -python -no_init -no_splash scripts/bump_sources.py
+
+bump-sources: grid-top
+	$(BUMP_SOURCES) --db build/rop/grid.odb --plan flow/rop/bump_plan.toml --out signoff/rop_bumps.toml
+
 place-top: grid-top
 	$(call stage,build/rop/place.odb,build/rop/grid.odb.hash $(STAGES) flow/stages/place.tcl flow/stages/vt_balance.tcl flow/stages/report.tcl flow/rop/channel_stages.tcl,\
 	  $(TOP_ENV) STAGE_IN=grid STAGE_OUT=place $(OPENROAD_RUN) -log build/rop/place.log flow/stages/place.tcl)
@@ -170,7 +180,7 @@ signoff: gds-slice handoff-slice gds-top
 own-checks:
 	status=0; \
 	$(MAKE) -k check-floorplan-slice check-floorplan-top check-slvt-slice check-slvt-top \
-	  check-supply-slice check-supply-top check-loop-bound x-check one-minus-mutant || status=1; \
+	  check-supply-slice check-supply-top check-bump-sources check-loop-bound x-check one-minus-mutant || status=1; \
 	$(MAKE) -k flat-timing scan-shift LEVEL=rop_slice || status=1; \
 	$(MAKE) -k flat-timing scan-shift LEVEL=rop || status=1; \
 	exit $$status

@@ -1078,15 +1078,71 @@ Power grid
 The slice grid uses M1 and M2 rails with M5 and M6 straps and has its power
 pins on M6. Each SRAM has its supply on M4 stripes above its pin band, which
 the slice's M5 straps join, while the M6 straps pass over it. The band and the
-north strip use the same rails and straps as the slice. The top
-adds M7 straps that join the slices' M6, and an M8 and M9 mesh. The M9 straps
-are the top's supply pins, on which the chip's bumps land, and sign-off feeds
-the grid over them. That is kinder than feeding it at single bump sites, so the
-top's drop figure is a lower bound until the bump plan is known. The static IR drop limit
-of 3% per rail is shared out as 1% inside the slice (6.3 mV at 0.63 V) and 2%
-in the top grid (12.6 mV), since the drops of the two levels add. Each SRAM is
-taken at 1.5 mW, which is 6 mW per slice and 48 mW for the unit. The logic's
-power comes from the activity of the bench's workload run.
+north strip use the same rails and straps as the slice. The top adds M7 straps
+that join the slices' M6, and an M8 and M9 mesh. Both mesh layers repeat at
+21.6 um, and each pitch holds a VSS and a VDD strap, 1.6 um wide with their
+centres 3.2 um apart. The M9 straps are the top's supply pins, and the chip's
+bumps land on them.
+
+The static IR drop limit of 3% per rail is shared out as 1% inside the slice
+(6.3 mV at 0.63 V) and 2% in the top grid (12.6 mV), since the drops of the two
+levels add. Each SRAM is taken at 1.5 mW, which is 6 mW per slice and 48 mW
+for the unit. The logic's power comes from the activity of the bench's
+workload run.
+
+Bumps
+~~~~~
+
+The top is fed from a regular flip-chip array with VDD and VSS alternating
+along every row and every column, as in a checkerboard. The pitch is twice the
+mesh pitch, so every bump meets the same strap pattern. A column stands midway
+between the VSS and VDD M9 straps of every second strap pair, and a row midway
+between the VSS and VDD M8 straps of every second pair. Each pad therefore
+covers one strap of each net on both layers, and the M8 to M9 crossing of its
+own net. The first bump, in the south-west corner, is on VDD, and every pad
+lies inside the die of the present floorplan (733.5 x 366.7 um, top-place-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - bump pitch, both directions
+     - 43.2 um
+   * - pad
+     - 16 x 16 um
+   * - first bump centre
+     - (28.064, 28.280) um
+   * - array
+     - 17 columns by 8 rows, 136 bumps
+   * - bumps per net
+     - 68 on VDD, 68 on VSS
+   * - nearest bumps of one net
+     - 61.1 um (diagonal)
+   * - source points
+     - 8 per bump, 544 per net
+
+We chose a fine pitch of the kind used for micro-bumps because M9 is thin, so
+the top's drop grows quickly with the distance from a load to the nearest bump
+of its rail. The eight slices alone draw 197 mW in the workload at TT
+(slice-route-2, 24.59 mW each), which is about 2.9 mW for each bump of a rail.
+
+Sign-off feeds the top's grid at these sites. Each bump gives it eight source
+points on the centre line of its own net's M9 strap, 2 um apart along the part
+of the strap under the pad. A single point would draw the pad's whole current
+through one node of the thin M9 and overstate the drop. The bump plan is kept
+in ``flow/rop/bump_plan.toml``. ``scripts/bump_sources.py`` (``make
+bump-sources``) reads it with the M9 straps of the top's grid database and
+writes ``signoff/rop_bumps.toml``, which the top's sign-off configuration
+includes. That file is committed, so sign-off reads nothing from the build for
+it. The generator fails, and writes nothing, when a bump lands on no M9 strap
+of its net, when a pad leaves the die, or when the M9 straps are not the
+upright 1.6 um straps at 21.6 um that the plan expects. ``make
+check-bump-sources`` writes the file again from the grid and compares it with
+the committed one, and ``make bump-sources-case`` runs the two bad plans in
+``tests/cases/checks``. The top's drop has not been computed, because the top
+is not routed.
 
 Routing layers
 --------------

@@ -40,6 +40,43 @@ check-supply-slice:
 check-supply-top:
 	DB=$(TOP_DB) $(CHECK_OPENROAD) scripts/check_supply.tcl
 
+# Bump sources
+# The committed fragment must equal one written afresh from the top's grid, and
+# the generator must fail on each bad plan in tests/cases/checks.
+.PHONY: check-bump-sources bump-sources-case
+BUMP_GENERATOR = $(OPENROAD) -python -no_init -no_splash scripts/bump_sources.py
+TOP_GRID_DB ?= build/rop/grid.odb
+BUMP_FRAGMENT ?= signoff/rop_bumps.toml
+BUMP_CASES = off_strap wide_straps
+BUMP_CASE_DIR = build/bump_sources_case
+
+check-bump-sources:
+	@mkdir -p build/rop/checks
+	@rm -f build/rop/checks/rop_bumps.toml
+	$(BUMP_GENERATOR) --db $(TOP_GRID_DB) --plan flow/rop/bump_plan.toml --out build/rop/checks/rop_bumps.toml
+	@if cmp -s build/rop/checks/rop_bumps.toml $(BUMP_FRAGMENT); then \
+	  echo "PASS bump_sources: $(BUMP_FRAGMENT) matches $(TOP_GRID_DB)"; \
+	else \
+	  echo "FAIL bump_sources: $(BUMP_FRAGMENT) differs from the one written from $(TOP_GRID_DB)"; exit 1; \
+	fi
+
+bump-sources-case:
+	@mkdir -p $(BUMP_CASE_DIR)
+	@failed=0; \
+	for name in $(BUMP_CASES); do \
+	  log=$(BUMP_CASE_DIR)/$$name.log; out=$(BUMP_CASE_DIR)/$$name.toml; rm -f $$out; \
+	  $(BUMP_GENERATOR) --db $(TOP_GRID_DB) --plan tests/cases/checks/bump_plan_$$name.toml --out $$out > $$log 2>&1 \
+	    && outcome=passes || outcome=fails; \
+	  if [ $$outcome = fails ] && [ ! -e $$out ] && grep -q '^FAIL bump_sources: ' $$log; then \
+	    echo "PASS bump_sources_case $$name: the generator fails and writes nothing"; \
+	  else \
+	    echo "FAIL bump_sources_case $$name: the generator $$outcome, expected a failure with a FAIL line, see $$log"; \
+	    failed=1; \
+	  fi; \
+	  grep -m 2 '^FAIL bump_sources: ' $$log | sed 's/^/  /'; \
+	done; \
+	test $$failed -eq 0
+
 # Programmable-blend loop bound, from the bench logs of the top's sign-off run
 .PHONY: check-loop-bound
 LOOP_LOGS ?= build/signoff/rop/bench/run.test=loop.log

@@ -1,4 +1,4 @@
-include = "signoff/rop.limits.toml"
+include = ["signoff/rop.limits.toml", "signoff/rop_bumps.toml"]
 design = "design.json"
 
 [files]

@@ -113,9 +113,10 @@ loops that meet a SWEEP in `test=loop`, each seen failing on the mutated
 design. Survivor 100 is argued equivalent (an entry's urgent bit is read only
 while the entry is busy and released, and allocation clears it), and 8 (the
 resolve data left out of reset) changes only the slice's resolve data pin while
-its valid is low, which the top never loads. Neither argument is a proof. The
-top's drop figure, once measured, is a lower bound, because the grid is fed
-over the whole of its M9 straps.
+its valid is low, which the top never loads. Neither argument is a proof.
+Sign-off feeds the top's grid at the 136 bumps that the specification places,
+68 on each rail, and the top's drop has not been computed, because the top is
+not routed.
 
 The own checks give, on the routed slice of slice-route-1 (the same RTL and
 placement): flat timing passes in every mode and corner (func SS setup
