@@ -1,5 +1,8 @@
 include = ["signoff/rop.limits.toml", "signoff/rop_bumps.toml"]
 design = "design.json"
+# The top holds about 113,000 cells and eight blocks, so every tool gets
+# four times its time-out.
+patience = 4
 
 [files]
 synth = "build/rop/synth.v"
