@@ -37,12 +37,8 @@ stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop and stitches the top's four chains and the slices' 32"
 
 # Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_aresetn"]
-modes = ["func"]
-reason = "both resets assert asynchronously and release through the two-flop synchronizers of rop_reset_sync"
-
+# The divider's synchronizer comes first, since the reset entry would
+# otherwise take every crossing from rst_n.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
@@ -51,7 +47,32 @@ modes = ["func"]
 reason = "the divider takes the core reset through a plain two-flop synchronizer on clk"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through the two-flop synchronizers of rop_reset_sync"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "the tester holds both resets inactive while it shifts"
+
+# Scan inputs in func
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+modes = ["func"]
+reason = "with scan_en at 0 the scan inputs reach only SI pins, which the flops do not select, so they carry no function in func and are timed in shift"
+
+# Register port bits without a function
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within a word selects nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register block answers OKAY or SLVERR only, and bit 0 is 0 in both"
