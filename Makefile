@@ -52,7 +52,7 @@ STAGES = flow/stages/load.tcl flow/stages/cell_counts.tcl
 
 .PHONY: all slice top sram synth-slice floorplan-slice scan-slice grid-slice place-slice \
         synth-top synth-report-top floorplan-top scan-top grid-top bump-sources place-top early-slice early-top \
-        cases model
+        cases model picture
 
 all: place-slice place-top
 
@@ -160,6 +160,13 @@ cases:
 
 model:
 	$(MAKE) -C model/murphi model
+
+# Layout picture of a stage's database for runs/, e.g.
+# make picture LEVEL=rop STAGE=final PICTURE=runs/top_route.png
+RESOLUTION ?= 0.5
+picture:
+	LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(if $(filter rop,$(LEVEL)),flow/rop/tree_func.sdc,constraints/rop_slice_func.sdc) \
+	  STAGE_IN=$(STAGE) RESOLUTION=$(RESOLUTION) PICTURE=$(PICTURE) $(OPENROAD_RUN) flow/stages/picture.tcl
 
 # Own checks of the placed levels, and of the routed ones
 include scripts/checks.mk
