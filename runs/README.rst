@@ -184,11 +184,31 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - none, 16% of M2-M6 kept
      - not run (probe first passes 25,244 and 23,624)
      - 117,693 cells, 55,850 logic cells, SLVT 15.5%, 211,041 um2 with the slices (79%)
+   * - `top-route-4`_
+     - 6033ead
+     - first full pass: detailed route of nine passes, final database and GDS, sign-off in groups; no ECO
+     - -568.7 (extracted)
+     - -195,101 (extracted)
+     - -74.8 (extracted)
+     - none, 16% of M2-M6 kept
+     - 1,400 (router), 1,332 under the M7 straps at the slice edges
+     - 113,289 cells, SLVT 15.7%, 210,775 um2 with the slices (79%)
+   * - `top-route-5`_
+     - 1749fb7
+     - global route with the ring register, the slew limit, the M7 cuts and the balanced trees
+     - -405.0 (global route)
+     - -45,195 (global route)
+     - -80.8 (global route)
+     - none, 16% of M2-M6 kept
+     - not run
+     - 110,066 cells, 55,798 logic cells, SLVT 16.9%
 
 .. _top-probe-1: top-probe-1.rst
 .. _top-route-1: top-route-1.rst
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
+.. _top-route-4: top-route-4.rst
+.. _top-route-5: top-route-5.rst
 .. _top-probe-3: top-probe-3.rst
 .. _top-probe-2: top-probe-2.rst
 .. _top-place-3: top-place-3.rst

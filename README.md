@@ -8,11 +8,12 @@ tile resolves the samples and writes the tile toward L2. The top level `rop`
 holds eight copies of the hardened partition `rop_slice`. The kit is ASAP7 and
 the core clock runs at 1.1 GHz at SS, 0.63 V, 100 C.
 
-![placed top](runs/top_place.png)
+![routed top](runs/top_route.png)
 
-The picture is the placed top of run top-place-5: two rows of four slices, the
-south band with the port logic, the crossbars, resolve and writeback, and the
-thin north strip.
+The picture is the routed top of run top-route-4 without its supply nets: two
+rows of four slices, the south band with the port logic, the crossbars,
+resolve and writeback, and the row channel between the slices, which M7
+reaches over the bottom row.
 
 ## Status
 
@@ -21,33 +22,30 @@ it ended in SIGNOFF PASS (run slice-route-2, RTL of commit 83cea82, flow of
 commit d89d428, record in `runs/signoff.csv` since commit 6c1554d). The slice's
 RTL and stage scripts are unchanged since, so its stages are up to date.
 
-The top `rop` is not signed off. On the RTL of commit 6033ead it is placed
-and stitched, its tree stage finishes (record top-route-1), and its global
-route after the tree has no overflow (records top-route-2 and top-route-3).
-Its detailed route has not yet finished. In top-route-2 it stalled at 1,100
-violations at the slices' south edges, because the slice's abstract LEF
-covered the slice's own M6 pins with its whole-layer obstruction. The
-hand-off now clears the pins (`flow/rop_slice/pin_clearance.py`, commits
-efaa814 and 8e40842). In the first pass of probe routes with two earlier
-versions of that abstract, the slice-edge violations fell from 4,249 to
-2,719 once the pins' own stubs joined the pins, and the end-of-line
-misses against the slice went, but in the third pass they had not fallen
-(2,813). The present version leaves out the vias' outlines, which caused 345
-of them, and has not been routed. With it the top's stages ran again through
-the tree stage (-148.9 ps setup, -273.1 ps hold on placement estimates,
-top-route-3). The top-route-3 global route (commit efaa814) misses
-setup by 290.1 ps (TNS -132.2 ns) and hold by 93.0 ps (TNS -5.0 ns) on its
-parasitics, and 100 pins break the slew limit. Its worst paths are the
-clock-gate enables of the halves' output registers, a round trip from a half
-to the merge at the middle of the band and back into its pop (-290.1 ps),
-distributor registers that miss setup and hold at once (-274.4 ps), and
-registers in and near the row channel that the top's tree clocks up to 136 ps
-after the mean of its free registers (top-route-3). These call for changes to the trees and the RTL, so
-RTL freeze has not been declared. Clock-gate clones and a shorter buffer
-distance in the top's tree were probed and not taken (top-route-3). The own
-scan-shift check passed through all 36 chains of the top on a netlist
-written from the tree stage's database (top-route-2). The top has no GDS or
-sign-off run yet.
+The top `rop` is not signed off. Its first full pass (record top-route-4,
+RTL of commit 6033ead, flow of commit 673282d) took it from the tree's repair
+through the global route and a detailed route of nine passes to a final
+database and GDS, and the `signoff` command ran on it in groups. The ECO
+stage did not run. The detailed route ends with 1,400 violations, 1,332 of
+them at the slices' south edges under the top's M7 strap pairs, which keep
+the router from dropping onto the slices' M6 pins below them. On the
+extracted wires setup misses by 568.7 ps (TNS -195.1 ns) and hold by 74.8 ps
+(TNS -4.3 ns). The worst paths end on the top row's tile-state pins, whose
+nets the electrical repair never buffered because the slice's views give
+its inputs no transition limit (a slew of 3.4 ns on the global route).
+
+Changes made after top-route-4, for the next run, have not been routed: a ring output register in the crossbar's halves
+whose clock-gate enables never take the pop, a transition limit of 320 ps on
+every pin of the top, M7 straps cut over the slices' pin rows, the top's
+trees balanced on the global route (the registers above the band on their
+own root, the slices' branches in the row channel), and a tile release that
+takes the slices' flags through a register. With all but the last, the top's
+stages ran through the global route (top-route-5): setup -405.0 ps (TNS
+-45.2 ns) and hold -80.8 ps against -836.0 ps (TNS -130.0 ns) and -20.8 ps in
+top-route-4, with the worst paths on the tile state of the bottom row's far
+slices, which has no register stage between the tile controller and the
+slices. With the registered tile release as well, the top places at -0.4 ps
+(TNS -0.8 ps, top-route-5). RTL freeze has not been declared.
 
 The figures below come from slice-route-2 and its sign-off run (the slice),
 from top-place-6 (RTL of 34e313b), top-probe-1 to top-probe-3 (trial trees,
@@ -55,7 +53,9 @@ global routes and repairs), top-route-1 (the top's stages at commit cafa1a8
 and later, RTL of 6033ead) and top-route-2 (the top's global route at commit
 f8c1fc4, RTL of 6033ead) and top-route-3 (the top from its floorplan at
 commit efaa814, RTL of 6033ead, with probes of the slice's abstract and the
-top's tree), from the bench runs bench-tb5 (RTL of 6033ead,
+top's tree), top-route-4 (the top's first full pass and its sign-off in
+groups, flow of commit 673282d, RTL of 6033ead) and top-route-5 (the next
+run's changes through the global route, RTL of 1749fb7), from the bench runs bench-tb5 (RTL of 6033ead,
 testbench of 419d277) and bench-tb6 (testbench of 41207e0), from the mutant
 runs mutants-4 (top, commit e9d21b4), mutants-5 (top, commit 0182201),
 mutants-6 (top, commit 41207e0) and slice-mutants-5 (slice, commit 419d277),
@@ -65,29 +65,33 @@ from coverage-3 (top, commit 41207e0), and from the top's synthesis at
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
-| core clock at SS, top | 909 ps | WNS -33.8 ps after placement (ideal clock); after the tree stage -202.6 ps setup (TNS -42.6 ns), hold +4.8 ps on placement estimates; after global route -290.1 ps setup (TNS -132.2 ns), hold -93.0 ps (TNS -5.0 ns) on its parasitics (open) | top-route-1, top-route-3 |
+| core clock at SS, top | 909 ps | first full pass, no ECO: setup -568.7 ps (TNS -195.1 ns), hold -74.8 ps (TNS -4.3 ns) on extracted wires (open); the next run's global route -405.0 ps (TNS -45.2 ns), hold -80.8 ps | top-route-4, top-route-5 |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
 | shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc and constrained pass at the slice | slice-route-2 |
-| SLVT share | at most 35% | slice 30.1%, top 21.4% | slice-place-4, top placement at 6033ead |
+| SLVT share | at most 35% | slice 30.1%, top 15.7% | slice-place-4, top-route-4 global route |
 | slice utilization | 54% | 48.6% placed, 54.3% with the planned 15% growth, 54% routed | slice-place-4, slice-route-2 |
 | channels between slices | at most 12 um | 9.966 to 10.030 um | own floorplan check on the top placed at commit 81ac9e3 |
 | slice DRC and LVS | no class beyond a stock block's | DRC and LVS pass | slice-route-2 sign-off |
-| static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top not run | slice-route-2 sign-off |
-| top global route | no overflow | none after the tree of 6033ead with 16% of M2 to M6 kept (10 extra passes, 1,773,195 um); with 25% kept, none after 44 extra passes, whose detours missed setup and hold by 1.5 ns | top-route-1, top-route-2, top-route-3 |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top 2.29% (VDD), 6.39% (VSS) fed at 136 bumps (open) | slice-route-2 sign-off, top-route-4 sign-off |
+| top global route | no overflow | none with 16% of M2 to M6 kept; with 25% kept, none after 44 extra passes, whose detours missed setup and hold by 1.5 ns | top-route-1 to top-route-5 |
+| top detailed route | no violation | 1,400 after nine passes, 1,332 of them under the M7 straps at the slices' pins (open) | top-route-4 |
+| top DRC and LVS | no class beyond a stock block's | DRC_ROW; LVS 122 shorts, those of the detailed route (open) | top-route-4 sign-off |
+| top power | none | 228.3 mW at TT on the workload, 196.7 mW of it in the slices | top-route-4 sign-off |
+| gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass | top-route-4 sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
 | sustained blend rate | at least 7.0 samples per cycle | 7.12 | bench `test=workload`, bench-tb5 |
 | programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | worst count 13 (14 cycles) | bench `test=loop`, bench-tb5 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.7% branches (slice); 99.66% lines, 99.63% branches (top, commit 41207e0) | slice-route-2 sign-off, coverage-3 |
 | slice size | 54,000 cells planned, 1.5x ceiling | 58,789 cells, buffers and ties aside | slice-route-2 sign-off |
-| top size | 32,000 cells planned, 1.5x ceiling (48,000) | 55,767 logic cells (open) | top synthesis at 6033ead |
+| top size | 32,000 cells planned, 1.5x ceiling (48,000) | 62,316 cells, buffers and ties aside (open) | top-route-4 sign-off (synthesis of 6033ead) |
 | mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (survivors 4 and 92, shown equivalent) | mutants-5 (commit 0182201), mutants-6 (commit 41207e0) |
 | mutants, slice | as at the top | 29 of 30, 19 of 20 | slice-mutants-5 |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
-and in the run records. The largest are the top's size, which stays over its
-ceiling after three reductions (the aligned resolve sum, the bottom row fed
-straight from the band and one shared tile-state stage), the top's timing after
-its clock tree, and the top's routing and sign-off.
+and in the run records. The largest are the top's timing, its detailed route
+at the slices' pins, its drop, and its size, which stays over its ceiling
+after three reductions (the aligned resolve sum, the bottom row fed straight
+from the band and one shared tile-state stage for the top row).
 
 Mutants that the bars allow but no test catches yet: at the top, numbers 92 and
 4 of mutants-4. Number 92 leaves slice 4's request-buffer count out of the core
