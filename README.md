@@ -225,7 +225,8 @@ Other targets: `make place-slice`, `make place-top` (with every stage before
 them), `make signoff-slice` (the slice through stitching, the tree, routing, the
 ECO stage, GDS and hand-off views, then `signoff run` on it), `make gds-top`
 and `make signoff-top` (the same for the top, which reads the slice's hand-off
-views), `make model` (the Murphi models, outside CI, about 2 minutes) and `make
+views), `make picture LEVEL=rop STAGE=final PICTURE=FILE` (a stage's layout
+without its supply nets), `make model` (the Murphi models, outside CI, about 2 minutes) and `make
 cases` (regenerates `tests/cases/`). Every stage is redone when the content of
 its inputs changes. `build/` holds all results and is not part of the
 repository. Runs use eight threads pinned with `taskset`; the thread count is
