@@ -51,7 +51,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 STAGES = flow/stages/load.tcl flow/stages/cell_counts.tcl
 
 .PHONY: all slice top sram synth-slice floorplan-slice scan-slice grid-slice place-slice \
-        synth-top synth-report-top floorplan-top scan-top grid-top place-top early-slice early-top cases model
+        synth-top synth-report-top floorplan-top scan-top grid-top place-top early-slice early-top cases model \
+        pipe-proof
 
 all: place-slice place-top
 
@@ -150,6 +151,12 @@ cases:
 
 model:
 	$(MAKE) -C model/murphi model
+
+# Proof that the halves' ring output register behaves at its ports exactly as
+# the plain two-entry register, outside CI
+pipe-proof:
+	mkdir -p build/formal
+	$(PINNED) sby -f --prefix build/formal/pipe_equivalence tests/formal/pipe_equivalence.sby
 
 # Own checks of the placed levels, and of the routed ones
 include scripts/checks.mk

@@ -41,6 +41,7 @@
     "rtl/rop_top_resolve.sv",
     "rtl/rop_top_response_half.sv",
     "rtl/rop_top_response_port.sv",
+    "rtl/rop_top_ring_pipe.sv",
     "rtl/rop_top_status.sv",
     "rtl/rop_top_tile_control.sv",
     "rtl/rop_unorm_divide.sv",

@@ -61,6 +61,7 @@
       "rtl/rop_top_resolve.sv",
       "rtl/rop_top_response_half.sv",
       "rtl/rop_top_response_port.sv",
+      "rtl/rop_top_ring_pipe.sv",
       "rtl/rop_top_status.sv",
       "rtl/rop_top_tile_control.sv",
       "tb/rop_tb_pkg.sv",

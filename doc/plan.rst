@@ -900,6 +900,15 @@ the gated flops shift. We use them on large register banks with a common
 enable, such as the fragment table, the response and resolve buffers and the
 stages of the blender and the resolve.
 
+A clock gate's enable must settle about a gate's lead before its registers'
+edge, so an enable never waits for a pop that an arbiter far away decides
+late. The two-entry registers load on speculation whenever an entry is free.
+In the response crossbar's halves the pop comes from the port's arbiter at
+the middle of the band, so their output registers are a ring of two entries
+with a read pointer (``rop_top_ring_pipe``), whose gates are enabled by the
+valid flags and the pointer alone. ``make pipe-proof`` proves that the ring
+behaves at its ports exactly as the plain two-entry register.
+
 Floorplan
 ---------
 

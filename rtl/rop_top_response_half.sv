@@ -130,7 +130,7 @@ module rop_top_response_half
       end
     end
 
-    rop_top_pipe #(
+    rop_top_ring_pipe #(
       .WIDTH(81)
     ) u_output (
       .clk(clk),

@@ -220,8 +220,11 @@ Other targets: `make place-slice`, `make place-top` (with every stage before
 them), `make signoff-slice` (the slice through stitching, the tree, routing, the
 ECO stage, GDS and hand-off views, then `signoff run` on it), `make gds-top`
 and `make signoff-top` (the same for the top, which reads the slice's hand-off
-views), `make model` (the Murphi models, outside CI, about 2 minutes) and `make
-cases` (regenerates `tests/cases/`). Every stage is redone when the content of
+views), `make model` (the Murphi models, outside CI, about 2 minutes), `make
+pipe-proof` (an unbounded proof that the ring output register of the
+response crossbar's halves behaves at its ports exactly as the plain
+two-entry register, outside CI, about a second) and
+`make cases` (regenerates `tests/cases/`). Every stage is redone when the content of
 its inputs changes. `build/` holds all results and is not part of the
 repository. Runs use eight threads pinned with `taskset`; the thread count is
 fixed so that runs repeat exactly.
