@@ -27,6 +27,13 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The slice's timing views give its inputs no transition limit, so repair
+# left nets into the slices unbuffered. On the global route of top-route-4 a
+# tile-state net of the top row reached slice 5 with a slew of 3.4 ns, and
+# 973 slice inputs were above 320 ps on placement estimates. Every pin is
+# held to the kit's own 320 ps.
+set_max_transition 320 [current_design]
+
 # Port budgets
 # The tester drives and samples every port with 4 ns of the 10 ns shift period.
 set shift_budget 4000
