@@ -36,4 +36,63 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Strap gaps over the slices' pins
+# Each slice's signal pins stand in one row along its south edge, and the top
+# reaches every pin from M7 through V6. Where a pair of M7 straps crossed that
+# row, the router could not reach the pins under it, and about 95% of the
+# detailed route's misses at the slice edges lay under the straps
+# (top-route-4). The M7 straps are cut from 1 um below each slice's edge to
+# 0.4 um above it, under the slice's lowest M6 strap, and the vias in the gap
+# go with them. Both parts of a strap stay on the M8 mesh.
+set block [ord::get_db_block]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set gap_below [ord::microns_to_dbu 1.0]
+set gap_above [ord::microns_to_dbu 0.4]
+set cut_straps 0
+set cut_vias 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set slice [$inst getBBox]
+  set gap_low [expr {[$slice yMin] - $gap_below}]
+  set gap_high [expr {[$slice yMin] + $gap_above}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMax] <= [$slice xMin] || [$sbox xMin] >= [$slice xMax]} {
+          continue
+        }
+        if {[$sbox yMax] <= $gap_low || [$sbox yMin] >= $gap_high} {
+          continue
+        }
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via ne "NULL" && ([$via getBottomLayer] eq $m7 || [$via getTopLayer] eq $m7)} {
+            odb::dbSBox_destroy $sbox
+            incr cut_vias
+          }
+          continue
+        }
+        if {[$sbox getTechLayer] ne $m7} {
+          continue
+        }
+        if {[$sbox yMin] >= $gap_low || [$sbox yMax] <= $gap_high} {
+          error "M7 strap of $net_name at x [$sbox xMin] ends inside the pin gap of [$inst getName]"
+        }
+        set shape [$sbox getWireShapeType]
+        lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] x1 y1 x2 y2
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $m7 $x1 $y1 $x2 $gap_low $shape
+        odb::dbSBox_create $swire $m7 $x1 $gap_high $x2 $y2 $shape
+        incr cut_straps
+      }
+    }
+  }
+}
+puts "$cut_straps M7 straps cut over the slices' pin rows, $cut_vias vias removed"
+if {$cut_straps == 0} {
+  error "no M7 strap crosses a slice's pin row"
+}
+
 write_db $build/grid.odb
