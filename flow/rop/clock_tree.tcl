@@ -50,6 +50,50 @@ if {[llength $divider] != 1} {
 }
 $divider disconnect
 
+# Registers above the band
+# The registers above the band (the tile controller and the top row's
+# request and response stages, in the row channel and the column channel
+# below it) hung from sixth-level band buffers of the register tree, through
+# repair buffers that climbed the column channel, so their clock went down to
+# the band and back up about 150 um. On the global route of top-route-3's
+# tree they came 66 ps after the band's registers (804 against 739 ps at SS).
+# They get a root buffer of their own at their centre, so that the tree
+# builder gives them a tree of their own and balances its root like a clock
+# gate's, and the slices' session brings that root to the mean on the global
+# route.
+set band_top [tcl::mathfunc::min {*}[lmap iterm $slice_clocks { [[$iterm getInst] getBBox] yMin }]]
+set channel_registers {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [lindex [$inst getLocation] 1] >= $band_top} {
+    lappend channel_registers $iterm
+  }
+}
+set count [llength $channel_registers]
+if {$count == 0} {
+  error "no register above the band on the clock net"
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $channel_registers {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set channel_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] channel_clock_root]
+set channel_net [odb::dbNet_create $block channel_clock_root_net]
+$channel_net setSigType CLOCK
+[$channel_root findITerm A] connect $clock_net
+[$channel_root findITerm Y] connect $channel_net
+foreach iterm $channel_registers {
+  $iterm disconnect
+  $iterm connect $channel_net
+}
+$channel_root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+$channel_root setPlacementStatus PLACED
+detailed_placement
+puts "$count registers above the band on channel_clock_root"
+
 # Top tree
 # The tree's nets take no non-default rule. With double spacing on its 3,500
 # nets the band overflowed, and the global router kept taking the rules off a

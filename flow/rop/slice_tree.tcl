@@ -38,11 +38,19 @@ if {[llength $divider] != 1 || [[lindex $divider 0] getNet] ne "NULL"} {
 
 # Slice tree
 # The tree builder, given the eight slice pins alone, kept only two of them
-# and did not finish, so the slices' tree is built here. It is an H over the
-# two rows: a root buffer beside the clock port, a centre buffer in the
-# channel between the rows, a trunk buffer for each row, one for each pair
-# of slices, and a leaf buffer below each slice's clock pin. The leaves are
-# then balanced against each other by buffers ahead of the early ones.
+# and did not finish, so the slices' tree is built here. It is an H whose
+# branches all run in the row channel: a root buffer beside the clock port, a
+# centre buffer in the channel, a buffer for each half of the channel, a drop
+# buffer in the channel at each slice's column, and a leaf buffer below each
+# slice's pin. A bottom-row leaf sits in the band and is fed straight down
+# over its slice on M7, and a top-row leaf sits in the channel beside its
+# drop buffer, so that both rows have as many buffers. With the bottom row's
+# branches in the band, where every east-west wire of the top runs, the
+# global route gave them up to 290 ps of wire against 57 ps estimated, and
+# slews of 530 and 860 ps. Driven from the channel without a leaf, a bottom
+# slice's pin had a slew of 119 ps at TT, over the specification's 60 ps for
+# a clock pin, against 16 ps for a pin with its leaf beside it. The leaves
+# are then balanced against each other by buffers ahead of the early ones.
 # Each buffer's output net takes the buffer's name with _net, since one
 # Verilog module cannot hold an instance and a net of one name.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -62,15 +70,54 @@ set core [$block getCoreArea]
 set port_box [[$block findBTerm clk] getBBox]
 set root_x [ord::dbu_to_microns [$port_box xMin]]
 set root_y [expr {[ord::dbu_to_microns [$core yMax]] - 2.16}]
-set root_net [clock_buffer slice_clock_root $root_x $root_y $clock_net]
+
+# Clock entry
+# The port is timed through its driving cell, so its delay follows the load
+# on the port net. With the top tree's first buffer 160 um away on that net
+# and the divider's buffer 180 um away, a delay buffer that took either off
+# made every clock 45 to 53 ps earlier, after the trees had been balanced
+# against each other, and each buffer of a chain moved every clock by 4 ps.
+# The port therefore drives one buffer beside it, which feeds a root buffer
+# for each tree, and every delay chain goes in ahead of a root buffer.
+set top_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend top_loads $iterm
+  }
+}
+set entry_net [clock_buffer clock_entry $root_x $root_y $clock_net]
+set top_net [clock_buffer top_clock_root $root_x $root_y $entry_net]
+foreach iterm $top_loads {
+  $iterm disconnect
+  $iterm connect $top_net
+}
+set top_root [$block findInst top_clock_root]
+set root_net [clock_buffer slice_clock_root $root_x $root_y $entry_net]
 set slice_root [$block findInst slice_clock_root]
 
 # Divider tree
-# The divider flop gets a buffer of its own on the port net, and a delay
-# chain ahead of it below brings the register block to the core registers.
+# The divider flop gets a root buffer beside the clock entry and a buffer
+# beside itself, and a delay chain ahead of the root brings the register
+# block to the core registers.
 lassign [[$divider getInst] getLocation] divider_x divider_y
-set divider_net [clock_buffer divider_clock [ord::dbu_to_microns $divider_x] [ord::dbu_to_microns $divider_y] $clock_net]
+set divider_feed [clock_buffer divider_clock_root $root_x $root_y $entry_net]
+set divider_net [clock_buffer divider_clock [ord::dbu_to_microns $divider_x] [ord::dbu_to_microns $divider_y] $divider_feed]
 $divider connect $divider_net
+
+# Register clock cells
+# The wrappers' clock mux and the divider's clock inverter are RVT. The mux
+# drives the forwarded clock's port 91 um away and the register tree's root,
+# and from the inverter's input to that root the path took 163 ps at SS and
+# 65 ps at FF on the global route, 0.40 as much at FF against 0.56 for the
+# core tree, so the register block came 34 ps early at FF once balanced at
+# SS. Both cells take their LVT versions (123 and 54 ps on estimates).
+foreach name {u_clock_mux/u_clock_select u_clock_div/u_clock_inverter} {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[string match *_R $master]} {
+    $inst swapMaster [[ord::get_db] findMaster "[string range $master 0 end-2]_L"]
+  }
+}
 
 set pins {}
 foreach iterm $slice_clocks {
@@ -84,36 +131,38 @@ if {[llength $columns] != 4 || [llength $rows] != 2} {
 }
 set centre_x [expr {([lindex $columns 0] + [lindex $columns 3]) / 2.0}]
 set channel_y [expr {[lindex $rows 1] - 5.0}]
+set leaf_y [expr {[lindex $rows 1] - 2.16}]
 set centre_net [clock_buffer slice_clock_centre $centre_x $channel_y $root_net]
-foreach row $rows side {bottom top} {
-  set trunk_y [expr {$row - 2.16}]
-  set trunk_net [clock_buffer slice_clock_$side $centre_x $trunk_y $centre_net]
-  foreach pair {{0 1} {2 3}} half {west east} {
-    set left [lindex $columns [lindex $pair 0]]
-    set right [lindex $columns [lindex $pair 1]]
-    set pair_x [expr {($left + $right) / 2.0}]
-    set pair_net [clock_buffer slice_clock_${side}_$half $pair_x $trunk_y $trunk_net]
-    foreach column [list $left $right] {
-      foreach pin $pins {
-        lassign $pin x y iterm
-        if {$x == $column && $y == $row} {
-          set slice [[$iterm getInst] getName]
-          regexp {g_slice\\?\[(\d+)\\?\]} $slice -> index
-          set leaf_net [clock_buffer slice_clock_leaf_$index $x $trunk_y $pair_net]
-          $iterm connect $leaf_net
-        }
+
+# A half branch of 184 um had a slew of 402 ps on the global route even in
+# the channel, so it gets a repeater halfway.
+foreach pair {{0 1} {2 3}} half {west east} {
+  set outer [lindex $columns [lindex $pair [expr {$half eq "west" ? 0 : 1}]]]
+  set inner [lindex $columns [lindex $pair [expr {$half eq "west" ? 1 : 0}]]]
+  set pair_x [expr {($outer + $inner) / 2.0}]
+  set repeater_x [expr {($centre_x + $pair_x) / 2.0}]
+  set repeater_net [clock_buffer slice_clock_${half}_repeater $repeater_x $channel_y $centre_net]
+  set half_net [clock_buffer slice_clock_$half $pair_x $channel_y $repeater_net]
+  foreach column [list $outer $inner] {
+    foreach pin $pins {
+      lassign $pin x y iterm
+      if {$x == $column} {
+        set slice [[$iterm getInst] getName]
+        regexp {g_slice\\?\[(\d+)\\?\]} $slice -> index
+        set drop_net [clock_buffer slice_clock_drop_$index $x $channel_y $half_net]
+        set leaf_net [clock_buffer slice_clock_leaf_$index $x [expr {$y - 2.16}] $drop_net]
+        $iterm connect $leaf_net
       }
     }
   }
 }
 detailed_placement
 
-# Balance between the slices' flops and the top's registers
+# Balance against the top's registers
 # A slice's flops are clocked at its pin's arrival plus its view's clock tree
-# path. The two trees are brought together by buffers ahead of the root of
-# whichever is early: ahead of the slice tree's root buffer, or ahead of the
-# top tree's roots on the port net. The target is the mean arrival of the
-# top's registers at SS.
+# path. The slices' tree, the registers above the band and the register
+# block are brought to the mean arrival of the top's registers at SS and FF
+# by delay chains ahead of the root buffer of whichever is early.
 set_propagated_clock [all_clocks]
 source flow/stages/tree_constraints.tcl
 estimate_parasitics -placement
@@ -123,33 +172,51 @@ proc is_register {iterm} {
   return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && [regexp {^(SDF|DFF|DHL|DLL)} $name]}]
 }
 
-proc view_tree_path {} {
-  set file [open build/rop_slice/views/rop_slice_slow.lib]
+proc view_tree_path {corner} {
+  set file [open build/rop_slice/views/rop_slice_$corner.lib]
   set text [read $file]
   close $file
   set paths {}
   foreach kind {min max} {
     set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
     if {![regexp $pattern $text -> value]} {
-      error "no ${kind}_clock_tree_path in the slice's slow view"
+      error "no ${kind}_clock_tree_path in the slice's $corner view"
     }
     lappend paths $value
   }
   return $paths
 }
 
-proc clock_arrival {pin_name} {
-  set arrival [get_property [sta::find_pin $pin_name] arrival_max_rise]
-  if {$arrival eq "" || [string is double -strict $arrival] == 0} {
-    error "no clock arrival at $pin_name"
+# Arrivals are read at SS (latest) and FF (earliest), each with its
+# correction to the global route (below).
+set route_offsets {}
+proc route_offset {key} {
+  global route_offsets
+  if {[dict exists $route_offsets $key]} {
+    return [dict get $route_offsets $key]
   }
-  return $arrival
+  return {0.0 0.0}
 }
 
-proc register_mean {{clock_name clk}} {
+proc placement_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    error "no clock arrival at $pin_name"
+  }
+  return [list $late $early]
+}
+
+proc clock_arrival {pin_name} {
+  lassign [placement_arrival $pin_name] late early
+  lassign [route_offset $pin_name] late_offset early_offset
+  return [list [expr {$late + $late_offset}] [expr {$early + $early_offset}]]
+}
+
+proc register_pins {clock_name} {
   global block
-  set sum 0.0
-  set count 0
+  set found {}
   foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![is_register $clock_pin]} {
@@ -160,63 +227,144 @@ proc register_mean {{clock_name clk}} {
     foreach clock [get_property $pin clocks] {
       lappend names [get_property $clock name]
     }
-    if {$names ne $clock_name} {
-      continue
+    if {$names eq $clock_name} {
+      lappend found "[$inst getName]/CLK"
     }
-    set sum [expr {$sum + [clock_arrival "[$inst getName]/CLK"]}]
-    incr count
   }
-  if {$count == 0} {
+  if {![llength $found]} {
     error "no register on $clock_name"
   }
-  return [list [expr {$sum / $count}] $count]
+  return $found
+}
+
+proc placement_mean {pin_names} {
+  set late 0.0
+  set early 0.0
+  foreach name $pin_names {
+    lassign [placement_arrival $name] pin_late pin_early
+    set late [expr {$late + $pin_late}]
+    set early [expr {$early + $pin_early}]
+  }
+  set count [llength $pin_names]
+  return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+proc register_mean {clock_name} {
+  global register_sets
+  lassign [placement_mean [dict get $register_sets $clock_name]] late early
+  lassign [route_offset $clock_name] late_offset early_offset
+  return [list [expr {$late + $late_offset}] [expr {$early + $early_offset}]]
 }
 
 proc slice_mean {} {
   global slice_clocks
-  set sum 0.0
+  set late 0.0
+  set early 0.0
   foreach iterm $slice_clocks {
-    set sum [expr {$sum + [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
+    lassign [clock_arrival "[[$iterm getInst] getName]/clk"] pin_late pin_early
+    set late [expr {$late + $pin_late}]
+    set early [expr {$early + $pin_early}]
   }
-  return [expr {$sum / [llength $slice_clocks]}]
+  set count [llength $slice_clocks]
+  return [list [expr {$late / $count}] [expr {$early / $count}]]
 }
 
-# The offset is the slices' flops' mean arrival less the top registers'.
-proc balance_offset {} {
-  global path_mean
-  lassign [register_mean] register_arrival register_count
-  set pins [slice_mean]
-  set offset [expr {$pins + $path_mean - $register_arrival}]
-  puts [format "registers on clk %.1f ps (%d), slice pins %.1f ps, slice flops %.1f ps, offset %+.1f ps" \
-    $register_arrival $register_count $pins [expr {$pins + $path_mean}] $offset]
-  return $offset
+proc tree_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $iterm]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[tree_registers [$output getNet]]
+    }
+  }
+  return $found
+}
+
+set channel_root [$block findInst channel_clock_root]
+if {$channel_root eq "NULL"} {
+  error "no channel_clock_root from the top's tree"
+}
+set register_sets [dict create clk [register_pins clk] clk_reg [register_pins clk_reg] \
+  channel [tree_registers [[$channel_root findITerm Y] getNet]]]
+puts "registers: [llength [dict get $register_sets clk]] on clk, [llength [dict get $register_sets clk_reg]] on clk_reg, [llength [dict get $register_sets channel]] of them above the band"
+
+# Correction to the global route
+# Balanced on placement estimates alone, the trees came apart on the global
+# route's parasitics: the top's registers 41 ps later than estimated at SS and
+# the register block 2 ps, so the register block was 38 ps early at SS and 74
+# ps early at FF, and the slices' pins spread over 288 ps. The design is
+# therefore routed once as the global route stage routes it, and the
+# difference between its arrivals and the estimates is kept for each slice
+# pin and for the mean of each clock's registers. Every delay chain below
+# sits at one spot, so it leaves the routed wires as they are and the
+# differences hold while the chains are added on estimates.
+proc read_arrivals {} {
+  global slice_clocks register_sets
+  set arrivals {}
+  foreach iterm $slice_clocks {
+    set name "[[$iterm getInst] getName]/clk"
+    dict set arrivals $name [placement_arrival $name]
+  }
+  foreach clock_name [dict keys $register_sets] {
+    dict set arrivals $clock_name [placement_mean [dict get $register_sets $clock_name]]
+  }
+  return $arrivals
+}
+set estimated [read_arrivals]
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.16
+set_global_routing_layer_adjustment M7 0
+set_global_routing_layer_adjustment M8 1.0
+global_route -allow_congestion -critical_nets_percentage 0
+estimate_parasitics -global_routing
+set routed [read_arrivals]
+estimate_parasitics -placement
+dict for {key value} $routed {
+  lassign $value routed_late routed_early
+  lassign [dict get $estimated $key] estimated_late estimated_early
+  dict set route_offsets $key [list [expr {$routed_late - $estimated_late}] [expr {$routed_early - $estimated_early}]]
+  puts [format "global route against estimates, %s: SS %.1f against %.1f ps, FF %.1f against %.1f ps" \
+    $key $routed_late $estimated_late $routed_early $estimated_early]
 }
 
 # Leaves
-# A leaf more than 15 ps ahead of the latest, about half a buffer's delay,
-# gets one buffer ahead of it, and the slices' arrivals are read again.
+# A leaf more than 12 ps ahead of the latest at SS gets one buffer ahead of
+# it, a BUFx12f (about 17 ps) for a lead under 30 ps and a BUFx4 (about 27
+# ps) for more, and the slices' arrivals are read again. With BUFx4 alone
+# and 15 ps, leaves 17 ps apart overtook each other for five rounds and put
+# 100 ps into the slices' tree.
 set leaf_delays 0
 for {set round 0} {$round < 12} {incr round} {
   set arrivals {}
   foreach iterm $slice_clocks {
     set slice [[$iterm getInst] getName]
     regexp {g_slice\\?\[(\d+)\\?\]} $slice -> index
-    lappend arrivals [list $index [clock_arrival "$slice/clk"]]
+    lappend arrivals [list $index {*}[clock_arrival "$slice/clk"]]
   }
   set latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
-  puts "leaf round $round: [join [lmap entry $arrivals { format "%d %.1f" {*}$entry }] {, }] ps"
+  puts "leaf round $round: [join [lmap entry $arrivals { format "%d %.1f/%.1f" {*}$entry }] {, }] ps"
   set early {}
   foreach entry $arrivals {
-    if {$latest - [lindex $entry 1] > 15.0} {
-      lappend early [lindex $entry 0]
+    set lead [expr {$latest - [lindex $entry 1]}]
+    if {$lead > 12.0} {
+      lappend early [list [lindex $entry 0] [expr {$lead < 30.0 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]]
     }
   }
   if {![llength $early]} {
     break
   }
-  foreach index $early {
+  foreach entry $early {
+    lassign $entry index cell
     lassign [[$block findInst slice_clock_leaf_$index] getLocation] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta::find_pin slice_clock_leaf_$index/A] \
+    insert_buffer -buffer_cell $cell -load_pins [sta::find_pin slice_clock_leaf_$index/A] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name slice_clock_delay_$leaf_delays -net_name slice_clock_delay_net_$leaf_delays
     incr leaf_delays
@@ -225,32 +373,69 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "$leaf_delays buffers ahead of the slices' leaves"
 
-lassign [view_tree_path] path_min path_max
-set path_mean [expr {($path_min + $path_max) / 2.0}]
-puts "slice view clock tree path $path_min to $path_max ps"
-set top_roots {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $slice_root && [[$iterm getInst] getName] ne "divider_clock"} {
-    lappend top_roots $iterm
-  }
+set paths {}
+foreach corner {slow fast} {
+  lassign [view_tree_path $corner] path_min path_max
+  lappend paths [expr {($path_min + $path_max) / 2.0}]
+  puts "slice view clock tree path at $corner $path_min to $path_max ps"
 }
-puts "top tree roots on the port net: [lmap iterm $top_roots { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]"
+lassign $paths path_late path_early
+puts "top tree roots behind top_clock_root: [lmap iterm $top_loads { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]"
 
-# The early tree gets one buffer to measure a buffer's delay, then the rest
-# of the chain at once, then at most two more rounds of one buffer.
-set delay_cell BUFx4_ASAP7_75t_L
-set tolerance 10
+# Each offset, at SS and at FF, is a group's mean arrival less that of the
+# registers on clk.
+proc balance_offset {} {
+  global path_late path_early
+  lassign [register_mean clk] register_late register_early
+  lassign [slice_mean] pins_late pins_early
+  set late [expr {$pins_late + $path_late - $register_late}]
+  set early [expr {$pins_early + $path_early - $register_early}]
+  puts [format "registers on clk %.1f/%.1f ps, slice pins %.1f/%.1f ps, slice flops %.1f/%.1f ps, offset %+.1f/%+.1f ps (SS/FF)" \
+    $register_late $register_early $pins_late $pins_early [expr {$pins_late + $path_late}] [expr {$pins_early + $path_early}] $late $early]
+  return [list $late $early]
+}
+
+proc channel_offset {} {
+  lassign [register_mean channel] channel_late channel_early
+  lassign [register_mean clk] core_late core_early
+  set late [expr {$channel_late - $core_late}]
+  set early [expr {$channel_early - $core_early}]
+  puts [format "registers above the band %.1f/%.1f ps, on clk %.1f/%.1f ps, offset %+.1f/%+.1f ps (SS/FF)" \
+    $channel_late $channel_early $core_late $core_early $late $early]
+  return [list $late $early]
+}
+
+proc divider_offset {} {
+  lassign [register_mean clk_reg] register_late register_early
+  lassign [register_mean clk] core_late core_early
+  set late [expr {$register_late - $core_late}]
+  set early [expr {$register_early - $core_early}]
+  puts [format "registers on clk_reg %.1f/%.1f ps, on clk %.1f/%.1f ps, offset %+.1f/%+.1f ps (SS/FF)" \
+    $register_late $register_early $core_late $core_early $late $early]
+  return [list $late $early]
+}
+
+# Delay chains
+# A chain's buffers sit at one spot, ahead of a tree's root buffer. A BUFx4
+# adds about 30 ps at SS and 15 ps at FF, a BUFx12f about 17 and 9 ps. The
+# trees scale differently between the corners (the top's tree with its long
+# wires less than the register block's path, the slices' tree and views
+# less than the top's tree), so two trees can seldom be balanced at both
+# corners at once. Each chain takes the mix of the two cells that leaves the
+# least of the larger of its two offsets.
+set delay_cells {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delays 0
-proc add_delay {count early} {
-  global block delays delay_cell top_roots root_x root_y
-  if {$early eq "slices"} {
-    set loads [list [[$block findInst slice_clock_root] findITerm A]]
-  } elseif {$early eq "divider"} {
-    set loads [list [[$block findInst divider_clock] findITerm A]]
-  } else {
-    set loads $top_roots
-  }
-  set master [[ord::get_db] findMaster $delay_cell]
+proc chain_loads {early} {
+  global block
+  set root [$block findInst [dict get {slices slice_clock_root top top_clock_root divider divider_clock_root channel channel_clock_root} $early]]
+  lassign [$root getLocation] x y
+  return [list [list [$root findITerm A]] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc add_delay {count cell early} {
+  global block delays
+  lassign [chain_loads $early] loads x y
+  set master [[ord::get_db] findMaster $cell]
   for {set i 0} {$i < $count} {incr i} {
     set input [[lindex $loads 0] getNet]
     set buffer [odb::dbInst_create $block $master clock_balance_$delays]
@@ -262,66 +447,105 @@ proc add_delay {count early} {
       $load disconnect
       $load connect $net
     }
-    $buffer setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $root_y]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $buffer setPlacementStatus PLACED
     incr delays
   }
   estimate_parasitics -placement
 }
 
-set offset [balance_offset]
-set early [expr {$offset < 0 ? "slices" : "top"}]
-if {abs($offset) > $tolerance} {
-  add_delay 1 $early
-  set after [balance_offset]
-  set step [expr {abs($offset - $after)}]
-  if {$step < 1.0} {
-    error "a balance buffer changed the offset by [format %.1f $step] ps only"
+# Takes out the last buffer added, which served to measure a step.
+proc remove_delay {early} {
+  global block delays
+  incr delays -1
+  lassign [chain_loads $early] loads
+  set buffer [$block findInst clock_balance_$delays]
+  set net [$block findNet clock_balance_net_$delays]
+  set input [[$buffer findITerm A] getNet]
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
   }
-  puts [format "one balance buffer: %.1f ps" $step]
-  set more [expr {int(round(abs($after) / $step))}]
-  if {($after < 0) == ($offset < 0) && $more > 0} {
-    add_delay $more $early
-    set after [balance_offset]
-  }
-  for {set round 0} {$round < 2 && abs($after) > $tolerance && ($after < 0) == ($offset < 0)} {incr round} {
-    add_delay 1 $early
-    set after [balance_offset]
-  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  estimate_parasitics -placement
 }
-puts "$delays balance buffers ahead of the $early tree"
 
-# Register block
-proc divider_offset {} {
-  lassign [register_mean clk_reg] register_arrival register_count
-  lassign [register_mean clk] core_arrival core_count
-  set offset [expr {$register_arrival - $core_arrival}]
-  puts [format "registers on clk_reg %.1f ps (%d), on clk %.1f ps, offset %+.1f ps" $register_arrival $register_count $core_arrival $offset]
-  return $offset
+proc worst_of {offset} {
+  return [tcl::mathfunc::max {*}[lmap value $offset { expr {abs($value)} }]]
 }
-set divider_delays $delays
-set offset [divider_offset]
-if {$offset > $tolerance} {
-  puts "the register block is late, with no delay ahead of its divider"
+
+# The early side is that of the larger offset. Each cell's step at both
+# corners is measured with one buffer there, which is taken out again. The
+# mix with the least predicted worst offset goes in, none if no mix lowers
+# it, then single buffers while they still lower it.
+proc balance {measure early_side late_side} {
+  global delays delay_cells
+  set first $delays
+  set offset [$measure]
+  if {[worst_of $offset] <= 10.0} {
+    puts "no balance buffers needed"
+    return
+  }
+  lassign $offset late_offset early_offset
+  set larger [expr {abs($late_offset) >= abs($early_offset) ? $late_offset : $early_offset}]
+  set early [expr {$larger < 0 ? $early_side : $late_side}]
+  set sign [expr {$larger < 0 ? 1.0 : -1.0}]
+  if {$early eq ""} {
+    puts "the $early_side tree is late, with no delay to take out"
+    return
+  }
+  set steps {}
+  foreach cell $delay_cells {
+    add_delay 1 $cell $early
+    set after [$measure]
+    remove_delay $early
+    set step [lmap before $offset now $after { expr {$sign * ($now - $before)} }]
+    if {[lindex $step 0] < 1.0} {
+      error "a $cell changed the $early offset by [format %.1f [lindex $step 0]] ps only"
+    }
+    puts [format "one %s ahead of the %s tree: %.1f/%.1f ps" $cell $early {*}$step]
+    lappend steps $step
+  }
+  lassign $steps small large
+  set best {0 0}
+  set best_worst [worst_of $offset]
+  for {set a 0} {$a <= 30} {incr a} {
+    for {set b 0} {$b <= 30} {incr b} {
+      set predicted [lmap now $offset unit_a $small unit_b $large { expr {$now + $sign * ($a * $unit_a + $b * $unit_b)} }]
+      if {[worst_of $predicted] < $best_worst - 0.5} {
+        set best [list $a $b]
+        set best_worst [worst_of $predicted]
+      }
+    }
+  }
+  foreach count $best cell $delay_cells {
+    if {$count > 0} {
+      add_delay $count $cell $early
+    }
+  }
+  set after [$measure]
+  for {set round 0} {$round < 3} {incr round} {
+    set improved 0
+    foreach cell $delay_cells step $steps {
+      set predicted [lmap now $after unit $step { expr {$now + $sign * $unit} }]
+      if {[worst_of $predicted] < [worst_of $after] - 0.5} {
+        add_delay 1 $cell $early
+        set after [$measure]
+        set improved 1
+        break
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  puts "[expr {$delays - $first}] balance buffers ahead of the $early tree ([lindex $best 0] and [lindex $best 1] of [join $delay_cells { and }] planned)"
 }
-if {$offset < -$tolerance} {
-  add_delay 1 divider
-  set after [divider_offset]
-  set step [expr {abs($offset - $after)}]
-  if {$step < 1.0} {
-    error "a balance buffer changed the register block's offset by [format %.1f $step] ps only"
-  }
-  set more [expr {int(round(abs($after) / $step))}]
-  if {$after < 0 && $more > 0} {
-    add_delay $more divider
-    set after [divider_offset]
-  }
-  for {set round 0} {$round < 3 && $after < -$tolerance} {incr round} {
-    add_delay 1 divider
-    set after [divider_offset]
-  }
-}
-puts "[expr {$delays - $divider_delays}] balance buffers ahead of the divider"
+
+balance balance_offset slices top
+balance channel_offset channel {}
+balance divider_offset divider {}
 detailed_placement
 
 # Timing with the tree
@@ -335,7 +559,12 @@ report_worst_slack -min -digits 1
 
 # The trees are written here, and repair runs in a session of its own
 # (flow/rop/cts_repair.tcl), so that a change to repair does not build the
-# trees again.
+# trees again. The balance's global route left guides on most nets (988,000
+# on 82,000 nets), and they go first, so that no later stage reads routes
+# from before the delay chains.
+foreach net [$block getNets] {
+  $net clearGuides
+}
 detailed_placement
 check_placement -verbose
 set clashes {}
