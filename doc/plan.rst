@@ -804,17 +804,31 @@ on the register domain, so all flops shift on one clock and ``clk_reg`` does
 not exist in ``shift``. The setup uncertainty is 27 ps and the hold uncertainty
 8 ps, with 5% OCV derates early and late.
 
-At the top, ``clk`` has two trees. The tree builder builds the top's own tree
-over its registers and clock gates, with the slices' clock pins off the net. The
-slices hang on an H of our own, fed from the clock port: a centre buffer in the
-channel between the rows, a trunk for each row, one buffer for each pair of
-slices and a leaf below each slice's pin. The leaves are evened out by delay
-buffers, and then whichever tree is early gets a delay chain at its root, until
-a slice's flops (its pin's arrival plus the mean of its view's clock tree
-path) come within 10 ps of the mean arrival at the top's registers. The tree
-builder cannot do this itself, because it puts the clock gates on the same
-macro tree as the slices and then delays every register to the slices' flops,
-which left the gated registers 300 ps ahead of the free ones.
+At the top, ``clk`` has two trees. The clock port drives one entry buffer,
+which feeds a root buffer for each tree and for the divider, so that a delay
+chain ahead of one root never changes the load on the port. The tree builder
+builds the top's own tree over its registers and clock gates, with the
+slices' clock pins and the divider off the net. The registers above the band
+(the tile controller and the top row's request and response stages) get a
+root buffer of their own at their centre, because from the band's tree their
+clock went down to the band and back up about 150 um.
+
+The slices hang on an H of our own whose branches all run in the channel
+between the rows: a centre buffer, a repeater and a buffer for each half of
+the channel, a drop buffer at each slice's column and a leaf buffer beside
+each slice's pin. A bottom-row leaf sits in the band and is fed straight down
+over its slice on M7, because in the band, where every east-west wire of the
+top runs, the branches took several times their estimated wire delay. The
+stage then routes the design once as the global route does and balances on
+those arrivals at SS and FF. The leaves are evened out by delay buffers, and
+delay chains ahead of the roots bring the slices' flops (a pin's arrival plus
+the mean of its view's clock tree path), the registers above the band and the
+register block to the mean arrival at the top's registers. The tree builder
+cannot do this itself, because it puts the clock gates on the same macro tree
+as the slices and then delays every register to the slices' flops, which left
+the gated registers 300 ps ahead of the free ones. The clock mux and the
+divider's clock inverter are LVT, because the register clock's path through
+them scales less from SS to FF than the core tree does.
 
 The divider is reset synchronously from ``rst_n`` through a plain two-flop
 synchronizer (``rop_sync``) on ``clk``, whose assertion and release are both
