@@ -541,7 +541,16 @@ The TILE_END rules are these.
    slices until its sweep has started.
 3. The TILE_END is released when all eight slices have their 32 entry credits
    back and show ``idle``. Its answer beat goes to its port, the two
-   states are copied as above and the sweep starts.
+   states are copied as above and the sweep starts. The tile controller
+   registers the AND of these flags in every cycle that it holds the
+   TILE_END, and releases in the cycle after the one in which they were all
+   seen. The flags come from across the whole band and the release loads the
+   151 state bits, so the register keeps the two apart at the cost of one
+   cycle per tile. The flags are sampled only while the TILE_END is held,
+   when every ordered operation sent has already taken its credits. Between
+   the sampled cycle and the release only a STORE can clear a flag, and with
+   every entry back it finds no released FETCH. It is dropped and flagged as
+   at any other time, and it reaches its slice ahead of the first SWEEP.
 4. The sweep sends SWEEP i, for i = 0 to 127, to all eight slices together,
    at most one every four cycles, paced by the resolve credits so that each
    slice can take its SWEEP at once.

@@ -1,9 +1,10 @@
 // Tile controller. After a core reset it runs one clear-only sweep with the
 // reset state before the ports open. A TILE_END admitted by the merge is held
-// until every entry credit is back and every slice is idle; its release sends
-// the answer beat, moves the current format to the sweep format and the shadow
-// registers to the current state, and starts the sweep of indices 0 to 127,
-// at most one every four cycles. The sweep ends once its samples are resolved.
+// until every entry credit is back and every slice is idle, as seen one cycle
+// earlier through a register; its release sends the answer beat, moves the
+// current format to the sweep format and the shadow registers to the current
+// state, and starts the sweep of indices 0 to 127, at most one every four
+// cycles. The sweep ends once its samples are resolved.
 module rop_top_tile_control
   import rop_pkg::*;
 (
@@ -61,6 +62,7 @@ module rop_top_tile_control
   logic [1:0]  spacing;
   logic [9:0]  pairs;
   logic        all_returned;
+  logic        held_returned;
   logic        release_tile;
   logic        drained;
   logic        all_sent;
@@ -70,7 +72,21 @@ module rop_top_tile_control
   logic [TAG_BITS-1:0] held_tag;
 
   assign all_returned = (&entries_returned) && (&requests_returned) && (&slice_idle);
-  assign release_tile = (phase == HELD) && all_returned && (answer_valid == '0);
+
+  // The release takes the flags through a register, to keep the AND over the band
+  // out of the state copy. They are sampled only in HELD, when every ordered
+  // operation sent has taken its credits. From then on only a STORE can clear a
+  // flag, and with every entry back it matches no FETCH, so it is dropped and
+  // flagged and reaches its slice ahead of the first SWEEP.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_returned <= 1'b0;
+    end else begin
+      held_returned <= (phase == HELD) && all_returned;
+    end
+  end
+
+  assign release_tile = (phase == HELD) && held_returned && (answer_valid == '0);
   assign drained = sweep_resolve ? ((pairs == 10'(TILE_PAIRS)) && resolve_empty) : all_returned;
 
   // A slice holds a SWEEP whose samples have no resolve credits, and the requests behind it.
