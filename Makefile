@@ -52,7 +52,7 @@ STAGES = flow/stages/load.tcl flow/stages/cell_counts.tcl
 
 .PHONY: all slice top sram synth-slice floorplan-slice scan-slice grid-slice place-slice \
         synth-top synth-report-top floorplan-top scan-top grid-top bump-sources place-top early-slice early-top \
-        cases model picture
+        cases model picture pipe-proof
 
 all: place-slice place-top
 
@@ -167,6 +167,12 @@ RESOLUTION ?= 0.5
 picture:
 	LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(if $(filter rop,$(LEVEL)),flow/rop/tree_func.sdc,constraints/rop_slice_func.sdc) \
 	  STAGE_IN=$(STAGE) RESOLUTION=$(RESOLUTION) PICTURE=$(PICTURE) $(OPENROAD_RUN) flow/stages/picture.tcl
+
+# Proof that the halves' ring output register behaves at its ports exactly as
+# the plain two-entry register, outside CI
+pipe-proof:
+	mkdir -p build/formal
+	$(PINNED) sby -f --prefix build/formal/pipe_equivalence tests/formal/pipe_equivalence.sby
 
 # Own checks of the placed levels, and of the routed ones
 include scripts/checks.mk
