@@ -62,7 +62,10 @@ and CPUs)::
     tns max -0.8
     worst slack min -14.2
 
-The tree stage and what follows have not run on that placement.
+The tree stage then ran on it (-86.8 ps setup and -196.0 ps hold on
+placement estimates). Its repair was stopped in hold repair at the end of the
+session, at -31.7 ps setup after the setup repair, and nothing after it has
+run.
 
 Hold was met inside the stage. Setup repair left -76.7 ps, and the hold
 repair ended at +5.0 ps with 99 buffers. The stage's last electrical repair
