@@ -8,6 +8,36 @@ source flow/stages/timing_report.tcl
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_dont_use $dont_use
+
+# Port buffer of the forwarded clock
+# The tree stage takes it out so that the tree builder finds the register
+# tree through the port's net (flow/rop/clock_tree.tcl); with the trees
+# built it goes back in, beside the port as the other port buffers are, and
+# the register tree's root and the clock mux move to a net of their own.
+set block [ord::get_db_block]
+set forwarded [$block findBTerm reg_clk]
+set port_net [$forwarded getNet]
+if {[llength [$port_net getBTerms]] != 1} {
+  error "the net of reg_clk has [llength [$port_net getBTerms]] ports"
+}
+set root_net [odb::dbNet_create $block reg_clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] reg_clk_port_buffer]
+[$port_buffer findITerm A] connect $root_net
+[$port_buffer findITerm Y] connect $port_net
+set box [$forwarded getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
+set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus PLACED
+detailed_placement
+puts "reg_clk_port_buffer at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] drives reg_clk"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # The port budgets count from the trees' mean arrival.

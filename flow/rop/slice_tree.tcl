@@ -427,7 +427,7 @@ set delay_cells {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delays 0
 proc chain_loads {early} {
   global block
-  set root [$block findInst [dict get {slices slice_clock_root top top_clock_root divider divider_clock_root channel channel_clock_root} $early]]
+  set root [$block findInst [dict get {slices slice_clock_root top top_clock_root divider divider_clock_root channel channel_clock_root test test_clock_feed} $early]]
   lassign [$root getLocation] x y
   return [list [list [$root findITerm A]] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
@@ -546,6 +546,57 @@ proc balance {measure early_side late_side} {
 balance balance_offset slices top
 balance channel_offset channel {}
 balance divider_offset divider {}
+
+# Test clock input of the register clock mux
+# The tree builder took the mux's clk input for a register's clock pin and
+# hung it on a leaf of the core tree behind 19 delay buffers. In shift, where
+# the mux passes clk, the register block was then clocked 354 ps after the
+# core registers at FF (0.777 against 0.423 ns on extracted wires, top-route-6
+# sign-off), and 909 scan links into it missed hold by up to 201 ps, since
+# the flow repairs hold in func alone. The input comes off that leaf, the
+# delay buffers that fed it alone go, and it is fed from the divider's clock
+# buffer, as the divided clock at the mux's other input is, through a buffer
+# of its own at the mux and a delay chain ahead of that buffer that brings
+# its arrival to the divided clock's at SS and FF. The register block is
+# then clocked at about the same time in shift as in func.
+set mux [$block findInst u_clock_mux/u_clock_select]
+set test_input [$mux findITerm A1]
+set divided_input [$mux findITerm B1]
+set old_net [$test_input getNet]
+if {$old_net eq "NULL"} {
+  error "u_clock_mux/u_clock_select/A1 is on no net"
+}
+$test_input disconnect
+set removed 0
+while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+  set source [lindex [$old_net getITerms] 0]
+  set inst [$source getInst]
+  if {![$source isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    error "the mux's old clock net [$old_net getName] is left with [$inst getName], which is no buffer"
+  }
+  set input_net [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $old_net
+  incr removed
+  set old_net $input_net
+}
+puts "$removed buffers that fed the mux's clk input alone removed"
+lassign [$mux getLocation] mux_x mux_y
+set test_net [clock_buffer test_clock_feed [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y] $divider_net]
+$test_input connect $test_net
+estimate_parasitics -placement
+
+proc test_offset {} {
+  lassign [placement_arrival u_clock_mux/u_clock_select/A1] test_late test_early
+  lassign [placement_arrival u_clock_mux/u_clock_select/B1] divided_late divided_early
+  set late [expr {$test_late - $divided_late}]
+  set early [expr {$test_early - $divided_early}]
+  puts [format "mux clk input %.1f/%.1f ps, divided clock input %.1f/%.1f ps, offset %+.1f/%+.1f ps (SS/FF)" \
+    $test_late $test_early $divided_late $divided_early $late $early]
+  return [list $late $early]
+}
+balance test_offset test {}
+test_offset
 detailed_placement
 
 # Timing with the tree
