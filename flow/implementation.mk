@@ -110,7 +110,7 @@ route-extract-top: route-top
 	  $(TOP_TREE_ENV) STAGE_IN=route $(OPENROAD_RUN) -log build/rop/route_extract.log flow/stages/extract.tcl)
 
 eco-top: route-extract-top
-	$(call stage,build/rop/eco.odb,build/rop/route_extracted.spef.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/eco.tcl,\
+	$(call stage,build/rop/eco.odb,build/rop/route_extracted.spef.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/eco.tcl flow/rop/port_leaves.tcl,\
 	  LD_PRELOAD=$(JEMALLOC) $(TOP_TREE_ENV) STAGE_IN=route STAGE_OUT=eco $(OPENROAD_RUN) -log build/rop/eco.log flow/rop/eco.tcl)
 
 eco-route-top: eco-top

@@ -23,6 +23,14 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# Port registers
+# Their leaves are balanced on the extracted wires ahead of repair, so that
+# repair times the paths on the new clock arrivals. The bound leaves room
+# under sign-off's 45.5 ps for the nets that change, which have no extracted
+# wires until the next extraction.
+source flow/rop/port_leaves.tcl
+set port_leaf_nets [balance_port_branches 25.0 3]
+
 # The detailed route stage doubled the global router's gcells for its own
 # workers, so the global router's are set again for the incremental route.
 set grid [$block getGCellGrid]
@@ -98,6 +106,9 @@ foreach inst [$block getInsts] {
       dict set changed [$net getName] $net
     }
   }
+}
+foreach net $port_leaf_nets {
+  dict set changed [$net getName] $net
 }
 puts "[dict size $changed] nets to reroute"
 dict for {name net} $changed {
