@@ -84,9 +84,27 @@ repair_design -slew_margin 10 -cap_margin 10
 # the worst 1% of the endpoints, then a faster threshold voltage on the
 # critical cells.
 repair_timing -setup -setup_margin 5 -repair_tns 1 -max_iterations 3 -verbose
-# Hold repair is bounded as in the global route, where an unbounded repair
-# of the top took more than two hours (top-route-3).
-repair_timing -hold -hold_margin 8 -max_iterations 200 -verbose
+# Hold repair runs in steps of at most 0.5% of the instances in buffers,
+# until a step gains less than 1% of the total. On top-route-6's extracted
+# wires it took the total from -18.6 ns to -1.8 ns with about 3,000
+# buffers, and then went on adding a buffer an iteration with the total
+# unchanged. Neither its iteration nor its pass bound stopped it, and its
+# buffer bound ends the command with RSZ-0060.
+set hold_total [sta::total_negative_slack_cmd min]
+for {set step 0} {$step < 20 && $hold_total < 0} {incr step} {
+  if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 0.5 -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+  }
+  set total [sta::total_negative_slack_cmd min]
+  puts [format "hold step %d: total %.1f ps" $step [expr {$total * 1e12}]]
+  set gain [expr {$total - $hold_total}]
+  set hold_total $total
+  if {$gain < 0.01 * abs($total)} {
+    break
+  }
+}
 puts "after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -107,8 +125,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net $port_leaf_nets {
-  dict set changed [$net getName] $net
+foreach name $port_leaf_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed $name $net
+  }
 }
 puts "[dict size $changed] nets to reroute"
 dict for {name net} $changed {

@@ -90,7 +90,7 @@ proc net_driver {net} {
 # registers' mean at SS is moved up onto its parent's input net when late,
 # and gets a delay buffer ahead of it when early, for up to the given rounds.
 # A leaf is lifted only where its parent is a buffer, so that its branch
-# keeps its root. Returns the nets whose loads changed.
+# keeps its root. Returns the names of the nets whose loads changed.
 proc balance_port_branches {bound rounds} {
   global block
   set pins [port_register_pins]
@@ -177,5 +177,5 @@ proc balance_port_branches {bound rounds} {
   lassign [port_spread $pins] late_mean early_mean late_worst early_worst
   puts [format "port registers after $lifted lifts and $delayed delay buffers, on estimates for the changed nets: mean %.1f/%.1f ps, worst %.1f/%.1f ps from it (SS/FF)" \
     $late_mean $early_mean $late_worst $early_worst]
-  return [dict values $nets]
+  return [dict keys $nets]
 }
