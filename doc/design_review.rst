@@ -104,10 +104,11 @@ has not yet run.
        wires at the midline), a band of about 55 um, slices of about
        133 x 100 um and a die of about 570 x 285 um.
      - run records ``top-probe-1`` (global route overflow and the midline
-       net count), ``top-probe-2``, ``top-route-1`` and ``top-route-6``
-     - passes, the global route of the second full pass has no overflow
-       with 16% of M2 to M6 kept, and 2,278 signal nets cross the midline
-       (top-route-6)
+       net count), ``top-probe-2``, ``top-route-1``, ``top-route-6`` and
+       ``top-route-7``
+     - passes, the global route of the third full pass has no overflow
+       with 16% of M2 to M6 kept, and 2,258 signal nets cross the midline
+       (top-route-7)
    * - 10
      - A tile end stopped the unit for about 1,100 cycles, which gives 5.2
        samples per cycle at four layers per tile against 7.0.
@@ -125,13 +126,16 @@ has not yet run.
      - Credit flow control between the top and the slices, with the register
        stage halfway along the route in the band.
      - run records ``top-place-6``, ``top-probe-1``, ``top-probe-3``,
-       ``top-route-1`` and ``top-route-6`` (placed, global-route and
-       extracted timing of the top), flat timing across the levels
-     - open, the second full pass misses setup by 301.1 ps on its extracted
-       wires, worst on the request pins of slice 3 at the east end of the
-       bottom row, and hold at FF by 68.1 ps, worst from the register block
-       into the tile controller (top-route-6); flat timing across the
-       levels misses setup by 325.5 ps at slow and hold by 70.6 ps at fast
+       ``top-route-1``, ``top-route-6`` and ``top-route-7`` (placed,
+       global-route and extracted timing of the top), flat timing across the
+       levels
+     - open, the third full pass misses setup by 169.4 ps on the extracted
+       wires of its detailed route, ahead of its ECO, worst from a crossbar
+       port's output register to fetch port 3's output register, and hold at
+       FF by 65.1 ps, worst from the tile controller into the state stage of
+       slices 6 and 7 (top-route-7); flat timing across the levels missed
+       setup by 325.5 ps at slow and hold by 70.6 ps at fast on the second
+       full pass (top-route-6)
    * - 12
      - A shader writes a different color to each sample of one pixel. The
        first STORE retires the FETCH and the second finds no FETCH.

@@ -211,6 +211,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - none, 16% of M2-M6 kept
      - 123 (router), 63 of them M7 shorts at the bottom row's pins
      - 111,095 cells, 55,479 logic cells, SLVT 16.3%, 210,892 um2 with the slices (79%)
+   * - `top-route-7`_
+     - cc6bc06
+     - third full pass from the grid stage: detailed route of 13 passes, final database by hand for sign-off in groups, ECO stage on the extracted wires
+     - -169.4 (extracted)
+     - -143,325 (extracted)
+     - -65.1 (extracted)
+     - none, 16% of M2-M6 kept
+     - 26 (router), 21 of them M7 shorts at the bottom row's pins
+     - 109,444 cells after the global route, SLVT 17.3%
 
 .. _top-probe-1: top-probe-1.rst
 .. _top-route-1: top-route-1.rst
@@ -219,6 +228,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _top-route-4: top-route-4.rst
 .. _top-route-5: top-route-5.rst
 .. _top-route-6: top-route-6.rst
+.. _top-route-7: top-route-7.rst
 .. _top-probe-3: top-probe-3.rst
 .. _top-probe-2: top-probe-2.rst
 .. _top-place-3: top-place-3.rst

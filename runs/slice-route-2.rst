@@ -74,3 +74,16 @@ the read sequencer's urgent path. They are within the bars but have no test
 that catches them yet.
 
 .. image:: slice_route.png
+
+Sign-off on a later checkout
+----------------------------
+
+The top's levels check needs the slice's run on the same GDS and RTL as its
+own, and it found slice-route-2's sign-off older than top RTL files that
+the run read. The command therefore ran again on the same databases and GDS,
+on the checkout of commit b4bb1c6 (folder slice-s10), and ended in
+``SIGNOFF PASS rop_slice: 30 passed; not applicable: frozen, antenna,
+levels, goals``. Its figures lie within the record of ``runs/signoff.csv``
+(setup +6.5 ps, hold +5.6 ps, 24.58 mW, 10,474 bench cycles against 10,468),
+and the port-register skew on clk reads 20.2 ps. The mutant draw caught 29 of
+30 and 19 of 20.

@@ -1,0 +1,186 @@
+top-route-7
+===========
+
+The top's third full pass, on the RTL of commit cc6bc06 (RTL freeze), from
+the grid stage on with the flow of commit 8b6a354. Synthesis, floorplan and
+scan swap are those of top-route-6, whose stage hashes still held. The
+slice's stages and views are those of slice-route-2. The stages ran with
+eight threads pinned to eight CPUs, the detailed routes with twelve. Setup
+is at SS and hold at FF.
+
+The changes
+-----------
+
+- The top row of slices has a south halo of 1.9 um, so that the row
+  channel's top VSS rail gets its 130 missing via stacks to M5 (commit
+  34f9d07).
+- The register clock mux's clk input is fed from the divider's clock
+  through a buffer of its own and a delay chain balanced against the
+  divided clock, instead of a leaf of the core tree behind 31 buffers.
+- The forwarded clock ``reg_clk`` gets its port buffer back once the trees
+  are built.
+- The ECO stage balances the port registers' clock leaves on the extracted
+  wires ahead of its repair (``flow/rop/port_leaves.tcl``).
+
+Tree
+----
+
+The mux's clk input arrived 162.6 ps (SS) and 83.4 ps (FF) ahead of the
+divided clock once moved, and seven balance buffers brought it within
+7.7 ps and 2.7 ps::
+
+    31 buffers that fed the mux's clk input alone removed
+    mux clk input 469.9/260.8 ps, divided clock input 477.6/263.5 ps, offset -7.7/-2.7 ps (SS/FF)
+    7 balance buffers ahead of the test tree (4 and 3 of BUFx4_ASAP7_75t_L and BUFx12f_ASAP7_75t_L planned)
+
+In top-route-6 the register block was clocked at 0.777 ns in shift at FF,
+against 0.423 ns for the core registers and 0.345 ns for itself in func
+(sign-off figures ``clock_arrival_clk_reg_shift_FF_ns`` and its func
+counterpart).
+
+Figures
+-------
+
+::
+
+                                    top-route-6 (c819d58)         top-route-7 (8b6a354)
+    placement WNS / TNS             -22.9 ps / -0.54 ns           -22.9 ps / -0.54 ns
+    placement hold                  -14.4 ps                      -14.4 ps
+    after the tree's repair         -50.1 / -140.1 ps             -50.1 / -142.2 ps (TNS -12.1 / -20.3 ns)
+    global route, before repair     -254.2 / -125.4 ps            -254.3 / -158.0 ps (TNS -130.2 ns)
+    after setup repair              -100.8 ps                     -95.8 ps (TNS -76.6 ns)
+    slew misses at the second repair 6                            9
+    hold delay buffers              9,727                         8,122
+    setup after the stage           -211.7 ps / -106.1 ns         -136.1 ps / -78.9 ns
+    hold after the stage            -5.3 ps / -6.9 ps             +4.9 ps / 0
+    cells                           111,095                       109,444
+    SLVT                            16.3%                         17.3%
+    signal nets across the midline  2,278                         2,258
+    overflow                        none                          none
+    stage time                      2,260 s                       1,911 s
+
+Detailed route
+--------------
+
+The route ran from the global route's database with twelve threads, bounded
+to 13 passes as in top-route-6, in 1 h 44 min (6,269 s). Its violations
+after each pass::
+
+    79,065  15,217  13,859  1,198  331  200  165  154  138  130  87  33  26
+
+Of the 26 left, 21 are M7 shorts on the bottom row's pin row (y 63.3 to
+63.5 um), where a pin's own net meets another net's M7 wire, as in
+top-route-6; 4 are M6 shorts of one net each with a slice's obstruction and
+VDD, at (177.2, 76.4) over slice 0 and (360.8, 152.0) over slice 1 (two
+markers each); 1 is an M3 spacing miss to VSS in the band. The misses in
+the middle of the band, 61 of top-route-6's 123, are gone. The antenna
+check found no violation.
+
+Final database ahead of the ECO
+-------------------------------
+
+So that sign-off could run while the ECO stage runs, the final stage also
+ran by hand on the detailed route's database, in a build folder of its own,
+as in top-route-6, and the GDS was streamed from it. Neither has a stage
+hash. On its extracted wires::
+
+    worst slack max -169.4
+    tns max -143324.9
+    worst slack min -65.1
+    tns min -7769.9
+
+against -301.1 ps, -183.8 ns and -93.4 ps on top-route-6's. The worst setup
+path now runs from a port output register of the crossbar
+(``g_half[0].u_half/g_port[3].u_output/read``) to the fetch output register
+of port 3, through a long wire with a slew of 177 ps; its launch clock comes
+137 ps after its capture clock on the global route.
+
+Sign-off ahead of the ECO
+-------------------------
+
+``signoff run`` ran on that database in groups, each with its own folder
+(build/signoff/top-route-7r-GROUP), from a checkout of commit e264f98. Its
+own lines::
+
+    PASS  power        3 of 3 items passed, 527 s
+    OPEN  ir           0 of 2 items passed, 1233 s
+            fail drop/VDD: 2.2987 % (at most 2), 16.1 mV at g_slice[5].u_slice (275.049, 282.085)
+            fail drop/VSS: 2.2457 % (at most 2), 15.7 mV at g_slice[4].u_slice (91.689, 281.701)
+    figures: power_mw=230.47
+
+    OPEN  electrical   1 of 13 items passed, 1672 s
+            fail slew/func/SS: 1194 pins over; worst g_half[1].u_half/g_port[1].u_output/_461_/A 0.5404 ns (at most 0.32), ...
+            fail capacitance/func/SS: 21 pins over; worst g_half[1].u_half/g_port[0].u_output/_370_/Y 27.4 fF (at most 23.04), ...
+    PASS  parasitics   3 of 3 items passed, 1676 s
+    OPEN  slack        27 of 33 items passed, 1679 s
+            fail output_setup/func/SS: -0.035743 ns (at least 0), g_port[3].u_input/frag_ready$_SDFF_PN0_/QN to sc3_frag_ready; 1 of 496 endpoints miss, by 0.03574 ns in all
+            fail setup/func/SS: -0.16942 ns (at least 0), g_half[0].u_half/g_port[3].u_output/read$_SDFFE_PN0P_/QN to g_fetch[3].u_output/u_output/head_data[6]$_DFF_P_/D; 2971 of 45902 endpoints miss, by 143.3 ns in all
+            fail hold/func/TT: -0.036363 ns (at least 0), u_tile_control/state_const[4]$_SDFFE_PN0P_/QN to g_pair[3].u_state_stage/state_out[25]$_DFF_P_/D; 32 of 45937 endpoints miss, by 0.226 ns in all
+            fail hold/func/FF: -0.065109 ns (at least 0), u_tile_control/state_const[4]$_SDFFE_PN0P_/QN to g_pair[3].u_state_stage/state_out[25]$_DFF_P_/D; 554 of 45937 endpoints miss, by 7.266 ns in all
+            fail hold/shift/TT: -0.036363 ns (at least 0), u_tile_control/state_const[4]$_SDFFE_PN0P_/QN to g_pair[3].u_state_stage/state_out[25]$_DFF_P_/D; 32 of 45937 endpoints miss, by 0.226 ns in all
+            fail hold/shift/FF: -0.065108 ns (at least 0), u_tile_control/state_const[4]$_SDFFE_PN0P_/QN to g_pair[3].u_state_stage/state_out[25]$_DFF_P_/D; 521 of 45937 endpoints miss, by 5.499 ns in all
+    PASS  corners      11 of 11 items passed, 1679 s
+    OPEN  clocks       13 of 16 items passed, 3635 s
+            fail port_skew/func/SS/clk: 0.047382 ns (at most 0.04545), g_port[3].u_input/input_data[43]$_DFF_P_/CLK at 0.6915, mean 0.6441; 3 of 850 port registers over
+            fail slew/func/TT: 65.109 ps (at most 60), g_slice[3].g_bottom_row.u_response_receiver/data_out[86]$_DFF_P_/CLK; 2 of 21847 pins over
+
+The VSS drop fell from 6.07% to 2.25% with the row channel's via stacks,
+close to the 2.21% that the probe on top-route-4 read, and both supplies now
+drop most inside the top row's slices. In shift the hold misses across the
+test clock mux are gone: the worst shift hold path is the func one, and
+shift meets hold at SS, where top-route-6 missed it by 309 ps. The port
+registers' skew, ahead of the ECO's leaf balance, is 47.4 ps at SS with 3
+registers over, against 70.5 ps and 125 in top-route-6; TT and FF pass. Two
+clock pins of slice 3's response receiver in the band have a slew of
+65.1 ps at TT, which top-route-6 did not have.
+
+ECO on the extracted wires
+--------------------------
+
+The stage was first tried on top-route-6's routed database and SPEF, in a
+build folder of its own. There one hold repair call took the total from
+-18.6 ns to -1.8 ns in about 1,200 iterations, and then added a buffer an
+iteration with the total unchanged, past both its iteration and its pass
+bound, until its buffer bound stopped it with ``RSZ-0060`` at 5,093
+buffers. In steps of 0.5% of the instances each, the same database reached
+a total of 0 in seven steps. Moving single port registers to a leaf of the
+same branch near the mean found one for 18 of the 394 registers beyond
+30 ps, since whole leaves lie early or late, so the stage now lifts or
+delays whole leaves.
+
+On top-route-7 the stage read the detailed route's extracted wires. Its own
+lines::
+
+    before the ECO
+    worst slack max -169.4
+    worst slack min -65.1
+    port round 0: 850 port registers, mean 689.5/394.5 ps, worst 48.9/33.9 ps from it (SS/FF)
+    port round 0: 101 leaves with port registers, 38 changed, 0 late at a branch root, 0 left as a lift would overshoot
+    port registers after 41 lifts and 17 delay buffers, on estimates for the changed nets: mean 674.1/384.8 ps, worst 28.5/20.1 ps from it (SS/FF)
+    [INFO RSZ-0034] Found 597 slew violations.
+    [INFO RSZ-0038] Inserted 660 buffers in 652 nets.
+        final |       0 |     246 |        0 |      4 |     1 |    +0.0% | -112.490 |   -15500.6 |   -77862.4 |   2294 | ...
+    hold step 0: total -4831.2 ps
+    hold step 1: total -1290.8 ps
+    hold step 2: total -53.8 ps
+    hold step 3: total 0.0 ps
+    after repair
+    worst slack max -112.5
+    worst slack min 4.3
+    total displacement      24437.9 u
+    17196 nets to reroute
+
+The last hold step met hold in its first iterations and then spent its
+buffer bound on SI pins within the 8 ps margin, so a step that starts with
+little left to repair wastes up to 0.5% of the instances in buffers. The
+changed nets' wires were taken out and the incremental global route
+started at about 08:45. It was still in FastRoute's maze routing
+(``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental``, by
+a stack sample) more than an hour later, when the machine's disk filled at
+09:42 and every run was ended, this one included, so the ECO wrote no
+database. The same route on top-route-6's
+database had run 47 minutes when it was stopped. A probe that moved 22,218
+cells of top-route-6's routed database by one site each, with no repair,
+rerouted incrementally in 26 s, so the count of nets alone does not explain
+the time. The congestion that the repair's new buffers add is the likely
+cause, which has not been shown.

@@ -10,7 +10,7 @@ the core clock runs at 1.1 GHz at SS, 0.63 V, 100 C.
 
 ![routed top](runs/top_route.png)
 
-The picture is the routed top of run top-route-6 without its supply nets: two
+The picture is the routed top of run top-route-7 without its supply nets: two
 rows of four slices, the south band with the port logic, the crossbars,
 resolve and writeback, and the row channel between the slices, which M7
 reaches over the bottom row.
@@ -20,18 +20,29 @@ reaches over the bottom row.
 The slice `rop_slice` is signed off: the full run of the `signoff` command on
 it ended in SIGNOFF PASS (run slice-route-2, RTL of commit 83cea82, flow of
 commit d89d428, record in `runs/signoff.csv` since commit 6c1554d). The slice's
-RTL and stage scripts are unchanged since, so its stages are up to date.
+RTL and stage scripts are unchanged since, so its stages are up to date, and
+the command passed again on the same databases from the checkout of commit
+b4bb1c6 (run slice-s10), which the top's levels check needs.
 
-The top `rop` is not signed off. Its second full pass (record top-route-6,
-RTL of commit cc6bc06, flow of commit c819d58) ran from synthesis through the
-tree, the global route and a detailed route of thirteen passes, which ended
-with 123 violations against 1,400 in the first pass (top-route-4), once the
-top's M7 straps were cut over the slices' pin rows. The final database and
-GDS were made from the detailed route by hand. The ECO stage's repair on the
-extracted wires ran beside sign-off and was stopped unrouted.
-The `signoff` command then ran on it in groups; its figures are in the table
-below and in the record. The top's size stays over its ceiling, and its drop
-over its share (a grid change for the next run is made and not yet routed).
+The top `rop` is not signed off. Its third full pass (record top-route-7,
+RTL of commit cc6bc06, flow of commit e264f98) ran from the grid stage with
+the row channel's missing VSS via stacks, the register clock mux's test
+input fed from the divider's clock, and the forwarded clock's port buffer
+back in. Its detailed route of thirteen passes ended with 26 violations,
+against 123 in top-route-6. The `signoff` command ran in groups on a final
+database made by hand from the detailed route (folders top-route-7r-*),
+while the ECO stage, which now balances the port registers' clock leaves
+and repairs hold in bounded steps, ran on the extracted wires. Its repair
+reached -112.5 ps setup and met hold on its estimates, and its incremental
+global route was still in its maze routing after an hour when the machine's
+disk filled and every run was ended, so the ECO is not routed. The top's
+size stays over its ceiling, and its drop over its share.
+
+The kit update has its script, its ban list with a check, and the slice's
+ECO stages (record kit-slice-1). The slice's kit ECO swapped every banned
+instance and met timing on its estimates, and its detailed route was ended
+in its third pass with the other runs. Neither level has been signed off on
+the updated kit.
 
 RTL freeze is declared at commit cc6bc06, whose RTL the second full pass
 implements. The last RTL changes before it came from the first pass's
@@ -43,9 +54,10 @@ packed credit counters, and the tile controller's phase and held port out of
 state-machine recoding). From now on an RTL change needs a reason from a
 report, a review finding or a failing test.
 
-The figures below come from slice-route-2 and its sign-off run (the slice),
-from top-route-6 (the top's second full pass, RTL of cc6bc06, flow of
-c819d58, sign-off in groups from a checkout of f7e86d4), top-route-4 (the
+The figures below come from slice-route-2 and its sign-off runs (the slice),
+from top-route-7 (the top's third full pass, RTL of cc6bc06, flow of
+e264f98, sign-off in groups from a checkout of e264f98 on the database
+ahead of the ECO), top-route-6 (the second full pass), top-route-4 (the
 first full pass), the earlier top runs named in the table, the bench run
 bench-rtl9b and the coverage run rtl9-coverage (RTL of cc6bc06), the bench
 and mutant runs tb9-bench-2 and tb9-mutants-2 (testbench of 650fbdf) and
@@ -55,20 +67,20 @@ slice-mutants-5 (slice, commit 419d277).
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
-| core clock at SS, top | 909 ps | second full pass, no ECO: setup -301.1 ps (TNS -183.8 ns, 3,326 endpoints), hold -68.1 ps (TNS -16.4 ns) at FF, on extracted wires (open); the ECO stage's repair on those wires reached -123.5 ps and -58.1 ps before it was stopped, unrouted | top-route-6 sign-off, top-route-6 ECO |
+| core clock at SS, top | 909 ps | third full pass ahead of its ECO: setup -169.4 ps (TNS -143.3 ns, 2,971 endpoints), hold -65.1 ps (TNS -7.3 ns) at FF, on extracted wires (open); the ECO stage's repair on those wires reached -112.5 ps and met hold on its estimates, not yet routed | top-route-7r sign-off, top-route-7 ECO |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
 | shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-2, top-route-6 sign-off |
-| SLVT share | at most 35% | slice 30.1%, top 16.3% | slice-place-4, top-route-6 global route |
+| SLVT share | at most 35% | slice 30.1%, top 17.3% | slice-place-4, top-route-7 global route |
 | slice utilization | 54% | 48.6% placed, 54.3% with the planned 15% growth, 54% routed | slice-place-4, slice-route-2 |
 | channels between slices | at most 12 um | 9.966 to 10.030 um | own floorplan check on the top placed at commit 81ac9e3 |
 | slice DRC and LVS | no class beyond a stock block's | DRC and LVS pass | slice-route-2 sign-off |
-| static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top 2.30% (VDD), 6.07% (VSS) fed at 136 bumps (open; the VSS cause is found, its grid change not yet routed) | slice-route-2 sign-off, top-route-6 sign-off |
-| top global route | no overflow | none with 16% of M2 to M6 kept; 2,278 signal nets across the midline | top-route-6 |
-| top detailed route | no violation | 123 after thirteen passes, 63 of them M7 shorts at the bottom row's pin row (open); 1,400 in the first pass | top-route-6, top-route-4 |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top 2.30% (VDD), 2.25% (VSS) fed at 136 bumps (open), VSS from 6.07% in top-route-6 | slice-route-2 sign-off, top-route-7r sign-off |
+| top global route | no overflow | none with 16% of M2 to M6 kept; 2,258 signal nets across the midline | top-route-7 |
+| top detailed route | no violation | 26 after thirteen passes, 21 of them M7 shorts at the bottom row's pin row (open); 123 in top-route-6, 1,400 in the first pass | top-route-7, top-route-6, top-route-4 |
 | top DRC and LVS | no class beyond a stock block's | DRC not run on the second pass (the deck takes over two hours at the top); LVS 75 shorts, those of the detailed route (open) | top-route-6 sign-off |
-| top power | none | 230.8 mW at TT on the workload, each slice at the 24.59 mW of its own run | top-route-6 sign-off |
-| clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | slew 55.9 ps; skew on clk 70.5 ps at SS against 45.5 ps, 125 of 850 port registers over (open) | top-route-6 sign-off |
-| gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass | top-route-6 sign-off |
+| top power | none | 230.5 mW at TT on the workload, each slice at the 24.59 mW of its own run | top-route-7r sign-off |
+| clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | ahead of the ECO: skew on clk 47.4 ps at SS against 45.5 ps, 3 of 850 port registers over, 70.5 ps in top-route-6 (open); clock slew 65.1 ps at TT at 2 of 21,847 pins (open) | top-route-7r sign-off |
+| gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the second full pass; not run on the third | top-route-6 sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
 | sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl9b |
 | programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | worst count 12 (13 cycles) | bench `test=loop`, tb9-bench-2 |
@@ -154,12 +166,16 @@ mean of the top's registers moved between readings with no change to its tree
 with the chain trace as its evidence that scan_in reaches only SI pins. The
 testbench covers one random power-up state, that of seed 7 in
 `test=powerup_random`, because the bench cannot give the design's flops new
-start values within a run. The flow repairs hold in func only, so the scan
-links from the core's registers into the register block, whose clock passes
-the test clock mux in shift, miss hold in shift (top-route-6). The trees are
-balanced on the global route's parasitics, which put the top's registers
-about 90 ps earlier and the slices' clock pins about 60 ps later than the
-extracted wires do (top-route-6).
+start values within a run. The flow repairs hold in func only. Since the
+register clock mux's test input takes the divider's clock (top-route-7),
+the register block is clocked in shift as in func, and the shift hold misses
+are those of func. The trees are balanced on the global route's parasitics,
+which put the top's registers about 90 ps earlier and the slices' clock pins
+about 60 ps later than the extracted wires do (top-route-6). The port
+registers' leaves are balanced only in the ECO, on the extracted wires, with
+no wires yet on the nets that the balance changes. The ECO's incremental
+global route of 17,196 nets ran for over an hour in its maze routing
+(top-route-7), which the flow does not bound.
 
 ## Tools
 
