@@ -153,6 +153,7 @@ early-top: place-top
 	$(PINNED) signoff run signoff/rop.toml -j $(NUM_CORES) --early build/rop/place.odb --out build/signoff/rop.early
 
 include flow/implementation.mk
+include flow/kit_update.mk
 
 # Model and cases
 cases:
