@@ -220,6 +220,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - none, 16% of M2-M6 kept
      - 26 (router), 21 of them M7 shorts at the bottom row's pins
      - 109,444 cells after the global route, SLVT 17.3%
+   * - `kit-slice-1`_
+     - 83cea82
+     - kit update on the signed-off slice: ECO and two passes of its detailed route, on the updated kit
+     - +5.8 (estimates)
+     - 0.0 (estimates)
+     - +8.0 (estimates)
+     - not measured
+     - 3,263 (router, second pass)
+     - 77,370 instances, no banned cell, SLVT 25.4%
 
 .. _top-probe-1: top-probe-1.rst
 .. _top-route-1: top-route-1.rst
@@ -229,6 +238,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _top-route-5: top-route-5.rst
 .. _top-route-6: top-route-6.rst
 .. _top-route-7: top-route-7.rst
+.. _kit-slice-1: kit-slice-1.rst
 .. _top-probe-3: top-probe-3.rst
 .. _top-probe-2: top-probe-2.rst
 .. _top-place-3: top-place-3.rst

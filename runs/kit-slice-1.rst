@@ -75,9 +75,10 @@ That cell was unchanged, and no cell within 1.5 um of it had changed. The ECO
 stage now also reroutes the nets of the 7,486 cells that abut a changed one,
 and those of that cell, 37,545 nets in all, and the route was started again.
 Its first pass ended at 23,913 violations after 40 minutes and its second at
-3,263 after 45 more, with a peak of 10.4 GB. The route was still in its third
-pass when this record was written, so the final database, GDS, views, the
-checks on the final database and the sign-off run are still to come.
+3,263 after 45 more, with a peak of 10.4 GB. It was ended in its third pass
+when the machine's disk filled and every run was stopped, so the final
+database, GDS, views, the checks on the final database and the sign-off run
+are still to come.
 
 Checks
 ------
