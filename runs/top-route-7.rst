@@ -124,6 +124,32 @@ own lines::
             fail port_skew/func/SS/clk: 0.047382 ns (at most 0.04545), g_port[3].u_input/input_data[43]$_DFF_P_/CLK at 0.6915, mean 0.6441; 3 of 850 port registers over
             fail slew/func/TT: 65.109 ps (at most 60), g_slice[3].g_bottom_row.u_response_receiver/data_out[86]$_DFF_P_/CLK; 2 of 21847 pins over
 
+The main group's first run printed these lines and was then stopped, with
+the function, equivalence, LVS and DRC groups, when the machine's disk filled
+at 09:42::
+
+    PASS  design       14 of 14 items passed, 172 s
+    OPEN  size         1 of 2 items passed, 172 s
+            fail cells: 61806 cells (at most 48000), buffers and ties aside; 32000 planned
+    PASS  structure    7 of 7 items passed, 234 s
+    PASS  placement    4 of 4 items passed, 633 s
+    PASS  crossings    5 of 5 items passed, 1101 s
+    PASS  grid         7 of 7 items passed, 1834 s
+    PASS  macros       7 of 7 items passed, 2081 s
+
+Its folder was emptied by the next run, which took only the checks that had
+not finished (folder top-route-7r-main2). The other groups ran again in their
+own folders::
+
+    PASS  equiv        6 of 6 items passed, 79 s
+    PASS  rtl          6 of 6 items passed, 134 s
+    PASS  gatesim      24 of 24 items passed, 618 s
+    OPEN  lvs          6 of 7 items passed, 979 s
+            fail shorts: 22 shorts: VDD to net31665 to net7092, net26566 to req_color[99], net26534 to req_color[81], net27974 to net31707, g_slice[0].slice_state[65] to net31797 and 17 more
+
+The 22 shorts (75 in top-route-6) are the detailed route's: the M7 shorts
+at the bottom row's pins and the two M6 shorts with VDD over slices 0 and 1.
+
 The VSS drop fell from 6.07% to 2.25% with the row channel's via stacks,
 close to the 2.21% that the probe on top-route-4 read, and both supplies now
 drop most inside the top row's slices. In shift the hold misses across the
@@ -184,3 +210,25 @@ cells of top-route-6's routed database by one site each, with no repair,
 rerouted incrementally in 26 s, so the count of nets alone does not explain
 the time. The congestion that the repair's new buffers add is the likely
 cause, which has not been shown.
+
+Own checks
+----------
+
+``make flat-timing LEVEL=rop`` on the final netlists of both levels ahead of
+the ECO and the SPEF joined across the slice pins, with two threads a
+session. Every session linked both netlists and annotated every loaded
+driver::
+
+    FAIL rop func slow setup wns -169.4 ps tns -154343.7 ps
+    FAIL rop func slow hold wns -30.8 ps tns -1453.2 ps
+    PASS rop func fast setup wns 151.1 ps tns 0.0 ps
+    FAIL rop func fast hold wns -65.1 ps tns -16253.2 ps
+    PASS rop func typical setup wns 72.9 ps tns 0.0 ps
+    FAIL rop func typical hold wns -37.0 ps tns -5283.2 ps
+    PASS rop shift slow setup wns 5134.1 ps tns 0.0 ps
+    FAIL rop shift slow hold wns -30.8 ps tns -1408.8 ps
+    PASS rop shift fast setup wns 5411.9 ps tns 0.0 ps
+    FAIL rop shift fast hold wns -65.1 ps tns -13774.8 ps
+
+Flat, hold at slow misses by 30.8 ps where sign-off, which times the slices
+by their views, meets it. The scan-shift check did not run on this netlist.

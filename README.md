@@ -77,10 +77,10 @@ slice-mutants-5 (slice, commit 419d277).
 | static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top 2.30% (VDD), 2.25% (VSS) fed at 136 bumps (open), VSS from 6.07% in top-route-6 | slice-route-2 sign-off, top-route-7r sign-off |
 | top global route | no overflow | none with 16% of M2 to M6 kept; 2,258 signal nets across the midline | top-route-7 |
 | top detailed route | no violation | 26 after thirteen passes, 21 of them M7 shorts at the bottom row's pin row (open); 123 in top-route-6, 1,400 in the first pass | top-route-7, top-route-6, top-route-4 |
-| top DRC and LVS | no class beyond a stock block's | DRC not run on the second pass (the deck takes over two hours at the top); LVS 75 shorts, those of the detailed route (open) | top-route-6 sign-off |
+| top DRC and LVS | no class beyond a stock block's | DRC not finished on any pass (the deck takes over two hours at the top; on the third pass it was started again after the disk filled); LVS 22 shorts, those of the detailed route (open), 75 in top-route-6 | top-route-7r sign-off |
 | top power | none | 230.5 mW at TT on the workload, each slice at the 24.59 mW of its own run | top-route-7r sign-off |
 | clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | ahead of the ECO: skew on clk 47.4 ps at SS against 45.5 ps, 3 of 850 port registers over, 70.5 ps in top-route-6 (open); clock slew 65.1 ps at TT at 2 of 21,847 pins (open) | top-route-7r sign-off |
-| gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the second full pass; not run on the third | top-route-6 sign-off |
+| gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
 | sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl9b |
 | programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | worst count 12 (13 cycles) | bench `test=loop`, tb9-bench-2 |
@@ -130,10 +130,11 @@ of 2,314 and 2,315 flops in 4,694 cycles. The X check passes on the RTL of
 cc6bc06 (17 control outputs known from cycle 8 to 1352). At the top, the
 scan shift passed through all 36 chains, the slices' 32 and the top's four
 of 5,460 and 5,461 flops, in 10,986 cycles with no mismatch, on the netlist
-of the tree repair stage of top-route-6. The flat timing on its final
-netlists and joined SPEF linked and annotated both levels, and misses setup
-by 325.5 ps at slow and hold by 70.6 ps at fast in func; its shift sessions
-and typical corner did not run. Both stay listed in `signoff/pending`. These checks need Icarus Verilog and
+of the tree repair stage of top-route-6. The flat timing on top-route-7's
+final netlists ahead of its ECO and their joined SPEF linked and annotated
+both levels in every mode and corner, and misses setup by 169.4 ps at slow
+in func and hold by up to 65.1 ps at fast in func and shift. Both stay
+listed in `signoff/pending`. These checks need Icarus Verilog and
 OpenSTA (`sta`).
 
 At the top, the flat timing first joins the top's SPEF and the slice's SPEF of
