@@ -150,6 +150,21 @@ own folders::
 The 22 shorts (75 in top-route-6) are the detailed route's: the M7 shorts
 at the bottom row's pins and the two M6 shorts with VDD over slices 0 and 1.
 
+The main group's remaining checks (folder top-route-7r-main2)::
+
+    PASS  exceptions   3 of 3 items passed, 3722 s
+    PASS  constrained  19 of 19 items passed, 3722 s
+    PASS  sdc          20 of 20 items passed, 3723 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rop:levels: remove the row
+    ERROR goals        0 of 1 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+
+The levels check now finds the slice's run slice-s10 on the same GDS and
+RTL, and its only failed item is the pending row ``rop:levels``, which is
+removed. Goals and record need the bench figures and a full run with
+``--record``, which a run in groups does not give.
+
 The VSS drop fell from 6.07% to 2.25% with the row channel's via stacks,
 close to the 2.21% that the probe on top-route-4 read, and both supplies now
 drop most inside the top row's slices. In shift the hold misses across the
@@ -229,6 +244,8 @@ driver::
     FAIL rop shift slow hold wns -30.8 ps tns -1408.8 ps
     PASS rop shift fast setup wns 5411.9 ps tns 0.0 ps
     FAIL rop shift fast hold wns -65.1 ps tns -13774.8 ps
+    PASS rop shift typical setup wns 5305.2 ps tns 0.0 ps
+    FAIL rop shift typical hold wns -37.0 ps tns -5190.4 ps
 
 Flat, hold at slow misses by 30.8 ps where sign-off, which times the slices
 by their views, meets it. The scan-shift check did not run on this netlist.

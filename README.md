@@ -22,7 +22,8 @@ it ended in SIGNOFF PASS (run slice-route-2, RTL of commit 83cea82, flow of
 commit d89d428, record in `runs/signoff.csv` since commit 6c1554d). The slice's
 RTL and stage scripts are unchanged since, so its stages are up to date, and
 the command passed again on the same databases from the checkout of commit
-b4bb1c6 (run slice-s10), which the top's levels check needs.
+b4bb1c6 (run slice-s10), and the top's levels check passes on that run
+(top-route-7r-main2).
 
 The top `rop` is not signed off. Its third full pass (record top-route-7,
 RTL of commit cc6bc06, flow of commit e264f98) ran from the grid stage with
