@@ -249,3 +249,19 @@ driver::
 
 Flat, hold at slow misses by 30.8 ps where sign-off, which times the slices
 by their views, meets it. The scan-shift check did not run on this netlist.
+
+Next
+----
+
+- Route the ECO's changed nets by a global route of its own with
+  ``-allow_congestion`` in place of the incremental one. On this database
+  it routed the 17,196 nets in 23 minutes and ended with an overflow of 57,
+  where the incremental route had not ended after an hour.
+- Start the last hold step only while the total misses by more than a few
+  picoseconds, so that the step does not spend its buffers on the margin.
+- Give the fetch output registers' paths from the crossbar their clock
+  balance and repeaters (launch 137 ps after capture on the global route).
+- Try denser or wider M8 and M9 straps for the drop, since both layers carry
+  supply alone.
+- Run the slice's kit ECO route again and finish the kit update at both
+  levels.
