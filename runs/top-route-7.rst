@@ -150,6 +150,16 @@ own folders::
 The 22 shorts (75 in top-route-6) are the detailed route's: the M7 shorts
 at the bottom row's pins and the two M6 shorts with VDD over slices 0 and 1.
 
+The DRC deck ran to its end for the first time at the top, in 7,741 s with
+four jobs, on 548 of the die's 2,738 windows as the command draws them::
+
+    OPEN  drc          3 of 4 items passed, 7741 s
+            fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (177.52, 76.42) in rop, (177.52, 76.45) in rop; stock blocks have none
+
+Its 364,262 other markers lie in 19 rules that stock blocks break too, which
+it does not judge. The two markers sit on the detailed route's M6 short over
+slice 0 at (177.2, 76.4).
+
 The main group's remaining checks (folder top-route-7r-main2)::
 
     PASS  exceptions   3 of 3 items passed, 3722 s
@@ -250,13 +260,37 @@ driver::
 Flat, hold at slow misses by 30.8 ps where sign-off, which times the slices
 by their views, meets it. The scan-shift check did not run on this netlist.
 
+A second global route for the ECO
+---------------------------------
+
+After the disk had filled, the ECO stage ran again by hand from the same
+extracted wires, in a build folder of its own, with a copy of
+``flow/rop/eco.tcl`` that takes the changed nets' wires out and then runs a
+plain ``global_route -allow_congestion`` in place of the incremental one.
+Its repair gave the same figures (-112.5 ps, +4.3 ps, 17,196 nets). The
+global route then routed the nets without wires alone, in 23 minutes, and
+stopped after its 50 extra iterations with an overflow of 57::
+
+    Total         12644730        716001            5.66%             4 /  1 / 57
+    [INFO GRT-0014] Routed nets: 17196
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    [INFO GRT-0303] Global routing runtime = 00:23:06
+
+The detailed route of that database, with seven threads, stopped in its
+first pass, at 34,163 violations after 27 minutes::
+
+    [ERROR DRT-1231] Pin u_resolve/g_buffer\[4\].g_entry\[0\].value\[15\]$_DFF_P_/SE does not have access point
+
+The slice's kit ECO stopped on the same error at a cell that it had not
+changed, and went on once the nets of the cells that abut a changed cell
+were rerouted as well (record kit-slice-1). The top's ECO needs the same.
+
 Next
 ----
 
 - Route the ECO's changed nets by a global route of its own with
-  ``-allow_congestion`` in place of the incremental one. On this database
-  it routed the 17,196 nets in 23 minutes and ended with an overflow of 57,
-  where the incremental route had not ended after an hour.
+  ``-allow_congestion`` in place of the incremental one, and reroute the
+  nets of the cells that abut a changed cell as well (above).
 - Start the last hold step only while the total misses by more than a few
   picoseconds, so that the step does not spend its buffers on the margin.
 - Give the fetch output registers' paths from the crossbar their clock

@@ -78,7 +78,7 @@ slice-mutants-5 (slice, commit 419d277).
 | static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top 2.30% (VDD), 2.25% (VSS) fed at 136 bumps (open), VSS from 6.07% in top-route-6 | slice-route-2 sign-off, top-route-7r sign-off |
 | top global route | no overflow | none with 16% of M2 to M6 kept; 2,258 signal nets across the midline | top-route-7 |
 | top detailed route | no violation | 26 after thirteen passes, 21 of them M7 shorts at the bottom row's pin row (open); 123 in top-route-6, 1,400 in the first pass | top-route-7, top-route-6, top-route-4 |
-| top DRC and LVS | no class beyond a stock block's | DRC not finished on any pass (the deck takes over two hours at the top; on the third pass it was started again after the disk filled); LVS 22 shorts, those of the detailed route (open), 75 in top-route-6 | top-route-7r sign-off |
+| top DRC and LVS | no class beyond a stock block's | DRC on 548 of 2,738 windows: one rule beyond a stock block's, M6.AUX.3 with 2 markers on the detailed route's M6 short over slice 0 (open); LVS 22 shorts, those of the detailed route (open), 75 in top-route-6 | top-route-7r sign-off |
 | top power | none | 230.5 mW at TT on the workload, each slice at the 24.59 mW of its own run | top-route-7r sign-off |
 | clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | ahead of the ECO: skew on clk 47.4 ps at SS against 45.5 ps, 3 of 850 port registers over, 70.5 ps in top-route-6 (open); clock slew 65.1 ps at TT at 2 of 21,847 pins (open) | top-route-7r sign-off |
 | gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
