@@ -282,15 +282,16 @@ first pass, at 34,163 violations after 27 minutes::
     [ERROR DRT-1231] Pin u_resolve/g_buffer\[4\].g_entry\[0\].value\[15\]$_DFF_P_/SE does not have access point
 
 The slice's kit ECO stopped on the same error at a cell that it had not
-changed, and went on once the nets of the cells that abut a changed cell
-were rerouted as well (record kit-slice-1). The top's ECO needs the same.
+changed, and went on once the nets of the cells that abut a changed cell,
+and those of the cell it had stopped on, were rerouted as well (record
+kit-slice-1). The top's ECO needs a cure of its own that names no cell.
 
 Next
 ----
 
 - Route the ECO's changed nets by a global route of its own with
-  ``-allow_congestion`` in place of the incremental one, and reroute the
-  nets of the cells that abut a changed cell as well (above).
+  ``-allow_congestion`` in place of the incremental one, and find why an
+  unchanged cell's pin loses its access point (above).
 - Start the last hold step only while the total misses by more than a few
   picoseconds, so that the step does not spend its buffers on the margin.
 - Give the fetch output registers' paths from the crossbar their clock

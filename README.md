@@ -218,6 +218,12 @@ folder and an empty HOME it took 15 minutes 8 seconds on five pinned cores
 while other runs shared the machine (commit efaa814), most of it the mutant
 check.
 
+`make kit-update` writes the updated kit under `build/kit_update`, and
+`make kit-slice` runs the slice's kit ECO from its signed-off database
+through the updated kit's views; `make kit-banned-case` shows the
+banned-cell check failing on the signed-off slice. The kit ECO's route has
+not yet run to its end (kit-slice-1).
+
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each level,
 and then the project's own checks (`make own-checks`). Every part runs even
 when an earlier one fails, and any failure fails the target. It has not yet
