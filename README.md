@@ -70,7 +70,7 @@ slice-mutants-5 (slice, commit 419d277).
 | core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
 | core clock at SS, top | 909 ps | third full pass ahead of its ECO: setup -169.4 ps (TNS -143.3 ns, 2,971 endpoints), hold -65.1 ps (TNS -7.3 ns) at FF, on extracted wires (open); the ECO stage's repair on those wires reached -112.5 ps and met hold on its estimates, not yet routed | top-route-7r sign-off, top-route-7 ECO |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
-| shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-2, top-route-6 sign-off |
+| shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-2, top-route-7r sign-off |
 | SLVT share | at most 35% | slice 30.1%, top 17.3% | slice-place-4, top-route-7 global route |
 | slice utilization | 54% | 48.6% placed, 54.3% with the planned 15% growth, 54% routed | slice-place-4, slice-route-2 |
 | channels between slices | at most 12 um | 9.966 to 10.030 um | own floorplan check on the top placed at commit 81ac9e3 |
@@ -90,6 +90,7 @@ slice-mutants-5 (slice, commit 419d277).
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 61,806 cells, buffers and ties aside (open) | top-route-6 sign-off (synthesis of cc6bc06) |
 | mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (survivors 5 and 92, described below) | tb9-mutants-2 (testbench of 650fbdf, RTL of cc6bc06) |
 | mutants, slice | as at the top | 29 of 30, 19 of 20 | slice-mutants-5 |
+| kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: no banned cell in the ECO database (77,370 instances), outline, pins and macros unchanged, route not finished (open); top not started | kit-slice-1 |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
 and in the run records. The largest are the top's timing, its detailed route
