@@ -160,6 +160,15 @@ Its 364,262 other markers lie in 19 rules that stock blocks break too, which
 it does not judge. The two markers sit on the detailed route's M6 short over
 slice 0 at (177.2, 76.4).
 
+Sign-off's routing check (folder top-route-7r-routing) ran in 1,233 s with
+eight jobs and finds the detailed route's own violations::
+
+    OPEN  routing      4 of 8 items passed, 1233 s
+            fail rules/Metal_Spacing/M3: 1 ... VSS and u_distributor/net19732 at 260.416 42.103 um
+            fail rules/Short/M6: 4 ... VDD and net31665 at 360.820 152.016 um, VDD and net7092 at 177.363 76.432 um, ...
+            fail rules/Short/M7: 21 ... g_slice[0].out_rsp_color[47] and net31534 at 84.432 63.536 um, ...
+            fail shorts: 23 shorts: VDD to net7092 on V6 at 177.232 76.432 um, VDD to net31665 on V6 at 360.784 152.016 um, ...
+
 The main group's remaining checks (folder top-route-7r-main2)::
 
     PASS  exceptions   3 of 3 items passed, 3722 s
