@@ -113,9 +113,13 @@ eco-top: route-extract-top
 	$(call stage,build/rop/eco.odb,build/rop/route_extracted.spef.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/eco.tcl flow/rop/port_leaves.tcl,\
 	  LD_PRELOAD=$(JEMALLOC) $(TOP_TREE_ENV) STAGE_IN=route STAGE_OUT=eco $(OPENROAD_RUN) -log build/rop/eco.log flow/rop/eco.tcl)
 
+# The router's access errors on cells that the ECO left alone are cleared by
+# rerouting those cells' nets in a new attempt (flow/stages/route_attempts.sh).
 eco-route-top: eco-top
-	$(call stage,build/rop/eco_route.odb,build/rop/eco.odb.hash $(STAGES) $(TOP_TREE_SDC) flow/rop/detail_route.tcl,\
-	  LD_PRELOAD=$(JEMALLOC) $(TOP_TREE_ENV) STAGE_IN=eco STAGE_OUT=eco_route $(ROUTE_RUN) -log build/rop/eco_route.log flow/rop/detail_route.tcl)
+	$(call stage,build/rop/eco_route.odb,build/rop/eco.odb.hash $(STAGES) $(TOP_TREE_SDC) flow/rop/eco_route.tcl flow/stages/route_attempts.sh,\
+	  flow/stages/route_attempts.sh 4 build/rop/eco_route_access.txt build/rop/eco_route.log \
+	    env LD_PRELOAD=$(JEMALLOC) $(TOP_TREE_ENV) STAGE_IN=eco STAGE_OUT=eco_route ACCESS_CELLS=build/rop/eco_route_access.txt \
+	    $(ROUTE_RUN) flow/rop/eco_route.tcl)
 
 final-top: eco-route-top
 	$(call stage,build/rop/final.odb,build/rop/eco_route.odb.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/stages/final.tcl,\

@@ -1,4 +1,4 @@
-# Timing ECO on the top's routed database: repair on extracted wires and an incremental global route
+# Timing ECO on the top's routed database: repair on extracted wires and a global route
 #
 # The top's copy of the slice's ECO stage, with the top's routing range. The
 # slice's stage script is kept as the slice was signed off with it.
@@ -32,7 +32,7 @@ source flow/rop/port_leaves.tcl
 set port_leaf_nets [balance_port_branches 25.0 3]
 
 # The detailed route stage doubled the global router's gcells for its own
-# workers, so the global router's are set again for the incremental route.
+# workers, so the global router's are set again for the global route.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
@@ -73,7 +73,6 @@ set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.16
 set_global_routing_layer_adjustment M7 0
 set_global_routing_layer_adjustment M8 1.0
-global_route -start_incremental
 
 # Electrical repair
 # After the global route's hold delays and its incremental routes, 326 pins
@@ -108,23 +107,84 @@ for {set step 0} {$step < 20 && $hold_total < 0} {incr step} {
 puts "after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-detailed_placement
-global_connect
 
-# Wires of every net on a new, resized or moved cell are rerouted.
-set changed {}
+# Legalisation
+# Cells that the ECO left alone are locked, so that only new and resized
+# cells move. Unlocked, legalisation moved cells by 0.2 um on average and up
+# to 80 um around the ECO's 3,195 new buffers on top-route-7's wires, and
+# 17,196 nets lost their wires.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# If the new cells find no room with their neighbours locked, legalisation
+# runs again with every cell free.
+if {[catch {detailed_placement} message]} {
+  puts "legalisation with [llength $locked] cells locked stopped ($message); again with them free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Rerouted nets
+# Wires of every net on a new, resized or moved cell are rerouted, and so
+# are those of the cells that abut one in its row, as in the slice's kit
+# ECO, where the router stopped with DRT-1231 on an untouched cell beside
+# moved ones when their old wires were kept.
+set moved {}
+set rows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
+  dict set moved $name 1
+}
+set rerouted $moved
+dict for {y cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  for {set i 0} {$i < [llength $cells]} {incr i} {
+    lassign [lindex $cells $i] x_min x_max inst
+    if {![dict exists $moved [$inst getName]]} {
+      continue
+    }
+    foreach j [list [expr {$i - 1}] [expr {$i + 1}]] {
+      if {$j < 0 || $j >= [llength $cells]} {
+        continue
+      }
+      lassign [lindex $cells $j] other_min other_max other
+      if {$other_max >= $x_min && $other_min <= $x_max} {
+        dict set rerouted [$other getName] 1
+      }
+    }
+  }
+}
+set changed {}
+foreach name [dict keys $rerouted] {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set changed [$net getName] $net
     }
   }
 }
+puts "[dict size $moved] instances new, resized or moved, [expr {[dict size $rerouted] - [dict size $moved]}] abutting them"
 foreach name $port_leaf_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
@@ -138,7 +198,13 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+# Global route
+# The incremental global route of top-route-7's ECO spent over an hour in
+# maze routing on its 17,196 nets and was ended; a global route of the whole
+# top, which keeps the wires of the nets left alone, took 23 minutes on the
+# same nets with an overflow of 57. The detailed route clears what is left.
+global_route -allow_congestion -verbose -critical_nets_percentage 0 \
+  -congestion_report_file $reports/${stage}_congestion.rpt
 
 # The detailed route runs in a session of its own, because this one's
 # extracted parasitics and timing graph would take it past the flow's memory.
