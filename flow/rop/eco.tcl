@@ -23,6 +23,15 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# Placement before the edits
+# Taken ahead of the port registers' balance, whose delay buffers are new
+# cells to legalise. Taken after it, they were locked where they were
+# inserted, and the legalisation check failed on their 17 overlaps.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
 # Port registers
 # Their leaves are balanced on the extracted wires ahead of repair, so that
 # repair times the paths on the new clock arrivals. The bound leaves room
@@ -54,12 +63,6 @@ foreach net [$block getNets] {
 }
 if {[llength $clashes]} {
   error "[llength $clashes] nets share their name with an instance: [lrange $clashes 0 9]"
-}
-
-# Placement before the edits
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair
@@ -124,8 +127,8 @@ foreach inst [$block getInsts] {
 }
 # If the new cells find no room with their neighbours locked, legalisation
 # runs again with every cell free.
-if {[catch {detailed_placement} message]} {
-  puts "legalisation with [llength $locked] cells locked stopped ($message); again with them free"
+if {[catch {detailed_placement; check_placement} message]} {
+  puts "legalisation with [llength $locked] cells locked failed ($message), again with them free"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
