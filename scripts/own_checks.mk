@@ -122,7 +122,10 @@ $(CELL_MODELS): $(KIT_LIBS)
 # The chains are traced in the netlist, then shifted in a simulation of the
 # same netlist. Icarus runs it in four states, so an unknown scan_out fails.
 # Verilator is two-state and starts every flop at a random value instead.
-SCAN_SIMULATOR ?= icarus
+# The top runs in Verilator, where its 36 chains took 25 minutes at four
+# threads, build included (top-route-7), against about 3 h 45 min in Icarus
+# (top-route-6).
+SCAN_SIMULATOR ?= $(if $(filter rop,$(LEVEL)),verilator,icarus)
 SCAN_DIR = build/$(LEVEL)/scan_shift
 SCAN_SOURCES = $(SIM_MODELS) $(LEVEL_NETLISTS) tb/scan_shift_tb.sv
 SCAN_LEVEL_DEFINE = $(if $(filter rop,$(LEVEL)),-DTOP_LEVEL)
