@@ -296,6 +296,32 @@ set register_sets [dict create clk [register_pins clk] clk_reg [register_pins cl
   channel [tree_registers [[$channel_root findITerm Y] getNet]]]
 puts "registers: [llength [dict get $register_sets clk]] on clk, [llength [dict get $register_sets clk_reg]] on clk_reg, [llength [dict get $register_sets channel]] of them above the band"
 
+# Register tree and gated registers
+# The tree builder hangs every ungated register on one register tree and
+# the clock gates on the macro tree, and its latency balance puts a chain of
+# delay buffers ahead of the register tree's root. On top-route-7's
+# extracted wires that chain (eight BUFx12f, 176 ps at SS) left the ungated
+# registers 40.7 ps after the gated ones at SS, and 1,806 of the 2,971
+# failing setup endpoints launched there and captured on a gated register or
+# above the band. The chain is traced up from the root, which drives the net
+# clk_regs, and the gated registers are those on clk on neither that tree
+# nor the channel's.
+set register_root [[[$block findNet clk_regs] getFirstOutput] getInst]
+set register_tree [tree_registers [[$register_root findITerm Y] getNet]]
+set excluded {}
+foreach name [concat $register_tree [dict get $register_sets channel]] {
+  dict set excluded $name 1
+}
+set gated {}
+foreach name [dict get $register_sets clk] {
+  if {![dict exists $excluded $name]} {
+    lappend gated $name
+  }
+}
+dict set register_sets register_tree $register_tree
+dict set register_sets gated $gated
+puts "registers on clk: [llength $register_tree] on the register tree, [llength $gated] gated"
+
 # Correction to the global route
 # Balanced on placement estimates alone, the trees came apart on the global
 # route's parasitics: the top's registers 41 ps later than estimated at SS and
@@ -542,6 +568,101 @@ proc balance {measure early_side late_side} {
   }
   puts "[expr {$delays - $first}] balance buffers ahead of the $early tree ([lindex $best 0] and [lindex $best 1] of [join $delay_cells { and }] planned)"
 }
+
+# Buffers of the tool's chain ahead of the register tree's root come out, the
+# one nearest its driver first, while the larger of the two offsets to the
+# gated registers falls by more than a picosecond.
+proc register_tree_offset {} {
+  lassign [register_mean register_tree] tree_late tree_early
+  lassign [register_mean gated] gated_late gated_early
+  set late [expr {$tree_late - $gated_late}]
+  set early [expr {$tree_early - $gated_early}]
+  puts [format "registers on the register tree %.1f/%.1f ps, gated %.1f/%.1f ps, offset %+.1f/%+.1f ps (SS/FF)" \
+    $tree_late $tree_early $gated_late $gated_early $late $early]
+  return [list $late $early]
+}
+
+proc chain_buffers {root} {
+  set found {}
+  set net [[$root findITerm A] getNet]
+  while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match delaybuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $found
+}
+
+proc driver_distance {buffer} {
+  set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  lassign [$buffer getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  return [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+}
+
+proc take_out {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$buffer getLocation] x y
+  set record [list [$buffer getName] [[$buffer getMaster] getName] $x $y [$output getName] $input $loads]
+  foreach load $loads {
+    $load disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  foreach load $loads {
+    $load connect $input
+  }
+  estimate_parasitics -placement
+  return $record
+}
+
+proc put_back {record} {
+  global block
+  lassign $record name master x y output_name input loads
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+set offset [register_tree_offset]
+set removed_chain {}
+while {[worst_of $offset] > 1.0} {
+  set chain [chain_buffers $register_root]
+  if {![llength $chain]} {
+    break
+  }
+  set nearest [lindex [lsort -command {apply {{a b} {expr {[driver_distance $a] - [driver_distance $b]}}}} $chain] 0]
+  set record [take_out $nearest]
+  set after [register_tree_offset]
+  if {[worst_of $after] < [worst_of $offset] - 1.0} {
+    lappend removed_chain [lindex $record 0]
+    set offset $after
+    continue
+  }
+  put_back $record
+  register_tree_offset
+  break
+}
+puts "[llength $removed_chain] buffers taken out of the register tree's chain: $removed_chain"
 
 balance balance_offset slices top
 balance channel_offset channel {}
