@@ -220,6 +220,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - none, 16% of M2-M6 kept
      - 26 (router), 21 of them M7 shorts at the bottom row's pins
      - 109,444 cells after the global route, SLVT 17.3%
+   * - top-route-7 ECO (`top-route-7`_)
+     - cc6bc06
+     - the ECO through the flow on top-route-7's extracted wires (flow of 7b6ba18): repair, global route, detailed route of 13 passes, final database and GDS; not used, since the global route detoured 596 nets
+     - -10,629.7 (final stage's extraction)
+     - -754,036 (final stage's extraction)
+     - -747.4 (final stage's extraction)
+     - 91 (ECO's global route, 62 on M6)
+     - 153 (router), 104 M6 markers over the slices, 41 M7
+     - 3,490 cells new, resized or moved
    * - `kit-slice-1`_
      - 83cea82
      - kit update on the signed-off slice: ECO and two passes of its detailed route, on the updated kit

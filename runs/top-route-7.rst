@@ -267,7 +267,21 @@ driver::
     FAIL rop shift typical hold wns -37.0 ps tns -5190.4 ps
 
 Flat, hold at slow misses by 30.8 ps where sign-off, which times the slices
-by their views, meets it. The scan-shift check did not run on this netlist.
+by their views, meets it.
+
+``make scan-shift LEVEL=rop SCAN_SIMULATOR=verilator`` with four threads on
+the same netlists traced the 36 chains and shifted them in 25 minutes, 22 of
+them in Verilator's build::
+
+    PASS scan_shift chain 0: 2314 flops, 8672 bits checked, 0 mismatches
+    PASS scan_shift chain 35: 5461 flops, 5525 bits checked, 0 mismatches
+    scan_shift PASS after 10986 cycles
+
+Verilator also passes the slice's four chains on its final netlist, and
+fails all four with every SE pin tied low (1,187 to 1,238 mismatches a
+chain), so the top now runs the check in Verilator. Verilator is two-state,
+so this run does not show that no scan_out is unknown, which the Icarus run
+on top-route-6's tree-stage netlist did.
 
 A second global route for the ECO
 ---------------------------------
@@ -293,19 +307,116 @@ first pass, at 34,163 violations after 27 minutes::
 The slice's kit ECO stopped on the same error at a cell that it had not
 changed, and went on once the nets of the cells that abut a changed cell,
 and those of the cell it had stopped on, were rerouted as well (record
-kit-slice-1). The top's ECO needs a cure of its own that names no cell.
+kit-slice-1).
+
+The ECO through the flow
+------------------------
+
+The ECO stage then changed in three ways (commits d83cfb0 and 7b6ba18). Cells
+that the ECO leaves alone are locked during legalisation, so that only new
+and resized cells move. The nets of cells that abut a changed cell in its
+row are rerouted too, as in the slice's kit ECO. The changed nets are routed
+by a plain global route. The ECO route stage (``flow/rop/eco_route.tcl``)
+runs again after a DRT-1231 stop, with the wires of every net on the cell
+that the router names destroyed, up to four attempts. The first run of the
+new stage failed its legalisation check on 17 overlaps, the port balance's
+17 delay buffers, which had been locked where they were inserted because
+the placement was recorded after the balance. The record is now taken
+ahead of it.
+
+``make gds-top`` then ran the ECO, its route, the final stage and the GDS on
+top-route-7's extracted wires. Repair gave the figures above. The stage's own
+lines from there::
+
+    Total cells:                    3456
+    total displacement      19670.6 u
+    max displacement           82.8 u
+    3490 instances new, resized or moved, 1889 abutting them
+    11040 nets to reroute
+    Total         12634673        819210            6.48%             6 /  2 / 91
+    [INFO GRT-0303] Global routing runtime = 00:23:58
+    build/rop/eco.odb took 2051 s
+    route attempt 1 of 4 passed
+    build/rop/eco_route.odb took 3291 s
+
+Locking cut the rerouted nets from 17,196 to 11,040. The detailed route
+needed one attempt, so the access-error retry has not been exercised at the
+top. It ended its 13 passes at 153 violations (145 shorts, 6 metal spacing,
+2 cut spacing), against 26 ahead of the ECO. There are 104 markers on M6,
+pairs where a top net's M6 wire over a slice meets the slice's obstruction
+and its supply, and 41 on M7, 27 of them on the bottom row's pin row.
+
+The final stage's timing on its own extraction was much worse::
+
+    worst slack max -10629.7
+    tns max -754036.0
+    worst slack min -747.4
+
+Its worst path runs from the register block (``u_reg_block/shadow_const[16]``)
+into the tile controller through ten hold buffers. They stand within 8 um of
+each other, yet each drives 108 to 130 fF and takes 1.4 to 2.0 ns at SS. The
+net from ``hold61657`` to ``hold60735`` has a bounding box of 7.3 um and 689 um
+of wire, and its guides in the ECO's database already run from x = 187.5 to
+371.6 um and y = 201.8 to 354.5 um. Over the final DEF, 596 nets have more
+wire than four times their bounding box plus 50 um, the longest 1,026 um,
+against 434 ahead of the ECO, the longest 211 um. The global route's
+congestion report lists gcells in the row channel around x = 358 to 375 um
+and y = 167 to 201 um with a capacity of 0 and a usage of 1. We take that to
+mean that the plain global route counts the wires kept on the other nets as
+obstructions, so in the full row channel the new nets found no room and went
+round the slices. The incremental global route keeps its own routes of every
+net, and it spent over an hour here on 17,196 nets. Which cure serves has
+not been tried: fewer new cells in the channel (the hold repair there is
+driven by the register tree's skew, below), or taking the wires of every net
+in the overflowing gcells out with the changed ones.
+
+The ECO's database is therefore not used. The sign-off groups started on it
+were stopped after about ten minutes, and no sign-off figure comes from it.
+The sign-off figures of this record remain those ahead of the ECO.
+
+Setup at SS, by register group
+------------------------------
+
+A pass over sign-off's path tables and netlist of top-route-7r-timing
+(``func/SS``) splits the registers on clk into three groups. The tree builder's
+register tree (``clk_regs``) has the 3,755 ungated registers, the macro tree
+has the 218 clock gates with 17,350 gated registers behind them, and the
+channel tree has the 509 registers above the band. Its latency balance
+(CTS-0033, 102 delay buffers) put eight BUFx12f ahead of the register tree's
+root, 176.3 ps at SS, which leaves the ungated registers 40.7 ps after the
+gated ones on their mean at SS. The flow's own balance
+(``flow/rop/slice_tree.tcl``) compares all registers on clk with the slices and
+the register block, so it did not see the split.
+
+Of the 2,971 failing setup endpoints, 1,806 (85.2 ns of the 143.3 ns TNS)
+launch on the register tree and capture on a gated register or above the
+band, and none fail the other way round. The worst path has 122.2 ps of
+clock skew between launch and capture (712.9 ps against 565.4 ps, less
+25.3 ps of common path). Its data path takes 896.3 ps against the 849.1 ps
+that the cycle leaves, 346.7 ps of it in one 147 um wire, from a BUFx3
+driving 47.8 fF into a BUFx2. The far half's crossbar-to-fetch paths, 395
+failing endpoints, also need a repeater or pipeline decision of their own.
+On hold at FF, 278 of the 554 failing endpoints run from slice outputs into
+the register tree's receivers, and the worst, -65.1 ps, from the tile
+controller into a late leaf of ``g_pair[3]``'s state stage on the channel tree.
+
+The tree stage therefore takes buffers out of that chain until the two
+groups' means meet at SS and FF (commit cd66884). The same first-order pass
+over the tables gave, for two buffers out, 2,052 failing setup endpoints and
+-82.7 ns TNS, a port-register skew of 29.2 ps at SS and no hold miss from
+the slices into the receivers, at the cost of about 1,100 small hold misses
+(at most 23 ps) on paths with at least 631 ps of setup slack. These are
+estimates, and run top-route-8 is their test.
 
 Next
 ----
 
-- Route the ECO's changed nets by a global route of its own with
-  ``-allow_congestion`` in place of the incremental one, and find why an
-  unchanged cell's pin loses its access point (above).
+- Route the ECO's new nets without the detours above, with fewer new cells
+  in the row channel or with the wires of the nets in the overflowing
+  gcells taken out as well.
 - Start the last hold step only while the total misses by more than a few
   picoseconds, so that the step does not spend its buffers on the margin.
-- Give the fetch output registers' paths from the crossbar their clock
-  balance and repeaters (launch 137 ps after capture on the global route).
+- Repeaters or a pipeline stage on the far half's crossbar-to-fetch paths.
 - Try denser or wider M8 and M9 straps for the drop, since both layers carry
   supply alone.
-- Run the slice's kit ECO route again and finish the kit update at both
-  levels.
+- Finish the kit update at both levels.
