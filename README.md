@@ -31,13 +31,17 @@ the row channel's missing VSS via stacks, the register clock mux's test
 input fed from the divider's clock, and the forwarded clock's port buffer
 back in. Its detailed route of thirteen passes ended with 26 violations,
 against 123 in top-route-6. The `signoff` command ran in groups on a final
-database made by hand from the detailed route (folders top-route-7r-*),
-while the ECO stage, which now balances the port registers' clock leaves
-and repairs hold in bounded steps, ran on the extracted wires. Its repair
-reached -112.5 ps setup and met hold on its estimates, and its incremental
-global route was still in its maze routing after an hour when the machine's
-disk filled and every run was ended, so the ECO is not routed. The top's
-size stays over its ceiling, and its drop over its share.
+database made by hand from the detailed route (folders top-route-7r-*).
+The ECO stage then ran through the flow on the extracted wires (flow of
+commit 7b6ba18), with untouched cells locked and a plain global route. It
+routed in 55 minutes to 153 violations, but its global route had sent 596
+of the new nets hundreds of micrometres round the full row channel, and its
+final database read -10.6 ns of setup, so it is not used, and the top's
+figures below are those ahead of the ECO. Most setup misses launch on the
+tree builder's register tree, which a delay chain leaves 40.7 ps after the
+gated registers, and the tree stage now balances the two (commit cd66884).
+The top's fourth pass, top-route-8, runs from the tree stage with that
+change. The top's size stays over its ceiling, and its drop over its share.
 
 The kit update has its script, its ban list with a check, and the slice's
 ECO stages (record kit-slice-1). The slice's kit ECO swapped every banned
@@ -68,7 +72,7 @@ slice-mutants-5 (slice, commit 419d277).
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
-| core clock at SS, top | 909 ps | third full pass ahead of its ECO: setup -169.4 ps (TNS -143.3 ns, 2,971 endpoints), hold -65.1 ps (TNS -7.3 ns) at FF, on extracted wires (open); the ECO stage's repair on those wires reached -112.5 ps and met hold on its estimates, not yet routed | top-route-7r sign-off, top-route-7 ECO |
+| core clock at SS, top | 909 ps | third full pass ahead of its ECO: setup -169.4 ps (TNS -143.3 ns, 2,971 endpoints), hold -65.1 ps (TNS -7.3 ns) at FF, on extracted wires (open); the ECO stage reached -112.5 ps and met hold on its estimates, and through the flow its route detoured 596 nets and read -10.6 ns, so it is not used | top-route-7r sign-off, top-route-7 ECO |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
 | shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-2, top-route-7r sign-off |
 | SLVT share | at most 35% | slice 30.1%, top 17.3% | slice-place-4, top-route-7 global route |
@@ -132,11 +136,12 @@ of 2,314 and 2,315 flops in 4,694 cycles. The X check passes on the RTL of
 cc6bc06 (17 control outputs known from cycle 8 to 1352). At the top, the
 scan shift passed through all 36 chains, the slices' 32 and the top's four
 of 5,460 and 5,461 flops, in 10,986 cycles with no mismatch, on the netlist
-of the tree repair stage of top-route-6. The flat timing on top-route-7's
+of the tree repair stage of top-route-6 in Icarus, and again in Verilator on
+top-route-7's final netlists ahead of its ECO. The flat timing on top-route-7's
 final netlists ahead of its ECO and their joined SPEF linked and annotated
 both levels in every mode and corner, and misses setup by 169.4 ps at slow
 in func and hold by up to 65.1 ps at fast in func and shift. Both stay
-listed in `signoff/pending`. These checks need Icarus Verilog and
+listed in `signoff/pending`. These checks need Icarus Verilog, Verilator and
 OpenSTA (`sta`).
 
 At the top, the flat timing first joins the top's SPEF and the slice's SPEF of
@@ -241,7 +246,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `check-loop-bound` | the worst programmable-blend loop in the bench logs, a count of at most 14 (15 cycles) | `tests/cases/checks/loop_over_bound.log`, `loop_count_15.log` |
 | `flat-timing` (`LEVEL=rop_slice` or `rop`) | OpenSTA on the final netlists with each SPEF, one session per mode and corner: link, annotation (no partly annotated driver, no read_spef warning), unconstrained endpoints, setup and hold; at the top on the SPEF joined across the slice pins | a missing SPEF, an unknown cell, a SPEF short of nets, RVT flops, an unclocked flop, a slice SPEF without a port's net, a SPEF of another design |
 | `join-spef-case` | the join and the annotation on the small two-level case in `tests/cases/checks/join_spef` | a slice SPEF without a port's net, a SPEF of another design, a top pin on no slice port, a top SPEF without a boundary net, the SPEF read without the join |
-| `scan-shift` | every chain traced from scan_in to scan_out in the final netlist, no scan_in reaching any pin but SI, then shifted in Icarus (four-state) | an SI tied low, an SE tied low, `tests/cases/checks/scan_in_to_d.v` |
+| `scan-shift` | every chain traced from scan_in to scan_out in the final netlist, no scan_in reaching any pin but SI, then shifted in Icarus (four-state) at the slice and in Verilator (two-state, random start values) at the top | an SI tied low, an SE tied low, `tests/cases/checks/scan_in_to_d.v` |
 | `x-check` | Icarus run of the RTL in which no control output of `rop` is unknown after both resets at their minimum length, or after each alone | a writeback FIFO without its reset |
 | `one-minus-mutant` | all 65,536 inputs of `rop_fp16_one_minus` against mutant 4 of mutants-4, made in a temporary folder, compared on the sum that the blender takes | bit 4 of the same exponent test stuck at 0 (1,536 inputs differ), run every time |
 
