@@ -95,6 +95,6 @@ kit-kept-layout-slice:
 	START=$(KIT_SLICE)/signed_off.odb DB=$(KIT_SLICE)/final.odb $(PINNED) $(OPENROAD) -no_init -no_splash -exit scripts/check_kept_layout.tcl
 
 kit-signoff-slice: kit-gds-slice kit-handoff-slice
-	$(PINNED) signoff run signoff/rop_slice_kit.toml -j $(NUM_CORES) --out $(KIT_BUILD)/signoff/rop_slice
+	$(PINNED) signoff run signoff/rop_slice_kit.toml -j $(NUM_CORES) -D frozen=$(KIT_SLICE_START) --out $(KIT_BUILD)/signoff/rop_slice
 
 kit-slice: kit-gds-slice kit-handoff-slice kit-check-banned-slice kit-kept-layout-slice

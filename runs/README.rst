@@ -238,6 +238,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - not measured
      - 3,263 (router, second pass)
      - 77,370 instances, no banned cell, SLVT 25.4%
+   * - kit-slice-s11 (`kit-slice-1`_)
+     - 83cea82
+     - the kit ECO's detailed route again, clean in eight passes, final database, GDS, views and a full sign-off: SIGNOFF PASS
+     - +0.7 (sign-off)
+     - 0.0 (sign-off)
+     - +5.0 (sign-off)
+     - not measured
+     - 0 (router), DRC and LVS pass
+     - 74,409 instances in the netlist, no banned cell, SLVT 25.5%
 
 .. _top-probe-1: top-probe-1.rst
 .. _top-route-1: top-route-1.rst

@@ -76,9 +76,18 @@ stage now also reroutes the nets of the 7,486 cells that abut a changed one,
 and those of that cell, 37,545 nets in all, and the route was started again.
 Its first pass ended at 23,913 violations after 40 minutes and its second at
 3,263 after 45 more, with a peak of 10.4 GB. It was ended in its third pass
-when the machine's disk filled and every run was stopped, so the final
-database, GDS, views, the checks on the final database and the sign-off run
-are still to come.
+when the machine's disk filled and every run was stopped.
+
+The route then ran again from the same ECO database, at three threads on
+CPUs 12 to 14, and ended clean in its eighth pass::
+
+    violations by pass: 23913 3263 2993 77 24 22 22 0
+    [INFO DRT-0267] cpu time = 06:51:52, elapsed time = 02:18:58, memory = 3190.85 (MB), peak = 18287.91 (MB)
+    build/kit_update/rop_slice/kit_route.odb took 8710 s
+
+The final stage read setup +3.8 ps and hold +5.0 ps on its own extraction,
+with SLVT at 25.5% of the cells. The GDS and the views (one corner a
+session) followed, 5 minutes in all.
 
 Checks
 ------
@@ -96,3 +105,34 @@ The early sign-off run on the ECO database (``--early``, updated Liberty)
 ended in ``SIGNOFF PARTIAL rop_slice_kit (not signed off): 4 passed``, with
 placement, exceptions, constrained and sdc passed and lock not applicable in
 this checkout.
+
+On the final database and netlist, from ``make kit-slice``::
+
+    PASS banned_cells: none of 428893 instances in build/kit_update/rop_slice/final.odb is banned (10 patterns)
+    PASS banned_cells: none of 74409 instances in build/kit_update/rop_slice/final.v is banned (10 patterns)
+    PASS kept_layout: die, core, 466 pin shapes and 4 macros of build/kit_update/rop_slice/final.odb equal those of build/kit_update/rop_slice/signed_off.odb
+
+The database count includes the filler and tap cells. The ECO changed 18,247
+instances (new, swapped, resized or moved) of the slice's 77,370.
+
+Sign-off
+--------
+
+``signoff run signoff/rop_slice_kit.toml -j 7 --record`` with the frozen
+slice's folder given by ``-D frozen=``, from a checkout of commit c928e3d
+(run kit-slice-s11, 18 minutes)::
+
+    PASS  frozen       4 of 4 items passed, 230 s
+    PASS  lvs          7 of 7 items passed, 312 s
+    PASS  mutants      2 of 2 items passed, 1080 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=24.836 period_ns=0.909 setup_slack_ns=0.000654 hold_slack_ns=0.004994 ...
+    SIGNOFF PASS rop_slice_kit: 30 passed; not applicable: antenna, levels, goals, record
+
+The slice is signed off on the updated kit, at setup +0.7 ps and hold
++5.0 ps, with no banned cell and its outline, pins and macros kept. Its
+figures are in ``runs/signoff.csv`` under ``rop_slice_kit``. The top on the
+updated kit has not been started. It needs an ECO stage of its own that reads
+these views.
+

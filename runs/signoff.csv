@@ -14,3 +14,18 @@ rop_slice,setup_slack_ns,0.006479
 rop_slice,synth_cells,64098
 rop_slice,timed_endpoints,38510
 rop_slice,wire_length_um,397683
+rop_slice_kit,bench_blend_loop_max,12
+rop_slice_kit,bench_cycles,10474
+rop_slice_kit,bench_samples_per_cycle,7.11
+rop_slice_kit,cell_area_um2,10277.2
+rop_slice_kit,core_area_um2,23499.4
+rop_slice_kit,die_area_um2,24110.4
+rop_slice_kit,excepted_endpoints,0
+rop_slice_kit,exceptions,2
+rop_slice_kit,hold_slack_ns,0.004994
+rop_slice_kit,period_ns,0.909
+rop_slice_kit,power_mw,24.8362
+rop_slice_kit,setup_slack_ns,0.000654
+rop_slice_kit,synth_cells,64098
+rop_slice_kit,timed_endpoints,38510
+rop_slice_kit,wire_length_um,400495

@@ -43,11 +43,13 @@ gated registers, and the tree stage now balances the two (commit cd66884).
 The top's fourth pass, top-route-8, runs from the tree stage with that
 change. The top's size stays over its ceiling, and its drop over its share.
 
-The kit update has its script, its ban list with a check, and the slice's
-ECO stages (record kit-slice-1). The slice's kit ECO swapped every banned
-instance and met timing on its estimates, and its detailed route was ended
-in its third pass with the other runs. Neither level has been signed off on
-the updated kit.
+The slice is also signed off on the updated kit of the kit update: the
+full run of the `signoff` command on its ECO database ended in SIGNOFF PASS
+(run kit-slice-s11, record kit-slice-1, configuration
+`signoff/rop_slice_kit.toml`, figures in `runs/signoff.csv` under
+`rop_slice_kit`), with no banned cell and its outline, pins and macros
+unchanged. The ECO changed 18,247 of the slice's 77,370 instances. The top
+has not been taken through the kit update.
 
 RTL freeze is declared at commit cc6bc06, whose RTL the second full pass
 implements. The last RTL changes before it came from the first pass's
@@ -94,7 +96,7 @@ slice-mutants-5 (slice, commit 419d277).
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 61,806 cells, buffers and ties aside (open) | top-route-6 sign-off (synthesis of cc6bc06) |
 | mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (survivors 5 and 92, described below) | tb9-mutants-2 (testbench of 650fbdf, RTL of cc6bc06) |
 | mutants, slice | as at the top | 29 of 30, 19 of 20 | slice-mutants-5 |
-| kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: no banned cell in the ECO database (77,370 instances), outline, pins and macros unchanged, route not finished (open); top not started | kit-slice-1 |
+| kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; top not started (open) | kit-slice-s11 sign-off |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
 and in the run records. The largest are the top's timing, its detailed route
@@ -227,8 +229,9 @@ check.
 `make kit-update` writes the updated kit under `build/kit_update`, and
 `make kit-slice` runs the slice's kit ECO from its signed-off database
 through the updated kit's views; `make kit-banned-case` shows the
-banned-cell check failing on the signed-off slice. The kit ECO's route has
-not yet run to its end (kit-slice-1).
+banned-cell check failing on the signed-off slice, and `make
+kit-signoff-slice` runs the `signoff` command on the slice's ECO database
+(kit-slice-1).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each level,
 and then the project's own checks (`make own-checks`). Every part runs even
