@@ -229,6 +229,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - 91 (ECO's global route, 62 on M6)
      - 153 (router), 104 M6 markers over the slices, 41 M7
      - 3,490 cells new, resized or moved
+   * - `top-route-8`_
+     - cc6bc06
+     - fourth full pass from the tree stage, register tree balanced against the gated registers: global route; detailed route not finished
+     - -106.3 (global route)
+     - -54,706 (global route)
+     - +5.0 (global route)
+     - none, 16% of M2-M6 kept
+     - not run
+     - 108,025 cells after the global route, SLVT 16.9%
    * - `kit-slice-1`_
      - 83cea82
      - kit update on the signed-off slice: ECO and two passes of its detailed route, on the updated kit
@@ -256,6 +265,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _top-route-5: top-route-5.rst
 .. _top-route-6: top-route-6.rst
 .. _top-route-7: top-route-7.rst
+.. _top-route-8: top-route-8.rst
 .. _kit-slice-1: kit-slice-1.rst
 .. _top-probe-3: top-probe-3.rst
 .. _top-probe-2: top-probe-2.rst

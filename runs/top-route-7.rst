@@ -365,10 +365,10 @@ and y = 167 to 201 um with a capacity of 0 and a usage of 1. We take that to
 mean that the plain global route counts the wires kept on the other nets as
 obstructions, so in the full row channel the new nets found no room and went
 round the slices. The incremental global route keeps its own routes of every
-net, and it spent over an hour here on 17,196 nets. Which cure serves has
-not been tried: fewer new cells in the channel (the hold repair there is
-driven by the register tree's skew, below), or taking the wires of every net
-in the overflowing gcells out with the changed ones.
+net, and it spent over an hour here on 17,196 nets. A probe that took out
+the wires of every further net with a pin in the overflowing region as well
+left more detours, not fewer (top-route-8, Not finished), so the channel has
+too little room for the ECO's new cells, whatever the kept wires add.
 
 The ECO's database is therefore not used. The sign-off groups started on it
 were stopped after about ten minutes, and no sign-off figure comes from it.
@@ -412,8 +412,7 @@ Next
 ----
 
 - Route the ECO's new nets without the detours above, with fewer new cells
-  in the row channel or with the wires of the nets in the overflowing
-  gcells taken out as well.
+  in the row channel.
 - Start the last hold step only while the total misses by more than a few
   picoseconds, so that the step does not spend its buffers on the margin.
 - Repeaters or a pipeline stage on the far half's crossbar-to-fetch paths.

@@ -1,0 +1,93 @@
+top-route-8
+===========
+
+The top's fourth full pass, on the RTL of commit cc6bc06, from the tree
+stage on with the flow of commit cd66884. Synthesis, floorplan, scan swap,
+grid, placement and scan stitch are those of top-route-7, copied with their
+stage hashes into a build folder of its own. The slice's stages and views are
+those of slice-route-2. The stages ran with eight threads pinned to eight
+CPUs, the detailed route with twelve. Setup is at SS and hold at FF.
+
+The change
+----------
+
+The tree builder hangs the ungated registers on its register tree
+(``clk_regs``) and the clock gates on the macro tree, and its latency balance
+puts a chain of delay buffers ahead of the register tree's root. On
+top-route-7's sign-off tables that chain left the ungated registers 40.7 ps
+after the gated ones at SS, and most failing setup endpoints launched there
+(top-route-7, Setup at SS, by register group). The tree stage now measures
+both groups at SS and FF, with their global-route corrections, and takes
+chain buffers out, the one nearest its driver first, while the larger of the
+two offsets falls by more than a picosecond. From its log::
+
+    registers on clk: 3755 on the register tree, 17351 gated
+    registers on the register tree 698.1/404.5 ps, gated 656.4/370.3 ps, offset +41.6/+34.2 ps (SS/FF)
+    registers on the register tree 681.0/395.3 ps, gated 656.4/370.3 ps, offset +24.5/+25.0 ps (SS/FF)
+    registers on the register tree 664.4/386.4 ps, gated 656.4/370.3 ps, offset +7.9/+16.1 ps (SS/FF)
+    registers on the register tree 648.2/377.8 ps, gated 656.4/370.3 ps, offset -8.3/+7.5 ps (SS/FF)
+    registers on the register tree 631.3/369.0 ps, gated 657.8/371.0 ps, offset -26.5/-2.0 ps (SS/FF)
+    3 buffers taken out of the register tree's chain: delaybuf_99_clk delaybuf_100_clk delaybuf_96_clk
+    2 balance buffers ahead of the top tree (0 and 2 of BUFx4_ASAP7_75t_L and BUFx12f_ASAP7_75t_L planned)
+    registers above the band 711.1/430.9 ps, on clk 689.0/390.6 ps, offset +22.1/+40.3 ps (SS/FF)
+
+The fourth buffer would have made the register tree 26.5 ps early at SS and
+was put back. With the register tree earlier, the registers on clk came
+earlier on their mean, and the top's tree took two balance buffers against
+the slices in place of one. The channel tree, with no delay of its own to
+take out, stays 22.1 ps late at SS and 40.3 ps at FF against the mean (13.4
+and 35.7 ps in top-route-7).
+
+Figures
+-------
+
+On the stages' own estimates and global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-route-7
+     - top-route-8
+   * - tree, before repair
+     - -102.5 ps, TNS -60.3 ns
+     - -85.8 ps, TNS -52.0 ns
+   * - tree repair, end
+     - -50.1 ps, TNS -12.1 ns, 2,528 hold buffers
+     - -77.6 ps, TNS -32.5 ns, 3,156 hold buffers
+   * - global route, end
+     - -136.1 ps, TNS -78.9 ns, hold +4.9 ps
+     - -106.3 ps, TNS -54.7 ns, hold +5.0 ps
+   * - overflow
+     - none
+     - none
+   * - signal nets across the midline
+     - 2,258
+     - 2,270
+   * - cells after the global route
+     - 109,444, SLVT 17.3%
+     - 108,025, SLVT 16.9%
+   * - global route stage
+     - 1,911 s
+     - 1,502 s
+
+The tree repair ended worse than in top-route-7 because its bounded setup
+repair (the worst 1% of the endpoints) now met the ordered queues and the
+distributor's credits at the top of its list, which are data-path misses on
+one tree, and resized 403 cells for a gain of 9 ps. At the end of the global
+route, where the paths are timed on routed estimates, setup is 29.8 ps and
+23.9 ns of TNS better than in top-route-7.
+
+Not finished
+------------
+
+The detailed route started at 16:16 and was still running when this record
+was written, so the pass has no extracted figure, no ECO and no sign-off.
+The ECO stage would meet the global-route detours of top-route-7's ECO. A
+probe on that ECO's database destroyed the wires of the 3,001 further nets
+with a pin in the row channel's overflowing region (x = 320 to 390 um,
+y = 155 to 215 um) and routed globally again: 14,041 nets in 29 minutes with
+an overflow of 69, and 376 nets whose guides reach more than 50 um past
+their pins' box, against 321 after the ECO's own global route. Kept wires
+are therefore not the whole cause, and the channel has too little room for
+the ECO's new cells.

@@ -40,8 +40,9 @@ final database read -10.6 ns of setup, so it is not used, and the top's
 figures below are those ahead of the ECO. Most setup misses launch on the
 tree builder's register tree, which a delay chain leaves 40.7 ps after the
 gated registers, and the tree stage now balances the two (commit cd66884).
-The top's fourth pass, top-route-8, runs from the tree stage with that
-change. The top's size stays over its ceiling, and its drop over its share.
+The top's fourth pass, top-route-8, ran from the tree stage with that
+change and ended its global route at -106.3 ps of setup, 29.8 ps better
+than top-route-7 there. Its detailed route had not ended at this commit. The top's size stays over its ceiling, and its drop over its share.
 
 The slice is also signed off on the updated kit of the kit update: the
 full run of the `signoff` command on its ECO database ended in SIGNOFF PASS
@@ -64,7 +65,8 @@ report, a review finding or a failing test.
 The figures below come from slice-route-2 and its sign-off runs (the slice),
 from top-route-7 (the top's third full pass, RTL of cc6bc06, flow of
 e264f98, sign-off in groups from a checkout of e264f98 on the database
-ahead of the ECO), top-route-6 (the second full pass), top-route-4 (the
+ahead of the ECO), kit-slice-s11 (the slice's sign-off on the updated kit,
+from a checkout of c928e3d), top-route-6 (the second full pass), top-route-4 (the
 first full pass), the earlier top runs named in the table, the bench run
 bench-rtl9b and the coverage run rtl9-coverage (RTL of cc6bc06), the bench
 and mutant runs tb9-bench-2 and tb9-mutants-2 (testbench of 650fbdf) and
