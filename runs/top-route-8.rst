@@ -91,3 +91,63 @@ an overflow of 69, and 376 nets whose guides reach more than 50 um past
 their pins' box, against 321 after the ECO's own global route. Kept wires
 are therefore not the whole cause, and the channel has too little room for
 the ECO's new cells.
+
+Grid probe for the drop
+-----------------------
+
+The top's static drop was probed against its power-only M8 and M9 straps on
+top-route-7's placed database (``build/rop/place.odb``), in OpenROAD's own
+analysis (``analyze_power_grid``). Each variant took the supply wires out and
+ran the grid stage's own commands again with one layer's width or pitch
+changed, and the bump points were placed again as
+``scripts/bump_sources.py`` places them. The rebuild with today's figures gave
+the same shapes and the same drop to 0.01 mV. Each layer had sign-off's own
+resistances (0.401 ohm a square on M7 to M9), and each instance its power
+from sign-off's workload run on top-route-7, 216.2 mW of the 230.5 mW, since
+the tree and repair buffers are not yet placed. The slices are macros here,
+so the figure is the drop at their supply pins, to which a slice adds about
+0.3% of its own. At those pins the analysis read what sign-off read (2.30%
+on VDD at slices 4 and 5, 2.25% on VSS at slice 4).
+
+.. list-table:: Worst drop at the slices' supply pins, % of 0.7 V
+   :header-rows: 1
+
+   * - M8 width / pitch (um)
+     - M9 width / pitch (um)
+     - VDD
+     - VSS
+   * - 1.6 / 21.6 (today)
+     - 1.6 / 21.6
+     - 2.34
+     - 2.25
+   * - 1.6 / 21.6
+     - 3.2 / 21.6
+     - 1.99
+     - 1.98
+   * - 1.6 / 21.6
+     - 4.8 / 21.6
+     - 1.84
+     - 1.82
+   * - 1.6 / 10.8
+     - 1.6 / 21.6
+     - 1.76
+     - 1.69
+   * - 1.6 / 7.2
+     - 1.6 / 21.6
+     - 1.25
+     - 1.38
+   * - 1.6 / 7.2
+     - 4.8 / 21.6
+     - 1.07
+     - 1.13
+
+An M7 at twice today's density (0.544 um at 5.4 um) read 2.03% and 2.04%, and
+would take twice the M7 tracks over the slices that the top's routing needs.
+pdngen refuses M8 straps wider than 2.0 um (PDN-0107), so the wider M8 was
+tried as more straps of 1.6 um. A wider M9 also needs the plan's strap width
+in ``flow/rop/bump_plan.toml``, since the bump script stops on a wider strap.
+The drop of the top's own cells read differently in a session that loads the
+flow's Liberty and SDC than in one that reads the database alone, as
+sign-off's does, and that difference was not explained, so only the slice
+pins' figures are compared here. No variant was routed or checked for DRC.
+M8 at a 7.2 um pitch with M9 at 4.8 um is the next grid to run.
