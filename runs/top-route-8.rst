@@ -150,6 +150,5 @@ The drop of the top's own cells read differently in a session that loads the
 flow's Liberty and SDC than in one that reads the database alone, as
 sign-off's does, and that difference was not explained, so only the slice
 pins' figures are compared here. At the slices' pins both ways of loading
-agree within 0.15 points, and the table's rows come from either (the
-probe's own table). No variant was routed or checked for DRC.
+agree within 0.15 points, and the table's rows come from either. No variant was routed or checked for DRC.
 M8 at a 7.2 um pitch with M9 at 4.8 um is the next grid to run.
