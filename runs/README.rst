@@ -231,12 +231,12 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - 3,490 cells new, resized or moved
    * - `top-route-8`_
      - cc6bc06
-     - fourth full pass from the tree stage, register tree balanced against the gated registers: global route; detailed route not finished
-     - -106.3 (global route)
-     - -54,706 (global route)
-     - +5.0 (global route)
+     - fourth full pass from the tree stage, register tree balanced against the gated registers: detailed route of 13 passes; no ECO or sign-off yet
+     - -141.8 (extracted; -106.3 at global route)
+     - -85,683 (extracted)
+     - -64.3 (extracted)
      - none, 16% of M2-M6 kept
-     - not run
+     - 28 (router), 13 of them on M7
      - 108,025 cells after the global route, SLVT 16.9%
    * - `kit-slice-1`_
      - 83cea82

@@ -2,7 +2,7 @@ top-route-8
 ===========
 
 The top's fourth full pass, on the RTL of commit cc6bc06, from the tree
-stage on with the flow of commit cd66884. Synthesis, floorplan, scan swap,
+stage on with the flow of commit cd66884, to its detailed route. Synthesis, floorplan, scan swap,
 grid, placement and scan stitch are those of top-route-7, copied with their
 stage hashes into a build folder of its own. The slice's stages and views are
 those of slice-route-2. The stages ran with eight threads pinned to eight
@@ -78,11 +78,30 @@ one tree, and resized 403 cells for a gain of 9 ps. At the end of the global
 route, where the paths are timed on routed estimates, setup is 29.8 ps and
 23.9 ns of TNS better than in top-route-7.
 
-Not finished
-------------
+Detailed route
+--------------
 
-The detailed route started at 16:16 and was still running when this record
-was written, so the pass has no extracted figure, no ECO and no sign-off.
+The detailed route of 13 passes took 4,515 s with twelve threads, and ended
+at 28 violations (23 shorts, 5 metal spacing; 13 markers on M7, 9 on M6, 5 on
+M3 and 1 on M2), against 26 in top-route-7::
+
+    violations by pass: 76111 14319 13101 940 192 98 44 39 35 35 30 29 28
+
+On its extracted wires, timed in the flow's own session as the ECO stage
+times them (``report_worst_slack`` with both corners on the one SPEF)::
+
+    worst slack max -141.8
+    tns max -85682.5
+    worst slack min -64.3
+    tns min -9958.2
+
+top-route-7 read -169.4 ps (TNS -143.3 ns) and -65.1 ps (TNS -7.8 ns) the
+same way, so setup is 27.6 ps and 57.6 ns of TNS better, and hold about the
+same. The worst setup path now runs inside the tile controller, from
+``u_tile_control/phase[0]`` to ``u_tile_control/state_clear[20]``, and its
+launch still passes the five chain buffers left ahead of the register
+tree's root. The pass has no ECO, final database or sign-off yet.
+
 The ECO stage would meet the global-route detours of top-route-7's ECO. A
 probe on that ECO's database destroyed the wires of the 3,001 further nets
 with a pin in the row channel's overflowing region (x = 320 to 390 um,

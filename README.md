@@ -41,8 +41,10 @@ figures below are those ahead of the ECO. Most setup misses launch on the
 tree builder's register tree, which a delay chain leaves 40.7 ps after the
 gated registers, and the tree stage now balances the two (commit cd66884).
 The top's fourth pass, top-route-8, ran from the tree stage with that
-change and ended its global route at -106.3 ps of setup, 29.8 ps better
-than top-route-7 there. Its detailed route had not ended at this commit. The top's size stays over its ceiling, and its drop over its share.
+change to its detailed route, which ended at 28 violations. On its
+extracted wires setup is -141.8 ps (TNS -85.7 ns) and hold -64.3 ps, against
+-169.4 ps (TNS -143.3 ns) and -65.1 ps for top-route-7 timed the same way.
+It has no ECO or sign-off yet. The top's size stays over its ceiling, and its drop over its share.
 
 The slice is also signed off on the updated kit of the kit update: the
 full run of the `signoff` command on its ECO database ended in SIGNOFF PASS
