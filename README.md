@@ -44,7 +44,10 @@ The top's fourth pass, top-route-8, ran from the tree stage with that
 change to its detailed route, which ended at 28 violations. On its
 extracted wires setup is -141.8 ps (TNS -85.7 ns) and hold -64.3 ps, against
 -169.4 ps (TNS -143.3 ns) and -65.1 ps for top-route-7 timed the same way.
-It has no ECO or sign-off yet. The top's size stays over its ceiling, and its drop over its share.
+It has no ECO or sign-off yet. The top's size stays over its ceiling, and
+its drop over its share. A probe of the grid read 1.07% and 1.13% at the
+slices' supply pins with denser M8 and wider M9 straps, against 2.34% and
+2.25% with today's (top-route-8 record).
 
 The slice is also signed off on the updated kit of the kit update: the
 full run of the `signoff` command on its ECO database ended in SIGNOFF PASS
