@@ -231,7 +231,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - 3,490 cells new, resized or moved
    * - `top-route-8`_
      - cc6bc06
-     - fourth full pass from the tree stage, register tree balanced against the gated registers: detailed route of 13 passes; no ECO or sign-off yet
+     - fourth full pass from the tree stage, register tree balanced against the gated registers: detailed route of 13 passes, final database by hand, sign-off in groups (top-route-8r: setup -141.8 on 1,690 endpoints, hold -58.7 at FF); no ECO
      - -141.8 (extracted; -106.3 at global route)
      - -85,683 (extracted)
      - -64.3 (extracted)

@@ -171,3 +171,46 @@ sign-off's does, and that difference was not explained, so only the slice
 pins' figures are compared here. At the slices' pins both ways of loading
 agree within 0.15 points, and the table's rows come from either. No variant was routed or checked for DRC.
 M8 at a 7.2 um pitch with M9 at 4.8 um is the next grid to run.
+
+Sign-off ahead of the ECO
+-------------------------
+
+A final database and GDS were made by hand from the detailed route, as for
+top-route-7r, and the `signoff` command ran in groups on them from a
+checkout of commit 8426002 (folders top-route-8r-*). Lines from the groups
+that had ended when this record was written::
+
+    fail setup/func/SS: -0.14176 ns (at least 0), u_tile_control/phase[0]$_SDFFE_PN0P_/QN to u_tile_control/state_clear[20]$_SDFFE_PN0P_/D; 1690 of 45902 endpoints miss, by 85.69 ns in all
+    fail hold/func/FF: -0.058722 ns (at least 0), u_clock_div/phase_n$_SDFF_PN1_/QN to g_pair[3].u_state_stage/state_out[1]$_DFF_P_/SI; 1052 of 45937 endpoints miss, by 9.467 ns in all
+    fail hold/func/SS: -0.003208 ns (at least 0), sc0_frag_data[94] to g_port[0].u_input/input_data[94]$_DFF_P_/D; 3 of 45937 endpoints miss, by 0.00563 ns in all
+    fail slew/func/SS: 954 pins over; worst g_slice[6].u_slice/req_color[23] 0.5151 ns (at most 0.32)
+    fail capacitance/func/SS: 13 pins over
+    fail drop/VDD: 2.299 % (at most 2), 16.1 mV at g_slice[5].u_slice (275.049, 282.085)
+    fail drop/VSS: 2.2457 % (at most 2), 15.7 mV at g_slice[4].u_slice (91.689, 281.701)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - top-route-7r
+     - top-route-8r
+   * - setup at SS
+     - -169.4 ps, 2,971 endpoints, TNS -143.3 ns
+     - -141.8 ps, 1,690 endpoints, TNS -85.7 ns
+   * - hold at FF
+     - -65.1 ps, 554 endpoints
+     - -58.7 ps, 1,052 endpoints, TNS -9.5 ns
+   * - slew and capacitance at SS
+     - 1,194 and 21 pins
+     - 954 and 13 pins
+   * - power, drop
+     - 230.5 mW, 2.30% and 2.25%
+     - 230.3 mW, 2.30% and 2.25%
+
+Hold at FF now misses on more endpoints, as the first-order estimate
+expected, and its worst path runs from the divider into ``g_pair[3]``'s state
+stage. Design, structure, placement, crossings, grid, macros, parasitics,
+corners and power pass, and size fails as before (61,806 cells). The LVS
+group was ended by the kernel's out-of-memory killer (20 GB) while the other
+groups ran, and the DRC group had not ended, so neither has a figure for
+this pass. The clocks check had not reported when this record was written.

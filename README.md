@@ -44,7 +44,10 @@ The top's fourth pass, top-route-8, ran from the tree stage with that
 change to its detailed route, which ended at 28 violations. On its
 extracted wires setup is -141.8 ps (TNS -85.7 ns) and hold -64.3 ps, against
 -169.4 ps (TNS -143.3 ns) and -65.1 ps for top-route-7 timed the same way.
-It has no ECO or sign-off yet. The top's size stays over its ceiling, and
+Sign-off in groups on a final database made by hand from that route
+(top-route-8r) reads setup -141.8 ps on 1,690 endpoints (TNS -85.7 ns) and
+hold -58.7 ps at FF on 1,052, against -169.4 ps on 2,971 and -65.1 ps on 554
+for top-route-7r. It has no ECO yet. The top's size stays over its ceiling, and
 its drop over its share. A probe of the grid read 1.07% and 1.13% at the
 slices' supply pins with denser M8 and wider M9 straps, against 2.34% and
 2.25% with today's (top-route-8 record).
