@@ -84,7 +84,7 @@ tree-top: stitch-top
 	  $(TOP_TREE_ENV) STAGE_IN=top_tree STAGE_OUT=tree $(OPENROAD_RUN) -log build/rop/tree.log flow/rop/slice_tree.tcl)
 
 cts-top: tree-top
-	$(call stage,build/rop/cts.odb,build/rop/tree.odb.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/cts_repair.tcl flow/stages/vt_balance.tcl,\
+	$(call stage,build/rop/cts.odb,build/rop/tree.odb.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/cts_repair.tcl flow/rop/hold_delays.tcl flow/stages/vt_balance.tcl,\
 	  $(TOP_TREE_ENV) STAGE_IN=tree STAGE_OUT=cts $(OPENROAD_RUN) -log build/rop/cts.log flow/rop/cts_repair.tcl)
 
 groute-top: cts-top
@@ -110,7 +110,7 @@ route-extract-top: route-top
 	  $(TOP_TREE_ENV) STAGE_IN=route $(OPENROAD_RUN) -log build/rop/route_extract.log flow/stages/extract.tcl)
 
 eco-top: route-extract-top
-	$(call stage,build/rop/eco.odb,build/rop/route_extracted.spef.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/eco.tcl flow/rop/port_leaves.tcl,\
+	$(call stage,build/rop/eco.odb,build/rop/route_extracted.spef.hash $(TREE_STAGES) $(TOP_TREE_SDC) flow/rop/eco.tcl flow/rop/port_leaves.tcl flow/rop/hold_delays.tcl,\
 	  LD_PRELOAD=$(JEMALLOC) $(TOP_TREE_ENV) STAGE_IN=route STAGE_OUT=eco $(OPENROAD_RUN) -log build/rop/eco.log flow/rop/eco.tcl)
 
 # The router's access errors on cells that the ECO left alone are cleared by

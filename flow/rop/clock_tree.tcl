@@ -91,30 +91,79 @@ foreach iterm [$clock_net getITerms] {
     lappend channel_registers $iterm
   }
 }
-set count [llength $channel_registers]
-if {$count == 0} {
-  error "no register above the band on the clock net"
+# The registers above the band lie in the row channel between the slice rows
+# (the tile controller and the state stages) and in the middle column
+# channel below it. On top-route-8's tree the 535 sinks of their tree spanned
+# x 289 to 525 um and y 48 to 223 um, a T of the row channel over the column
+# channel. With one root for both, the tree builder placed its upper levels
+# at the box's centres, down the column channel to y = 50 um, and 150 state
+# stage registers of g_pair[3] in the row channel were clocked through
+# leaves 100 to 160 um below them, up to 160 ps after the channel's other
+# registers at SS (top-route-7). Each part therefore gets a root of its own
+# at its centre. The row channel's keeps the name channel_clock_root, on
+# which the slices' session balances the registers above the band, and those of
+# the column channels are balanced by the tree builder like clock gates.
+set row_channel_bottom 0
+foreach iterm $slice_clocks {
+  set box [[$iterm getInst] getBBox]
+  if {[$box yMin] < $band_top + [ord::microns_to_dbu 1.0] && [$box yMax] > $row_channel_bottom} {
+    set row_channel_bottom [$box yMax]
+  }
 }
-set sum_x 0
-set sum_y 0
+# A register below the row channel stands in the column channel between the
+# bottom-row slices whose right edges lie to its left, counted from 0.
+set right_edges {}
+foreach iterm $slice_clocks {
+  set box [[$iterm getInst] getBBox]
+  if {[$box yMax] == $row_channel_bottom} {
+    lappend right_edges [$box xMax]
+  }
+}
+set row_registers {}
+set column_registers {}
 foreach iterm $channel_registers {
   lassign [[$iterm getInst] getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
+  if {$y >= $row_channel_bottom} {
+    lappend row_registers $iterm
+  } else {
+    set column [llength [lmap edge $right_edges { expr {$edge <= $x ? 1 : [continue]} }]]
+    dict lappend column_registers $column $iterm
+  }
 }
-set channel_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] channel_clock_root]
-set channel_net [odb::dbNet_create $block channel_clock_root_net]
-$channel_net setSigType CLOCK
-[$channel_root findITerm A] connect $clock_net
-[$channel_root findITerm Y] connect $channel_net
-foreach iterm $channel_registers {
-  $iterm disconnect
-  $iterm connect $channel_net
+if {![llength $row_registers]} {
+  error "no register above the band in the row channel"
 }
-$channel_root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-$channel_root setPlacementStatus PLACED
+
+proc channel_root {name registers} {
+  global block clock_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $registers]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$root findITerm A] connect $clock_net
+  [$root findITerm Y] connect $net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $root setPlacementStatus PLACED
+  puts [format "%d registers on %s at (%.1f, %.1f)" $count $name \
+    [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+}
+channel_root channel_clock_root $row_registers
+dict for {column registers} $column_registers {
+  channel_root column_clock_root_$column $registers
+}
 detailed_placement
-puts "$count registers above the band on channel_clock_root"
+puts "[llength $channel_registers] registers above the band, [llength $row_registers] of them in the row channel"
 
 # Top tree
 # The tree's nets take no non-default rule. With double spacing on its 3,500

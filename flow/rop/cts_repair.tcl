@@ -81,7 +81,10 @@ set hold_margin 5
 # each SI pin that misses first gets delay buffers by script, one at a time
 # in up to three rounds, with one timing update a round. The shift paths have
 # a 10 ns period, and in func their setup is not timed (flow/rop/tree_func.sdc).
-set si_delay_cell BUFx2_ASAP7_75t_L
+# The delay cell is the kit's HB4xp67 (about 28 ps at FF), which the flow's
+# list bars with every xp cell, so it is freed for these inserts alone
+# (flow/rop/hold_delays.tcl).
+set si_delay_cell HB4xp67_ASAP7_75t_L
 set si_delays 0
 for {set round 0} {$round < 3} {incr round} {
   set late_pins {}
@@ -96,6 +99,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![llength $late_pins]} {
     break
   }
+  unset_dont_use $si_delay_cell
   foreach entry $late_pins {
     lassign $entry pin iterm
     set inst [$iterm getInst]
@@ -105,6 +109,7 @@ for {set round 0} {$round < 3} {incr round} {
       -buffer_name scan_hold_$si_delays -net_name scan_hold_net_$si_delays
     incr si_delays
   }
+  set_dont_use $si_delay_cell
   estimate_parasitics -placement
 }
 puts "$si_delays delay buffers on SI pins"
@@ -118,7 +123,8 @@ report_tns -min -digits 1
 # to 1,150 the total stood at -24.6 ns, and the worst, an SI pin of the
 # register block, at -118.0 ps. The bound leaves the rest to the global
 # route and the ECO.
-repair_timing -hold -hold_margin $hold_margin -max_iterations 1000 -verbose
+source flow/rop/hold_delays.tcl
+repair_hold_with_delay_cells -hold_margin $hold_margin -max_iterations 1000 -verbose
 source flow/stages/vt_balance.tcl
 
 # Legalization

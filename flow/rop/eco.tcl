@@ -67,9 +67,16 @@ if {[llength $clashes]} {
 
 # Repair
 # The margins cover the estimates that repair makes for the nets it changes,
-# which have no extracted wires yet. The hold margin also covers flat timing
-# across the hierarchy, which reads hold inside a block a few picoseconds
-# worse than the block's own run does.
+# which have no extracted wires yet. Hold repair takes every endpoint within
+# its margin: on top-route-8's sign-off tables at FF, 6,111 endpoints had
+# less than 8 ps of hold slack, 1,838 less than 4 ps and 1,052 less than 0,
+# and with a margin of 8 ps the ECO on top-route-7's wires added 2,535 hold
+# buffers, which its global route could not fit into the row channel. The
+# hold margin is 4 ps. The nets that hold repair adds are short, and the
+# delay cells that it now uses change by about 2 ps at FF for each 0.36 fF of
+# load, so the estimates of those nets move hold by less than that. The
+# slices are timed by their views at the top, so the margin need not cover
+# flat timing inside them.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Range and capacity as in the global route
 set_routing_layers -signal M2-M8 -clock M4-M7
@@ -92,9 +99,10 @@ repair_timing -setup -setup_margin 5 -repair_tns 1 -max_iterations 3 -verbose
 # buffers, and then went on adding a buffer an iteration with the total
 # unchanged. Neither its iteration nor its pass bound stopped it, and its
 # buffer bound ends the command with RSZ-0060.
+source flow/rop/hold_delays.tcl
 set hold_total [sta::total_negative_slack_cmd min]
 for {set step 0} {$step < 20 && $hold_total < 0} {incr step} {
-  if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 0.5 -verbose} message]} {
+  if {[catch {repair_hold_with_delay_cells -hold_margin 4 -max_buffer_percent 0.5 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }

@@ -111,9 +111,19 @@ if {$clocked} {
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design_2.rpt
 
   # Hold repair
-  # Hold keeps a smaller margin than at the tree, since these wires are routed.
+  # The margin covers what hold loses from these estimates to the detailed
+  # route's extracted wires. On top-route-8 the stage ended at +5.0 ps of
+  # hold at FF and the extracted wires read -64.3 ps. Timed at FF alone on
+  # both, a path from the response receivers into the crossbar's queues
+  # went from +7.2 to -17.9 ps: the estimates give the short nets of a delay
+  # chain about 1.4 times their extracted capacitance (nets under 1 fF,
+  # which are most of the sample of 14,948 signal nets), so every buffer of
+  # a chain is faster on the routed wires, while the long leaf nets of the
+  # channel tree get slower. The margin of 15 ps, against 5 ps before,
+  # takes 10 ps more of that loss here, where the cells can still move; the
+  # rest goes to the ECO.
   estimate_parasitics -global_routing
-  set hold_margin 5
+  set hold_margin 15
   source flow/rop/hold_delays.tcl
   add_hold_delays $hold_margin 3 {
     global_route -start_incremental
@@ -129,7 +139,7 @@ if {$clocked} {
   # hours to clear the last 895 endpoints (top-route-2). A bound of four
   # passes did not shorten it (top-route-3), so it is bounded to 200 of its
   # iterations, and the ECO on extracted wires repairs what is left.
-  repair_timing -hold -hold_margin $hold_margin -max_iterations 200 -verbose
+  repair_hold_with_delay_cells -hold_margin $hold_margin -max_iterations 200 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -14,14 +14,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # for the deck, and those between M8 and M9 break the GDS wires check, so both
 # take a cut pitch.
 # The M9 straps are the block's supply pins, where the chip's bumps land.
+# M8 and M9 carry no signal wires (the global router gives M8 no capacity),
+# so their straps cost no routing. With M8 at 21.6 um and M9 1.6 um wide the
+# drop reached 2.30% on VDD and 2.25% on VSS against the top's 2%
+# (top-route-7). A probe of OpenROAD's
+# drop analysis with sign-off's resistances read 1.07% and 1.13% there with
+# M8 at a 7.2 um pitch and M9 4.8 um wide (top-route-8 record, grid probe).
+# pdngen refuses M8 straps over 2.0 um wide (PDN-0107), so M8 takes more
+# straps of 1.6 um. Each pair of M9 straps keeps its centre, where the bumps'
+# columns stand, so the VDD strap starts at 5.6 um less its width.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 4.8 -spacing 1.6 -pitch 21.6 -offset 0.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

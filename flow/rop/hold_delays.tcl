@@ -9,11 +9,16 @@
 # setup check in func, because their paths are timed in shift at 10 ns.
 
 proc add_hold_delays {margin rounds begin end} {
-  set cell BUFx2_ASAP7_75t_L
-  # A buffer gives at least 10 ps at FF and at most 25 ps at SS.
-  set fast_delay 10.0
-  set slow_delay 25.0
-  set chain_limit 4
+  # The kit's delay cell HB4xp67 gives about 28 ps at FF and at most 62 ps
+  # at SS on one pin's load, against 10 and 25 ps for BUFx2, in 1.4 times
+  # BUFx2's width, so a chain takes about a third of the cells and half the
+  # area, and its setup cost for a given hold gain is lower. The flow's list
+  # bars it with every xp cell, so it is freed for the inserts alone. The
+  # kit update bans BUFx2 and HB1xp67, and not HB4xp67.
+  set cell HB4xp67_ASAP7_75t_L
+  set fast_delay 28.0
+  set slow_delay 62.0
+  set chain_limit 3
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     # The path ends are read before any pin's slack, since a query of a
@@ -48,6 +53,7 @@ proc add_hold_delays {margin rounds begin end} {
     # and the caller's end script routes them together.
     uplevel #0 $begin
     estimate_parasitics -placement
+    unset_dont_use $cell
     foreach entry $late_pins {
       lassign $entry pin iterm count
       lassign [$iterm getAvgXY] found x y
@@ -61,7 +67,52 @@ proc add_hold_delays {margin rounds begin end} {
         incr added
       }
     }
+    set_dont_use $cell
     uplevel #0 $end
   }
   puts "$added hold delay buffers"
+}
+
+# Hold repair with the kit's delay cells
+# repair_timing takes its hold buffer from the cells that it may use, and
+# under the flow's list, which bars every xp cell, it took BUFx2. The delay
+# cells HB2xp67 to HB4xp67, in LVT and RVT, are freed for the command alone.
+# HB1xp67 stays barred, since the kit update bans it. With the delay cells
+# freed, a hold repair on asap7 needed about half the buffers ('signoff help
+# closing', asap7 at 20,000 cells and more).
+set hold_delay_cells {}
+foreach flavour {L R} {
+  foreach size {2 3 4} {
+    lappend hold_delay_cells HB${size}xp67_ASAP7_75t_$flavour
+  }
+}
+
+proc repair_hold_with_delay_cells {args} {
+  global hold_delay_cells
+  set before [hold_cell_counts]
+  unset_dont_use $hold_delay_cells
+  set status [catch {uplevel 1 [list repair_timing -hold {*}$args]} message options]
+  set_dont_use $hold_delay_cells
+  set after [hold_cell_counts]
+  set added {}
+  dict for {master count} $after {
+    set gain [expr {$count - ([dict exists $before $master] ? [dict get $before $master] : 0)}]
+    if {$gain != 0} {
+      lappend added "$master $gain"
+    }
+  }
+  puts "hold repair cells: [expr {[llength $added] ? [join $added {, }] : {none}}]"
+  return -options $options $message
+}
+
+# Instances of the buffers and delay cells that hold repair can use, by cell
+proc hold_cell_counts {} {
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match HB* $master] || [string match BUF* $master]} {
+      dict incr counts $master
+    }
+  }
+  return $counts
 }
