@@ -214,3 +214,39 @@ corners and power pass, and size fails as before (61,806 cells). The LVS
 group was ended by the kernel's out-of-memory killer (20 GB) while the other
 groups ran, and the DRC group had not ended, so neither has a figure for
 this pass. The clocks check had not reported when this record was written.
+
+Clocks and routing checks
+-------------------------
+
+The clocks and routing checks ran again on the same final database in a run
+of their own, from the same checkout (folder top-route-8r-clocks, 3,600 s
+for clocks and 4,400 s for routing with four jobs). Every clock item passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-route-8r
+     - limit
+   * - port skew on clk at SS, TT, FF
+     - 36.4, 25.1, 21.8 ps, 0 of 850 port registers over
+     - 45.45 ps
+   * - port skew on clk_reg at SS, TT, FF
+     - 29.7, 27.5, 25.5 ps, 0 of 231 over
+     - 90.9 ps
+   * - clock slew at TT
+     - 55.1 ps at ``g_half[0].u_half/g_port[2].u_output/tail_valid``, 0 of 21,847 pins over
+     - 60 ps
+
+The check itself reports FAIL, since nothing fails under the pending row
+``rop:clocks`` any more. top-route-7r read 47.4 ps of port skew at SS and a
+clock slew of 65.1 ps at TT at two pins.
+
+The routing check passes 4 of its 9 items and finds the detailed route's
+violations: 5 M3 spacing misses and 1 M2 short in the distributor at
+x = 266 um in the band, 9 M6 short markers of top nets with VDD and VSS over
+the slices at x = 361 and 556 um, and 13 M7 shorts of top nets with the
+bottom row's slice pins at y = 63.5 um; 18 shorts in all. Its figure of wire
+length is 1,575,700 um. The DRC group had not ended when its session
+stopped, and the LVS group was ended by the out-of-memory killer, so neither
+has a figure for this pass.
