@@ -256,6 +256,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - not measured
      - 0 (router), DRC and LVS pass
      - 74,409 instances in the netlist, no banned cell, SLVT 25.5%
+   * - `kit-top-1`_
+     - cc6bc06
+     - first run of the top's kit-update ECO, on top-route-8r's final database (not signed off): slices on the kit slice's abstract, 33,485 banned instances swapped, repair, global route of 77,201 nets; detailed route ended in its first pass
+     - -129.5 (estimates)
+     - -76,600 (estimates)
+     - +3.1 (estimates)
+     - none
+     - not routed
+     - no banned instance in the ECO's database, outline, pins and slices kept
 
 .. _top-probe-1: top-probe-1.rst
 .. _top-route-1: top-route-1.rst
@@ -267,6 +276,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _top-route-7: top-route-7.rst
 .. _top-route-8: top-route-8.rst
 .. _kit-slice-1: kit-slice-1.rst
+.. _kit-top-1: kit-top-1.rst
 .. _top-probe-3: top-probe-3.rst
 .. _top-probe-2: top-probe-2.rst
 .. _top-place-3: top-place-3.rst
