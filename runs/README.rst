@@ -238,6 +238,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - none, 16% of M2-M6 kept
      - 28 (router), 13 of them on M7
      - 108,025 cells after the global route, SLVT 16.9%
+   * - `top-route-9`_
+     - cc6bc06
+     - fifth full pass from the grid stage: denser M8 and wider M9, delay cells for hold, hold margin 15 ps at the global route, row and column channel roots; detailed route of 13 passes, final database by hand, sign-off in groups (top-route-9r: setup -236.6 on 2,726 endpoints, hold -18.7 at FF on 51, drop 1.06% and 1.08%); ECO stage run, its detailed route stopped with DRT-0206
+     - -236.6 (sign-off; -191.9 at global route)
+     - -159,700 (sign-off)
+     - -18.7 (sign-off)
+     - none, 16% of M2-M6 kept
+     - 18 (router), 10 of them on M7
+     - 106,631 cells after the global route, SLVT 18.2%
    * - `kit-slice-1`_
      - 83cea82
      - kit update on the signed-off slice: ECO and two passes of its detailed route, on the updated kit
@@ -275,6 +284,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _top-route-6: top-route-6.rst
 .. _top-route-7: top-route-7.rst
 .. _top-route-8: top-route-8.rst
+.. _top-route-9: top-route-9.rst
 .. _kit-slice-1: kit-slice-1.rst
 .. _kit-top-1: kit-top-1.rst
 .. _top-probe-3: top-probe-3.rst

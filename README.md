@@ -10,10 +10,11 @@ the core clock runs at 1.1 GHz at SS, 0.63 V, 100 C.
 
 ![routed top](runs/top_route.png)
 
-The picture is the routed top of run top-route-7 without its supply nets: two
-rows of four slices, the south band with the port logic, the crossbars,
-resolve and writeback, and the row channel between the slices, which M7
-reaches over the bottom row.
+The picture is the routed top of run top-route-9 (its final database made by
+hand from the detailed route) without its supply nets: two rows of four
+slices, the south band with the port logic, the crossbars, resolve and
+writeback, and the row channel between the slices, which M7 reaches over
+the bottom row.
 
 ## Status
 
@@ -25,40 +26,43 @@ the command passed again on the same databases from the checkout of commit
 b4bb1c6 (run slice-s10), and the top's levels check passes on that run
 (top-route-7r-main2).
 
-The top `rop` is not signed off. Its third full pass (record top-route-7,
-RTL of commit cc6bc06, flow of commit e264f98) ran from the grid stage with
-the row channel's missing VSS via stacks, the register clock mux's test
-input fed from the divider's clock, and the forwarded clock's port buffer
-back in. Its detailed route of thirteen passes ended with 26 violations,
-against 123 in top-route-6. The `signoff` command ran in groups on a final
-database made by hand from the detailed route (folders top-route-7r-*).
-The ECO stage then ran through the flow on the extracted wires (flow of
-commit 7b6ba18), with untouched cells locked and a plain global route. It
-routed in 55 minutes to 153 violations, but its global route had sent 596
-of the new nets hundreds of micrometres round the full row channel, and its
-final database read -10.6 ns of setup, so it is not used, and the top's
-figures below are those ahead of the ECO. Most setup misses launch on the
-tree builder's register tree, which a delay chain leaves 40.7 ps after the
-gated registers, and the tree stage now balances the two (commit cd66884).
-The top's fourth pass, top-route-8, ran from the tree stage with that
-change to its detailed route, which ended at 28 violations. On its
-extracted wires setup is -141.8 ps (TNS -85.7 ns) and hold -64.3 ps, against
--169.4 ps (TNS -143.3 ns) and -65.1 ps for top-route-7 timed the same way.
-Sign-off in groups on a final database made by hand from that route
-(top-route-8r) reads setup -141.8 ps on 1,690 endpoints (TNS -85.7 ns) and
-hold -58.7 ps at FF on 1,052, against -169.4 ps on 2,971 and -65.1 ps on 554
-for top-route-7r. It has no ECO yet. The top's size stays over its ceiling, and
-its drop over its share. A probe of the grid read 1.07% and 1.13% at the
-slices' supply pins with denser M8 and wider M9 straps, against 2.34% and
-2.25% with today's (top-route-8 record).
+The top `rop` is not signed off. Its fifth full pass, top-route-9 (record
+top-route-9, RTL of commit cc6bc06, flow of commit f908dca), ran from the grid
+stage with denser M8 and wider M9 straps, the kit's delay cells for hold, a
+hold margin of 15 ps at the global route, and the channel's registers on a
+root for the row channel and one for each column channel. Its detailed
+route of thirteen passes ended with 18 violations, against 28 in
+top-route-8 and 26 in top-route-7. The `signoff` command ran in groups on a
+final database made by hand from that route (folders top-route-9r-*). The
+static drop now passes: 1.06% on VDD and 1.08% on VSS against 2%, where
+top-route-8r read 2.30% and 2.25%. Port skew passes (32.0 ps at SS against
+45.5 ps), as it did on top-route-8r (36.4 ps). Hold at FF misses on 51
+endpoints by 18.7 ps at worst (TNS -0.17 ns), against 1,052 and 58.7 ps on
+top-route-8r. Setup misses by 236.6 ps on 2,726 endpoints (TNS -159.7 ns),
+against 141.8 ps on 1,690 on top-route-8r: the 10,106 delay cells that the
+larger hold margin put in at the global route cost the setup that repair had
+won there. The clock slew fails at 14 pins of the column channel's tree
+(134.7 ps at TT against 60 ps). The ECO stage ran on top-route-9's
+extracted wires and added 295 delay cells for hold, against 2,535 buffers
+in top-route-7's ECO,
+and its global route left 152 nets with guides more than 50 um past
+their pins, against 321 in top-route-7's ECO; its detailed route
+retried twice after DRT-1231, as the flow provides, and then stopped with
+DRT-0206 on a net that the ECO kept, so the pass has no routed ECO. The
+top's size stays over its ceiling.
 
 The slice is also signed off on the updated kit of the kit update: the
 full run of the `signoff` command on its ECO database ended in SIGNOFF PASS
 (run kit-slice-s11, record kit-slice-1, configuration
 `signoff/rop_slice_kit.toml`, figures in `runs/signoff.csv` under
 `rop_slice_kit`), with no banned cell and its outline, pins and macros
-unchanged. The ECO changed 18,247 of the slice's 77,370 instances. The top
-has not been taken through the kit update.
+unchanged. The ECO changed 18,247 of the slice's 77,370 instances. The
+top's kit ECO stages exist and ran once on top-route-8r's final database,
+which is not signed off (record kit-top-1): the slices took the kit slice's
+abstract, 33,485 banned instances were swapped, repair reached -129.5 ps of
+setup and +3.1 ps of hold on its estimates, and the global route of the
+77,201 rerouted nets ended with no overflow; its detailed route was ended in
+its first pass, so the top has no database on the updated kit.
 
 RTL freeze is declared at commit cc6bc06, whose RTL the second full pass
 implements. The last RTL changes before it came from the first pass's
@@ -71,9 +75,13 @@ state-machine recoding). From now on an RTL change needs a reason from a
 report, a review finding or a failing test.
 
 The figures below come from slice-route-2 and its sign-off runs (the slice),
-from top-route-7 (the top's third full pass, RTL of cc6bc06, flow of
-e264f98, sign-off in groups from a checkout of e264f98 on the database
-ahead of the ECO), kit-slice-s11 (the slice's sign-off on the updated kit,
+from top-route-9 (the top's fifth full pass, RTL of cc6bc06, flow of
+f908dca, sign-off in groups from a checkout of f908dca on a final database
+made by hand from its detailed route), top-route-8r (the fourth pass's
+sign-off in groups), top-route-7 (the top's third full pass, RTL of cc6bc06,
+flow of e264f98, sign-off in groups from a checkout of e264f98 on the
+database ahead of the ECO), kit-top-1 (the top's kit ECO stages on
+top-route-8r), kit-slice-s11 (the slice's sign-off on the updated kit,
 from a checkout of c928e3d), top-route-6 (the second full pass), top-route-4 (the
 first full pass), the earlier top runs named in the table, the bench run
 bench-rtl9b and the coverage run rtl9-coverage (RTL of cc6bc06), the bench
@@ -84,19 +92,19 @@ slice-mutants-5 (slice, commit 419d277).
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
-| core clock at SS, top | 909 ps | third full pass ahead of its ECO: setup -169.4 ps (TNS -143.3 ns, 2,971 endpoints), hold -65.1 ps (TNS -7.3 ns) at FF, on extracted wires (open); the ECO stage reached -112.5 ps and met hold on its estimates, and through the flow its route detoured 596 nets and read -10.6 ns, so it is not used | top-route-7r sign-off, top-route-7 ECO |
+| core clock at SS, top | 909 ps | fifth full pass, no ECO: setup -236.6 ps (TNS -159.7 ns, 2,726 endpoints), hold -18.7 ps at FF (TNS -0.17 ns, 51 endpoints) (open); fourth pass: setup -141.8 ps (1,690 endpoints), hold -58.7 ps (1,052); the ECO stage on the fifth pass's wires reached -115.1 ps and -9.5 ps on its estimates, and its detailed route stopped with DRT-0206 | top-route-9r sign-off, top-route-8r sign-off, top-route-9 ECO |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
 | shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-2, top-route-7r sign-off |
-| SLVT share | at most 35% | slice 30.1%, top 17.3% | slice-place-4, top-route-7 global route |
+| SLVT share | at most 35% | slice 30.1%, top 18.2% | slice-place-4, top-route-9 global route |
 | slice utilization | 54% | 48.6% placed, 54.3% with the planned 15% growth, 54% routed | slice-place-4, slice-route-2 |
 | channels between slices | at most 12 um | 9.966 to 10.030 um | own floorplan check on the top placed at commit 81ac9e3 |
 | slice DRC and LVS | no class beyond a stock block's | DRC and LVS pass | slice-route-2 sign-off |
-| static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top 2.30% (VDD), 2.25% (VSS) fed at 136 bumps (open), VSS from 6.07% in top-route-6 | slice-route-2 sign-off, top-route-7r sign-off |
-| top global route | no overflow | none with 16% of M2 to M6 kept; 2,258 signal nets across the midline | top-route-7 |
-| top detailed route | no violation | 26 after thirteen passes, 21 of them M7 shorts at the bottom row's pin row (open); 123 in top-route-6, 1,400 in the first pass | top-route-7, top-route-6, top-route-4 |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top 1.06% (VDD), 1.08% (VSS) fed at 136 bumps, with M8 at a 7.2 um pitch and M9 4.8 um wide, from 2.30% and 2.25% in top-route-8r | slice-route-2 sign-off, top-route-9r sign-off |
+| top global route | no overflow | none with 16% of M2 to M6 kept; 2,163 signal nets across the midline | top-route-9 |
+| top detailed route | no violation | 18 after thirteen passes, 10 of them M7 shorts at the bottom row's pin row (open); 28 in top-route-8, 123 in top-route-6, 1,400 in the first pass | top-route-9, top-route-8, top-route-6, top-route-4 |
 | top DRC and LVS | no class beyond a stock block's | DRC on 548 of 2,738 windows: one rule beyond a stock block's, M6.AUX.3 with 2 markers on the detailed route's M6 short over slice 0 (open); LVS 22 shorts, those of the detailed route (open), 75 in top-route-6 | top-route-7r sign-off |
-| top power | none | 230.5 mW at TT on the workload, each slice at the 24.59 mW of its own run | top-route-7r sign-off |
-| clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | ahead of the ECO: skew on clk 47.4 ps at SS against 45.5 ps, 3 of 850 port registers over, 70.5 ps in top-route-6 (open); clock slew 65.1 ps at TT at 2 of 21,847 pins (open) | top-route-7r sign-off |
+| top power | none | 229.9 mW at TT on the workload, each slice at the 24.58 mW of its own run | top-route-9r sign-off |
+| clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | fifth pass: skew on clk 32.0 ps at SS, 0 of 850 port registers over; clock slew 134.7 ps at TT at 14 of 21,847 pins of the column channel's tree (open); fourth pass: 36.4 ps and 55.1 ps, both pass | top-route-9r sign-off, top-route-8r sign-off |
 | gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
 | sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl9b |
@@ -106,11 +114,11 @@ slice-mutants-5 (slice, commit 419d277).
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 61,806 cells, buffers and ties aside (open) | top-route-6 sign-off (synthesis of cc6bc06) |
 | mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (survivors 5 and 92, described below) | tb9-mutants-2 (testbench of 650fbdf, RTL of cc6bc06) |
 | mutants, slice | as at the top | 29 of 30, 19 of 20 | slice-mutants-5 |
-| kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; top not started (open) | kit-slice-s11 sign-off |
+| kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; top: stages run to the global route on a top that is not signed off, no banned instance left, outline, pins and slices kept, not routed (open) | kit-slice-s11 sign-off, kit-top-1 |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
 and in the run records. The largest are the top's timing, its detailed route
-at the slices' pins, its drop, and its size, which stays over its ceiling
+at the slices' pins, its ECO's route, its kit update, and its size, which stays over its ceiling
 after three reductions (the aligned resolve sum, the bottom row's requests
 fed straight from the band, and the tile state taken off the request
 repeaters).
@@ -178,8 +186,11 @@ stages stay up to date. The top's repair is bounded (the worst 1% of the
 endpoints, three moves each, then a faster threshold voltage on the critical
 cells), because a move costs a timing update of the whole top; it leaves most
 endpoints to later stages. The scan chains' hold misses at the top are fixed by
-a delay buffer on each SI pin, in three rounds (13,707 buffers on cc6bc06),
-which is more area than a chain ordered by clock leaf would need. The balance between the slices' tree
+a delay cell on each SI pin, in three rounds (9,916 HB4xp67 on top-route-9,
+13,683 BUFx2 on top-route-8), which is more area than a chain ordered by
+clock leaf would need. The global route's hold delay chains are placed after
+its setup repair, and at a margin of 15 ps their legalisation cost 107 ps
+of setup (top-route-9). The balance between the slices' tree
 and the top's tree is known only to within about 40 ps, because the measured
 mean of the top's registers moved between readings with no change to its tree
 (top-probe-2). The top's func SDC leaves the setup of the scan ports to shift,
@@ -193,9 +204,12 @@ are those of func. The trees are balanced on the global route's parasitics,
 which put the top's registers about 90 ps earlier and the slices' clock pins
 about 60 ps later than the extracted wires do (top-route-6). The port
 registers' leaves are balanced only in the ECO, on the extracted wires, with
-no wires yet on the nets that the balance changes. The ECO's incremental
-global route of 17,196 nets ran for over an hour in its maze routing
-(top-route-7), which the flow does not bound.
+no wires yet on the nets that the balance changes, and on top-route-9's
+wires it made the worst port register worse on those estimates (38.5 to
+115.7 ps). The ECO's global route of the changed nets meets the kept wires
+and still detours some nets (152 by more than 50 um on top-route-9), and its
+detailed route can stop with DRT-0206 on a kept net, which the retries do
+not handle.
 
 ## Tools
 
@@ -241,7 +255,11 @@ check.
 through the updated kit's views; `make kit-banned-case` shows the
 banned-cell check failing on the signed-off slice, and `make
 kit-signoff-slice` runs the `signoff` command on the slice's ECO database
-(kit-slice-1).
+(kit-slice-1). `make kit-top KIT_TOP_START=<folder>` runs the top's kit ECO
+from a frozen top's final database (by default `build/rop`, which
+`final-top` builds), reading the kit slice's views and GDS from
+`KIT_TOP_SLICE_VIEWS` and `KIT_TOP_SLICE_GDS`; `make kit-banned-case-top`
+and `make kit-signoff-top` follow the slice's (kit-top-1).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on each level,
 and then the project's own checks (`make own-checks`). Every part runs even
