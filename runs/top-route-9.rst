@@ -222,6 +222,13 @@ tree, ``clknet_3_3_0_column_clock_root_2_net``, whose BUFx12f at
 ``u_divider_sync`` over y = 88 to 168 um with no leaf buffer. The clocks
 check took 3,093 s.
 
+The routing check (top-route-9r-routing, 1,407 s) passes 4 of its 9 items
+and finds the detailed route's 18 violations, 13 of them shorts, and
+1,606,100 um of wire. LVS ran alone (top-route-9r-lvs, 899 s) and finds 12 shorts and no open of
+106,619 nets: the detailed route's shorts, M7 wires of top nets onto the
+bottom row's slice pins and M6 wires of top nets at slice 1's right edge
+that meet VDD or VSS. The equivalence and rtl checks pass.
+
 Hold at FF misses on 51 endpoints in place of 1,052, by 0.17 ns in all, and
 the worst path is again from the register block's shadow registers into the
 tile controller. Setup lost 94.8 ps and 74 ns of TNS, as at the global

@@ -102,7 +102,7 @@ slice-mutants-5 (slice, commit 419d277).
 | static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top 1.06% (VDD), 1.08% (VSS) fed at 136 bumps, with M8 at a 7.2 um pitch and M9 4.8 um wide, from 2.30% and 2.25% in top-route-8r | slice-route-2 sign-off, top-route-9r sign-off |
 | top global route | no overflow | none with 16% of M2 to M6 kept; 2,163 signal nets across the midline | top-route-9 |
 | top detailed route | no violation | 18 after thirteen passes, 10 of them M7 shorts at the bottom row's pin row (open); 28 in top-route-8, 123 in top-route-6, 1,400 in the first pass | top-route-9, top-route-8, top-route-6, top-route-4 |
-| top DRC and LVS | no class beyond a stock block's | DRC on 548 of 2,738 windows: one rule beyond a stock block's, M6.AUX.3 with 2 markers on the detailed route's M6 short over slice 0 (open); LVS 22 shorts, those of the detailed route (open), 75 in top-route-6 | top-route-7r sign-off |
+| top DRC and LVS | no class beyond a stock block's | DRC on 548 of 2,738 windows of the third pass: one rule beyond a stock block's, M6.AUX.3 with 2 markers on the detailed route's M6 short over slice 0 (open), not run on later passes; LVS 12 shorts on the fifth pass, those of the detailed route, no open (open), 22 on the third | top-route-7r and top-route-9r sign-off |
 | top power | none | 229.9 mW at TT on the workload, each slice at the 24.58 mW of its own run | top-route-9r sign-off |
 | clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | fifth pass: skew on clk 32.0 ps at SS, 0 of 850 port registers over; clock slew 134.7 ps at TT at 14 of 21,847 pins of the column channel's tree (open); fourth pass: 36.4 ps and 55.1 ps, both pass | top-route-9r sign-off, top-route-8r sign-off |
 | gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
