@@ -265,3 +265,15 @@ Open
   which made the worst port register worse on its estimates.
 * Routing: 18 violations of the detailed route, at the bottom row's pin row
   and at the right edges of slices 1 and 2.
+
+What the next pass takes from this one, none of it run yet:
+
+* hold delay cells sized to each pin's miss (HB2xp67 for the small ones,
+  which is as wide as BUFx2) and a margin at the global route between the
+  5 ps of top-route-8 and the 15 ps here;
+* a leaf buffer for every register cluster of the column channel's tree, so
+  that no tree buffer drives 80 um of the channel;
+* a retry of the ECO route after DRT-0206 with the named net's wires
+  destroyed as well, as after DRT-1231;
+* the port registers' balance only where sign-off's bound of 45.5 ps is
+  broken, since both top-route-8r and top-route-9r pass it without one.
