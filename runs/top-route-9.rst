@@ -233,7 +233,12 @@ Hold at FF misses on 51 endpoints in place of 1,052, by 0.17 ns in all, and
 the worst path is again from the register block's shadow registers into the
 tile controller. Setup lost 94.8 ps and 74 ns of TNS, as at the global
 route, and its worst path is the far-half crossbar path to fetch port 3.
-Parasitics and corners pass.
+Design, structure, placement, crossings, grid, macros, sdc, constrained,
+exceptions, levels, parasitics, corners, power, equivalence and rtl pass,
+and size fails as before (61,806 cells). The goals and record checks stop
+with errors in a run of groups, since they read figures that only a full
+run measures (the bench's samples per cycle, and the run's row in
+``runs/signoff.csv``).
 
 ECO route
 ---------
