@@ -270,7 +270,9 @@ port.
      - out
      - 1
      - ``clk``
-     - one-cycle pulse, a STORE found no released FETCH with its pixel and tag
+     - one-cycle pulse in the cycle after the interlock takes the STORE from
+       the request buffer, when the STORE found no released FETCH with its
+       pixel and tag
    * - ``rsp_valid``
      - out
      - 1
@@ -295,7 +297,9 @@ port.
      - out
      - 1
      - ``clk``
-     - first beat of a FETCH released by a retirement, which has priority
+     - first beat of a FETCH released by any retirement, a STORE's or a
+       BLEND's, including the single zero beat of an empty mask, which has
+       priority
    * - ``rsp_credit``
      - in
      - 1
@@ -430,9 +434,8 @@ Each ordered operation is answered once, when it is released.
      - one beat of zero color when its sweep starts
 
 An operation counts as answered when the last beat of its answer has been
-taken. Beats of different operations can interleave on one port, and answers
-come in release order, not in tag order. The beats of one FETCH keep their
-ascending sample order.
+taken. The order of beats of different operations on one port is free, and
+the beats of one FETCH keep their ascending sample order.
 
 Writeback beats
 ---------------
@@ -572,7 +575,12 @@ STATUS.sweep_busy is 1 while a sweep runs, including the clear-only sweep
 after a core reset. A read accepted after a TILE_END's answer has been taken
 and before the tile's first writeback beat has been taken returns 1. A read
 accepted 8 ``clk`` cycles or more after the tile's last writeback beat was
-taken returns 0, unless another TILE_END has been released since.
+taken returns 0, unless another TILE_END has been released since. In between,
+the bit falls once, at a time that is free. After a core reset, a read
+accepted 8 ``clk`` cycles or more after ``rst_n`` rises and 8 ``clk`` cycles
+or more before the fragment inputs become ready returns 1. A read accepted 8
+``clk`` cycles or more after they become ready returns 0, unless a TILE_END
+has been released since.
 
 Rules for the shader cluster
 ----------------------------
@@ -594,7 +602,8 @@ Rules for the shader cluster
    writes. A FETCH may be answered by several STOREs. Each writes its color to
    samples that remain, and the FETCH retires when none remain or on a
    STORE with an empty mask. Each FETCH must be retired this way, or the next
-   TILE_END is never released. STOREs take no credit.
+   TILE_END is never released. STOREs take no credit. A STORE may be sent
+   on any port.
 5. Fetch returns never wait on the fragment input. ``scN_fetch_ready`` must
    not depend on ``scN_frag_ready`` or on any operation still to be sent.
    The 15-cycle loop bound is stated for a cluster that keeps

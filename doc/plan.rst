@@ -698,7 +698,10 @@ Programmable-blend loop
 The loop runs from a STORE entering the top to the first destination color of
 the next FETCH at the same pixel leaving the top, with the shader cluster
 taking fetch returns at once. Its bound is 15 core cycles, SRAM read included,
-and it cannot be pipelined away.
+and it cannot be pipelined away. The bound holds for the next FETCH at the
+same pixel in the same tile. It leaves out only the waits that the interface
+gives, for an earlier tag that has not yet been sent and for the SWEEP of its
+index.
 
 .. list-table::
    :header-rows: 1
