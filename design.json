@@ -86,11 +86,11 @@
       "+test=formats",
       "+test=order",
       "+test=random +seed=1",
-      "+test=tiles",
+      "+test=tiles,sweep_pace",
       "+test=loop",
-      "+test=wbstall",
+      "+test=wbstall,sweep_stall",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_axi,status_reset,release_axi_reset",
       "+test=reset_both",
       "+test=axi",
       "+test=powerup_random +verilator+rand+reset+2 +verilator+seed+7"

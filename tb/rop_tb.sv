@@ -16,6 +16,7 @@ module rop_tb;
   localparam int SWEEP_FILL_CYCLES = 60;
   localparam int CREDITS = 8;
   localparam int FETCH_CREDITS = 4;
+  localparam int FETCH_HOLD_CYCLES = 16;
 
   localparam logic [1:0] OP_BLEND = 2'd0;
   localparam logic [1:0] OP_FETCH = 2'd1;
@@ -45,6 +46,7 @@ module rop_tb;
   int axi_stall_percent = 0;
   bit loop_measure = 1'b1;
   int loop_minimum = 0;
+  bit rule_off = 1'b0;
 
   // ports of the design
   logic clk = 1'b0;
@@ -144,6 +146,9 @@ module rop_tb;
   int loop_count = 0;
   int loop_skipped = 0;
   int loop_case_bound = LOOP_BOUND;
+  bit loop_directed = 1'b0;
+  int case_loop_max = 0;
+  int case_loop_count = 0;
   bit workload_figure = 1'b0;
   int opening_beats = 0;
 
@@ -268,6 +273,8 @@ module rop_tb;
   int op_anchor [$];
   int op_anchor_delay [$];
   longint op_answer_cycle [$];
+  longint op_done_cycle [$];
+  bit op_capture [$];
   logic [63:0] beat_expected [$];
 
   // STOREs in file order
@@ -284,6 +291,7 @@ module rop_tb;
   longint store_accept [$];
   int store_anchor [$];
   int store_anchor_delay [$];
+  int store_answer_delay [$];
 
   // pairs of operations whose answers must come in this order
   int order_before [$];
@@ -307,6 +315,12 @@ module rop_tb;
   int wb_position = 0;
   int tile_beat_count [$];
   longint block_cycle [$];
+  longint tile_first_beat [$];
+  longint tile_last_beat [$];
+
+  // beats of operations whose expected data the bench decides after the fact
+  int captured_op [$];
+  logic [63:0] captured_color [$];
 
   // per port streams
   int port_ops [4][$];
@@ -317,6 +331,12 @@ module rop_tb;
   int presenting_index [4] = '{default: 0};
   int unanswered [4] = '{default: 0};
   int fetch_unanswered [4] = '{default: 0};
+
+  // Ordered operations that count against a cluster's eight: taken and not answered, or a FETCH until
+  // FETCH_HOLD_CYCLES after the STORE that retires it
+  int outstanding [4] = '{default: 0};
+  longint hold_end_cycle [$];
+  int hold_end_port [$];
   int store_wait [4] = '{default: -1};
   int port_idle [4] = '{default: 0};
   int tag_op [65536];
@@ -343,8 +363,10 @@ module rop_tb;
     op_tile.delete(); op_next.delete(); op_writes_left.delete(); op_state.delete();
     op_accept.delete(); op_loop_start.delete(); op_beats_got.delete(); beat_expected.delete();
     op_gap.delete(); op_after_store.delete(); op_after_delay.delete(); store_accept.delete();
-    op_anchor.delete(); op_anchor_delay.delete(); op_answer_cycle.delete();
-    store_anchor.delete(); store_anchor_delay.delete(); order_before.delete(); order_after.delete();
+    op_anchor.delete(); op_anchor_delay.delete(); op_answer_cycle.delete(); op_done_cycle.delete();
+    op_capture.delete(); captured_op.delete(); captured_color.delete();
+    store_anchor.delete(); store_anchor_delay.delete(); store_answer_delay.delete();
+    order_before.delete(); order_after.delete();
     store_attached.delete(); store_port.delete(); store_tag.delete(); store_x.delete();
     store_y.delete(); store_mask.delete(); store_color.delete(); store_target.delete();
     store_next.delete(); store_state.delete();
@@ -356,6 +378,8 @@ module rop_tb;
     wb_position = 0;
     tile_beat_count.delete();
     block_cycle.delete();
+    tile_first_beat.delete();
+    tile_last_beat.delete();
     fetch_remaining.delete();
     for (int p = 0; p < 4; p++) begin
       port_ops[p].delete();
@@ -368,6 +392,10 @@ module rop_tb;
       fetch_unanswered[p] = 0;
       store_wait[p] = -1;
       port_idle[p] = 0;
+
+      // only FETCHes of earlier phases that wait out their hold still count
+      outstanding[p] = 0;
+      foreach (hold_end_port[k]) if (hold_end_port[k] == p) outstanding[p]++;
     end
     for (int t = 0; t < 65536; t++) begin
       tag_op[t] = -1;
@@ -420,6 +448,8 @@ module rop_tb;
     op_anchor.push_back(-1);
     op_anchor_delay.push_back(0);
     op_answer_cycle.push_back(-1);
+    op_done_cycle.push_back(-1);
+    op_capture.push_back(1'b0);
     fetch_remaining.push_back(int'(mask));
     port_ops[port].push_back(index);
     if (kind == OP_BLEND) blend_samples += $countones(mask);
@@ -472,6 +502,7 @@ module rop_tb;
     store_accept.push_back(-1);
     store_anchor.push_back(-1);
     store_anchor_delay.push_back(0);
+    store_answer_delay.push_back(-1);
     port_stores[port].push_back(index);
     if (target >= 0 && op_x[target] == x && op_y[target] == y && fetch_remaining[target] >= 0) begin
       fetch_remaining[target] = fetch_remaining[target] & ~int'(mask);
@@ -682,6 +713,8 @@ module rop_tb;
   int command_w_delay [$];
   realtime command_time [$];
   bit command_aborted [$];
+  logic [31:0] command_result [$];
+  longint command_write_cycle [$];
   logic [31:0] register_model [6] = '{32'h000000f0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
   int axi_epoch = 0;
   realtime axi_epoch_time = 0.0;
@@ -723,6 +756,8 @@ module rop_tb;
     command_w_delay.push_back(0);
     command_time.push_back($realtime);
     command_aborted.push_back(1'b0);
+    command_result.push_back('0);
+    command_write_cycle.push_back(-1);
     return command_kind.size() - 1;
   endfunction
 
@@ -804,6 +839,7 @@ module rop_tb;
       if (aw_done && w_done && !write_applied) begin
         write_applied = 1'b1;
         write_edge = master_edge;
+        command_write_cycle[master_command] = cycle;
         if (addr[7:2] < 6'd6)
           register_model[addr[4:2]] = strobe_merge(register_model[addr[4:2]], command_data[master_command],
                                                    command_strobe[master_command], {addr[7:2], 2'b00});
@@ -837,6 +873,7 @@ module rop_tb;
           bit old_ok;
           bit new_ok;
           r_done = 1'b1;
+          command_result[master_command] = sample_rdata;
           mask = command_read_mask[master_command];
           if (sample_rresp != (register_mapped(addr) ? 2'b00 : 2'b10))
             fail($sformatf("AXI read of %h: rresp %b, expected %b", addr, sample_rresp,
@@ -982,6 +1019,8 @@ module rop_tb;
       if (!core_reset_active) begin
         core_reset_active = 1'b1;
         core_reset_cycles = 0;
+        hold_end_cycle.delete();
+        hold_end_port.delete();
         phase_clear();
         for (int p = 0; p < 4; p++) begin
           frag_hold[p] = 1'b0;
@@ -1025,6 +1064,13 @@ module rop_tb;
     for (int p = 0; p < 4; p++) begin
       if (frag_hold[p] && (!frag_valid[p] || frag_data[p] != frag_hold_data[p]))
         fail($sformatf("bench dropped or changed sc%0d_frag_data before ready", p));
+    end
+
+    // FETCHes whose hold after the STORE has passed
+    while (hold_end_cycle.size() > 0 && hold_end_cycle[0] <= cycle) begin
+      outstanding[hold_end_port[0]]--;
+      void'(hold_end_cycle.pop_front());
+      void'(hold_end_port.pop_front());
     end
 
     // fragment transfers
@@ -1110,8 +1156,8 @@ module rop_tb;
                  store_x[index], store_y[index], store_mask[index], op_tag[store_attached[index]],
                  op_state[store_attached[index]]);
       end
-      $display("  port %0d: %0d unanswered, %0d FETCHes unanswered, presenting %0d", p, unanswered[p],
-               fetch_unanswered[p], presenting_kind[p]);
+      $display("  port %0d: %0d unanswered, %0d FETCHes unanswered, %0d outstanding, presenting %0d", p,
+               unanswered[p], fetch_unanswered[p], outstanding[p], presenting_kind[p]);
     end
     $display("  STOREs sent %0d of %0d, writes issued %0d done %0d of %0d, AXI commands done %0d of %0d",
              stores_done, store_port.size(), write_next, writes_done, write_addr.size(), sample_axi_done,
@@ -1172,8 +1218,13 @@ module rop_tb;
     store_accept[index] = cycle;
     stores_done++;
     if (store_next[index] >= 0) begin
-      if (loop_eligible(store_target[index], store_next[index])) op_loop_start[store_next[index]] = cycle;
+      if (loop_directed || loop_eligible(store_target[index], store_next[index]))
+        op_loop_start[store_next[index]] = cycle;
       else loop_skipped++;
+    end
+    if (store_target[index] >= 0) begin
+      hold_end_cycle.push_back(cycle + FETCH_HOLD_CYCLES);
+      hold_end_port.push_back(op_port[store_target[index]]);
     end
   endfunction
 
@@ -1195,7 +1246,10 @@ module rop_tb;
     end
     count = op_beat_count[index];
     expected = (op_kind[index] == OP_FETCH) ? beat_expected[op_beat_first[index] + op_beats_got[index]] : 64'h0;
-    if (data[63:0] != expected)
+    if (op_capture[index]) begin
+      captured_op.push_back(index);
+      captured_color.push_back(data[63:0]);
+    end else if (data[63:0] != expected)
       fail($sformatf("sc%0d_fetch_data: tag %h (%s at %0d,%0d mask %h) beat %0d of %0d: expected %h, got %h",
                      port, data[79:64], op_name(op_kind[index]), op_x[index], op_y[index], op_mask[index],
                      op_beats_got[index], count, expected, data[63:0]));
@@ -1205,6 +1259,8 @@ module rop_tb;
       loop = int'(cycle - op_loop_start[index]);
       loop_count++;
       if (loop > loop_max) loop_max = loop;
+      case_loop_count++;
+      if (loop > case_loop_max) case_loop_max = loop;
       if (loop > loop_case_bound)
         fail($sformatf("blend loop of %0d cycles (> %0d): STORE accepted at cycle %0d, first beat of FETCH tag %h at (%0d,%0d) on port %0d",
                        loop, loop_case_bound, op_loop_start[index], op_tag[index], op_x[index], op_y[index], port));
@@ -1214,9 +1270,11 @@ module rop_tb;
     op_beats_got[index]++;
     if (op_beats_got[index] == count) begin
       op_state[index] = 3;
+      op_done_cycle[index] = cycle;
       tag_op[data[79:64]] = -1;
       unanswered[port]--;
       if (op_kind[index] == OP_FETCH) fetch_unanswered[port]--;
+      else outstanding[port]--;
       ops_answered++;
     end
   endfunction
@@ -1241,6 +1299,12 @@ module rop_tb;
     end
     tile = wb_tile[wb_position];
     beat = wb_beat[wb_position];
+    while (tile_first_beat.size() <= tile) begin
+      tile_first_beat.push_back(-1);
+      tile_last_beat.push_back(-1);
+    end
+    if (tile_first_beat[tile] < 0) tile_first_beat[tile] = cycle;
+    tile_last_beat[tile] = cycle;
     if (data != wb_expected[wb_position])
       fail($sformatf("wb_data: tile %0d beat %0d: expected %h, got %h", tile, beat, wb_expected[wb_position], data));
     wb_position++;
@@ -1289,6 +1353,12 @@ module rop_tb;
     return cycle + 1 >= op_accept[anchor] + delay;
   endfunction
 
+  // a STORE sent a given number of cycles after its FETCH's last beat, when delay is not -1
+  function automatic bit answer_reached(input int op, input int delay);
+    if (delay < 0) return 1'b1;
+    return cycle + 1 >= op_done_cycle[op] + delay;
+  endfunction
+
   function automatic void choose_transfer(input int port);
     int position;
     int index;
@@ -1300,7 +1370,8 @@ module rop_tb;
     position = port_store_position[port];
     if (position < port_stores[port].size()) begin
       index = port_stores[port][position];
-      if (op_state[store_attached[index]] == 3 && anchor_reached(store_anchor[index], store_anchor_delay[index])) begin
+      if (op_state[store_attached[index]] == 3 && anchor_reached(store_anchor[index], store_anchor_delay[index])
+          && answer_reached(store_attached[index], store_answer_delay[index])) begin
         if (store_wait[port] < 0) store_wait[port] = store_delay_max > 0 ? int'(engine_random.next() % (store_delay_max + 1)) : 0;
         if (store_wait[port] == 0) begin
           store_wait[port] = -1;
@@ -1319,6 +1390,7 @@ module rop_tb;
     index = port_ops[port][position];
     if (op_tile[index] > 0 && wb_position < opening_beats) return;
     if (unanswered[port] >= CREDITS) return;
+    if (!rule_off && outstanding[port] >= CREDITS) return;
     if (op_kind[index] == OP_FETCH && fetch_unanswered[port] >= FETCH_CREDITS) return;
     if (op_kind[index] == OP_TILE_END && op_writes_left[index] > 0) return;
     if (port_idle[port] <= op_gap[index]) return;
@@ -1329,6 +1401,7 @@ module rop_tb;
     end
     port_op_position[port]++;
     unanswered[port]++;
+    outstanding[port]++;
     if (op_kind[index] == OP_FETCH) fetch_unanswered[port]++;
     op_state[index] = 1;
     present(port, 1, index, {op_kind[index], op_tag[index], op_mask[index], op_y[index], op_x[index], op_color[index]});
@@ -2629,35 +2702,39 @@ module rop_tb;
     wait_phase("blend corners");
   endtask
 
-  // Empty FETCHes and BLENDs released at admission while 0 to 30 other entries of each slice's table are held by
+  // Empty FETCHes and BLENDs released at admission while 0 to 29 other entries of a slice's table are held by
   // empty FETCHes that wait for their STOREs, so that the single step of an empty mask is taken with the table at
-  // every fill level. A chain of FETCHes at one pixel keeps nonzero data in the read path of each slice.
+  // every fill level up to full. A chain of FETCHes at one pixel keeps nonzero data in the read path of the slice.
+  // The held FETCHes take ports 0 to 3 in turn, so ports 2 and 3 keep one place of their eight for the chain and
+  // the BLENDs. Their STOREs go on port 3, which has no other STORE to hold up.
   task automatic run_token_entries();
     int last;
     int held [$];
     restart_unit();
     loop_measure = 1'b0;
-    for (int j = 0; j < 31; j++) begin
-      for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < 8; s++) begin
+      phase_clear();
+      held.delete();
+      for (int j = 0; j < 30; j++) begin
         int index;
-        logic [1:0] port;
-        port = 2'((j + s) % 3);
-        index = gen_fetch_store(port, slice_x(s, 127), slice_y(s, 127), 4'hf, test_color(6000 + 8 * j + s));
-        index = gen_op(2'((j + s + 1) % 3), OP_BLEND, slice_x(s, j), slice_y(s, j), 4'h0,
-                       test_color(6300 + 8 * j + s));
-        index = gen_op(2'((j + s + 2) % 3), OP_FETCH, slice_x(s, 32 + j), slice_y(s, 32 + j), 4'h0, 64'h0);
-        void'(gen_store(2'd3, op_tag[index], slice_x(s, 32 + j), slice_y(s, 32 + j), 4'h0, 64'h0));
+        index = gen_fetch_store(2'd2, slice_x(s, 127), slice_y(s, 127), 4'hf, test_color(6000 + 8 * j + s));
+        index = gen_op(2'd3, OP_BLEND, slice_x(s, j), slice_y(s, j), 4'h0, test_color(6300 + 8 * j + s));
+        last = gen_op(2'(j % 4), OP_FETCH, slice_x(s, 32 + j), slice_y(s, 32 + j), 4'h0, 64'h0);
+        void'(gen_store(2'd3, op_tag[last], slice_x(s, 32 + j), slice_y(s, 32 + j), 4'h0, 64'h0));
         held.push_back(store_port.size() - 1);
       end
+      foreach (held[i]) begin
+        store_anchor[held[i]] = last;
+        store_anchor_delay[held[i]] = 4;
+      end
+      start_phase();
+      wait_phase("empty masks at every table entry");
     end
+    phase_clear();
     gen_state(2'd0, 4'hf, 64'h0);
     last = gen_op(2'd0, OP_TILE_END, 0, 0, 0, 0);
-    foreach (held[i]) begin
-      store_anchor[held[i]] = last;
-      store_anchor_delay[held[i]] = 4;
-    end
     start_phase();
-    wait_phase("empty masks at every table entry");
+    wait_phase("writeback after the empty masks");
     loop_measure = 1'b1;
   endtask
 
@@ -2690,7 +2767,9 @@ module rop_tb;
 
   // FETCHes released by retirements while every fetch return is held back, 16 in one slice, so that their first
   // reads wait together and then go out by priority. FETCH A[i] is followed at its pixel by FETCH B[i], and the
-  // STOREs of A come newest first while the returns are held.
+  // STOREs of A come newest first on each port while the returns are held. Each port sends four of A and four of
+  // B, all eight that the cluster rule allows while A waits for its STOREs, and every A comes before every B, so
+  // that no port's STORE of a B stands ahead of a STORE of an A.
   task automatic run_held_first_reads();
     for (int s = 0; s < 8; s++) begin
       int fetch_a [16];
@@ -2698,20 +2777,16 @@ module rop_tb;
       int stores [$];
       stores.delete();
       phase_clear();
-      for (int group = 0; group < 2; group++) begin
-        for (int i = 8 * group; i < 8 * group + 8; i++)
-          fetch_a[i] = gen_op(2'd0, OP_FETCH, slice_x(s, i), slice_y(s, i), 4'hf, 64'h0);
-        for (int i = 8 * group + 7; i >= 8 * group; i--) begin
-          void'(gen_store(2'd0, op_tag[fetch_a[i]], slice_x(s, i), slice_y(s, i), 4'hf,
-                          test_color(8000 + 16 * s + i)));
-          stores.push_back(store_port.size() - 1);
-        end
-        for (int i = 8 * group; i < 8 * group + 8; i++) begin
-          logic [1:0] port;
-          port = (group == 0) ? 2'(1 + i / 4) : ((i < 12) ? 2'd3 : 2'd0);
-          fetch_b[i] = gen_fetch_store(port, slice_x(s, i), slice_y(s, i), 4'hf, test_color(8200 + 16 * s + i));
-        end
+      for (int i = 0; i < 16; i++)
+        fetch_a[i] = gen_op(2'(i % 4), OP_FETCH, slice_x(s, i), slice_y(s, i), 4'hf, 64'h0);
+      for (int i = 15; i >= 0; i--) begin
+        void'(gen_store(2'(i % 4), op_tag[fetch_a[i]], slice_x(s, i), slice_y(s, i), 4'hf,
+                        test_color(8000 + 16 * s + i)));
+        stores.push_back(store_port.size() - 1);
       end
+      for (int i = 0; i < 16; i++)
+        fetch_b[i] = gen_fetch_store(2'((i + 1 + i / 8) % 4), slice_x(s, i), slice_y(s, i), 4'hf,
+                                     test_color(8200 + 16 * s + i));
       foreach (stores[k]) begin
         store_anchor[stores[k]] = fetch_b[15];
         store_anchor_delay[stores[k]] = 1000000;
@@ -2722,7 +2797,7 @@ module rop_tb;
       for (int p = 0; p < 4; p++) fetch_block[p] = 1'b1;
       wait_cycles(12);
       foreach (stores[k]) store_anchor_delay[stores[k]] = 0;
-      while (store_state[stores[stores.size() - 1]] != 2) @(negedge clk);
+      foreach (stores[k]) while (store_state[stores[k]] != 2) @(negedge clk);
       wait_cycles(40);
       for (int p = 0; p < 4; p++) fetch_block[p] = 1'b0;
       wait_phase("first reads of FETCHes released together");
@@ -2740,8 +2815,8 @@ module rop_tb;
     int fetch_b [8];
     int stores [$];
     phase_clear();
-    held = gen_op(2'd3, OP_FETCH, slice_x(2, 20), slice_y(2, 20), 4'h0, 64'h0);
-    void'(gen_store(2'd3, op_tag[held], slice_x(2, 20), slice_y(2, 20), 4'h0, 64'h0));
+    held = gen_op(2'd1, OP_FETCH, slice_x(2, 20), slice_y(2, 20), 4'h0, 64'h0);
+    void'(gen_store(2'd1, op_tag[held], slice_x(2, 20), slice_y(2, 20), 4'h0, 64'h0));
     stores.push_back(store_port.size() - 1);
     for (int i = 0; i < 8; i++)
       fetch_a[i] = gen_op(2'd0, OP_FETCH, slice_x(2, i), slice_y(2, i), 4'hf, 64'h0);
@@ -2803,8 +2878,9 @@ module rop_tb;
     loop_case_bound = LOOP_BOUND;
   endtask
 
-  // FETCH loops in slice 4 while the previous tile is swept, with 0 to 30 other entries of the slice's table held
-  // by empty FETCHes, and once with the second FETCH admitted into an entry that a STORE has just freed. Four
+  // FETCH loops in slice 4 while the previous tile is swept, with 0 to 16 other entries of the slice's table held
+  // by empty FETCHes, and once with the second FETCH admitted into an entry that a STORE has just freed. The held
+  // FETCHes are spread over the ports as far as each port's other FETCHes leave room in its eight. Four
   // STOREs of a FETCH in slice 6 end in the cycle of the loop's STORE, so the SWEEP that they hold back reaches
   // slice 4 in the next cycle and takes the read that the released FETCH would have made then. That FETCH's first
   // beat meets plain beats of slices 0, 1 and 5 at its port, in three alignments with their round robin, and must
@@ -2828,18 +2904,19 @@ module rop_tb;
     restart_unit();
     longest = 0;
     measured = 0;
-    for (int variant = 0; variant <= 31; variant++) begin
+    for (int variant = 0; variant <= 17; variant++) begin
       logic [1:0] port;
       logic [1:0] first_port;
       logic [1:0] stream_port;
       logic [1:0] held_port;
+      logic [1:0] fill_port [16];
       bit reuse;
       int fill;
       phase_clear();
       held.delete();
       loops.delete();
       timed_stores.delete();
-      reuse = variant == 31;
+      reuse = variant == 17;
       fill = reuse ? 0 : variant;
       port = 2'(variant % 4);
       first_port = port + 2'd1;
@@ -2847,9 +2924,12 @@ module rop_tb;
       held_port = port + 2'd3;
       tile_end = gen_op(held_port, OP_TILE_END, 0, 0, 0, 0);
 
-      // table entries held until the loops are done
+      // table entries held until the loops are done, seven on the TILE_END's port, four on each port with one
+      // loop FETCH per step, one on the port with four
+      fill_port = '{held_port, first_port, stream_port, port, held_port, first_port, stream_port, held_port,
+                    first_port, stream_port, held_port, first_port, stream_port, held_port, held_port, held_port};
       for (int k = 0; k < fill; k++) begin
-        other = gen_op(held_port, OP_FETCH, slice_x(4, 3 + k), slice_y(4, 3 + k), 4'h0, 64'h0);
+        other = gen_op(fill_port[k], OP_FETCH, slice_x(4, 3 + k), slice_y(4, 3 + k), 4'h0, 64'h0);
         void'(gen_store(held_port, op_tag[other], slice_x(4, 3 + k), slice_y(4, 3 + k), 4'h0, 64'h0));
         held.push_back(store_port.size() - 1);
       end
@@ -2926,15 +3006,16 @@ module rop_tb;
   // Port 0 holds its fetch returns while the answers of its BLENDs fill the response path of slice 4, whose table is
   // full. The BLENDs of port 1 were answered and their answers taken, so they must still read, write and free
   // their entries. That admits the BLENDs of port 2 that wait for entries, and the BLEND after them in slice 0.
+  // The 14 held FETCHes stand on ports 1 and 3, seven each, so that every port stays within its eight.
   task automatic run_held_port_entries();
     int held [$];
     int index;
     int watched;
     longint start;
     phase_clear();
-    for (int k = 0; k < 16; k++) begin
-      index = gen_op(2'(2 + k % 2), OP_FETCH, slice_x(4, k), slice_y(4, k), 4'h1, 64'h0);
-      void'(gen_store(2'(2 + k % 2), op_tag[index], slice_x(4, k), slice_y(4, k), 4'h1, test_color(9000 + k)));
+    for (int k = 0; k < 14; k++) begin
+      index = gen_op(2'(1 + 2 * (k % 2)), OP_FETCH, slice_x(4, k), slice_y(4, k), 4'h1, 64'h0);
+      void'(gen_store(2'(1 + 2 * (k % 2)), op_tag[index], slice_x(4, k), slice_y(4, k), 4'h1, test_color(9000 + k)));
       held.push_back(store_port.size() - 1);
     end
     for (int k = 0; k < 8; k++)
@@ -3158,6 +3239,692 @@ module rop_tb;
     check_drops();
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // STATUS.store_dropped across the resets, sweep pacing, a full fragment table and a release during an AXI reset
+
+  localparam int SWEEP_SPAN = 512;
+  localparam int HELD = 1000000;
+
+  // a STORE of the given FETCH, which may stand anywhere in the port's queue
+  function automatic int gen_store_of(input logic [1:0] port, input int fetch, input logic [3:0] mask,
+                                      input logic [63:0] color);
+    logic [3:0] written;
+    written = 4'h0;
+    if (fetch_remaining[fetch] >= 0) written = mask & 4'(fetch_remaining[fetch]);
+    model.write_samples(int'(op_y[fetch]) * 32 + int'(op_x[fetch]), written, color);
+    void'(add_store(fetch, port, op_tag[fetch], op_x[fetch], op_y[fetch], mask, color));
+    return store_port.size() - 1;
+  endfunction
+
+  // a STORE that matches no FETCH, held until the director lets it go
+  function automatic int gen_stray_store(input logic [1:0] port, input int slice, input int index, input int salt);
+    int stray;
+    void'(gen_store(port, 16'hf000 + 16'(salt), slice_x(slice, index), slice_y(slice, index), 4'hf,
+                    test_color(salt)));
+    stray = store_port.size() - 1;
+    store_anchor[stray] = store_attached[stray];
+    store_anchor_delay[stray] = HELD;
+    return stray;
+  endfunction
+
+  task automatic read_status(output logic [31:0] value);
+    int id;
+    id = axi_command(AXI_READ, ADDR_STATUS, 32'h0, 4'h0);
+    command_use_model[id] = 1'b0;
+    command_read_mask[id] = 32'h0;
+    wait_axi();
+    value = command_result[id];
+  endtask
+
+  task automatic check_dropped(input bit expected, input string what);
+    logic [31:0] value;
+    read_status(value);
+    if (value[0] != expected)
+      fail($sformatf("%s: STATUS reads %h, store_dropped %0b expected", what, value, expected));
+    else
+      $display("cycle %0d: %s: store_dropped %0b", cycle, what, value[0]);
+  endtask
+
+  // one unmatched STORE after a BLEND, taken now, and its acceptance cycle
+  task automatic drop_store(input int salt, output longint taken);
+    int blend;
+    int stray;
+    phase_clear();
+    blend = gen_op(2'd0, OP_BLEND, slice_x(2, salt % 64), slice_y(2, salt % 64), 4'hf, test_color(20000 + salt));
+    stray = gen_stray_store(2'd1, 3, salt % 64, salt);
+    start_phase();
+    while (op_state[blend] != 3) @(negedge clk);
+    store_anchor_delay[stray] = 0;
+    wait_phase("unmatched STORE");
+    taken = store_accept[stray];
+  endtask
+
+  // STATUS.store_dropped: set within 32 cycles, cleared by a write of 1 but not by a drop in the same cycle, kept
+  // by a core reset alone and cleared by an AXI reset alone
+  task automatic run_status_reset();
+    longint taken;
+    longint written;
+    longint rise;
+    int id;
+    int offset;
+    logic [31:0] value;
+    int offsets [$];
+    int results [$];
+    string line;
+
+    // set within 32 cycles of the STORE being taken
+    drop_store(1, taken);
+    while (cycle < taken + 31) @(negedge clk);
+    check_dropped(1'b1, "read accepted 32 cycles after an unmatched STORE");
+    axi_write(ADDR_STATUS, 32'h1, 4'h1);
+    check_dropped(1'b0, "after a write of 1");
+
+    // An unmatched STORE from about 40 cycles before to 4 cycles after a write of 1 is accepted. The order of drop and
+    // clear inside is not seen at the ports, so a STORE taken with or after the write must leave the bit set, one
+    // taken 33 or more cycles before must not, and no later STORE may give 0 where an earlier gave 1.
+    for (int planned = -40; planned <= 4; planned++) begin
+      int blend;
+      int stray;
+      phase_clear();
+      blend = gen_op(2'd0, OP_BLEND, slice_x(2, 64 + planned), slice_y(2, 64 + planned), 4'hf,
+                     test_color(20100 + planned));
+      stray = gen_stray_store(2'd1, 3, 64 + planned, 200 + planned);
+      start_phase();
+      while (op_state[blend] != 3) @(negedge clk);
+
+      // the write lands on a reg_clk edge, so alternate the phase to reach odd and even offsets
+      wait_phase_edge(planned & 1);
+      if (planned < 0) begin
+        store_anchor_delay[stray] = 0;
+        wait_cycles(-planned);
+        id = axi_command(AXI_WRITE, ADDR_STATUS, 32'h1, 4'h1);
+      end else begin
+        id = axi_command(AXI_WRITE, ADDR_STATUS, 32'h1, 4'h1);
+        wait_cycles(planned);
+        store_anchor_delay[stray] = 0;
+      end
+      wait_phase("unmatched STORE around a write of 1");
+      wait_cycles(40);
+      read_status(value);
+      offset = int'(store_accept[stray] - command_write_cycle[id]);
+      offsets.push_back(offset);
+      results.push_back(int'(value[0]));
+      if (offset >= 0 && !value[0])
+        fail($sformatf("unmatched STORE taken %0d cycles after a write of 1 to STATUS: store_dropped reads 0",
+                       offset));
+      if (offset <= -33 && value[0])
+        fail($sformatf("unmatched STORE taken %0d cycles before a write of 1 to STATUS: store_dropped reads 1",
+                       -offset));
+      if (value[0]) axi_write(ADDR_STATUS, 32'h1, 4'h1);
+    end
+    line = "";
+    foreach (offsets[i]) begin
+      line = {line, $sformatf(" %0d:%0d", offsets[i], results[i])};
+      foreach (offsets[j])
+        if (offsets[j] > offsets[i] && results[i] == 1 && results[j] == 0)
+          fail($sformatf("store_dropped set by a STORE taken %0d cycles from the write of 1, but not by one taken at %0d",
+                         offsets[i], offsets[j]));
+    end
+    $display("store_dropped after a write of 1, by the STORE's cycle less the write's:%s", line);
+
+    // input A: core reset alone
+    drop_store(2, taken);
+    while (cycle < taken + 60) @(negedge clk);
+    check_dropped(1'b1, "60 cycles after an unmatched STORE");
+    core_reset(RESET_CYCLES);
+    model_tag = 0;
+    wait_cycles(2);
+    while (guard_left > 0 || first_ready_cycle < 0) @(negedge clk);
+    check_dropped(1'b1, "after a core reset alone, once the fragment inputs are ready");
+    axi_write(ADDR_STATUS, 32'h1, 4'h1);
+    model_reset(1'b0);
+
+    // input B: AXI reset alone
+    drop_store(3, taken);
+    while (cycle < taken + 60) @(negedge clk);
+    check_dropped(1'b1, "60 cycles after an unmatched STORE");
+    axi_reset_request = AXI_RESET_CYCLES;
+    @(negedge clk);
+    while (axi_aresetn) @(negedge clk);
+    while (!axi_aresetn) @(negedge clk);
+    rise = cycle;
+    while (cycle < rise + 20) @(negedge clk);
+    check_dropped(1'b0, "20 cycles after an AXI reset alone");
+    for (int r = 0; r < 6; r++) model.shadow[r] = (r == 0) ? 32'h000000f0 : 32'h0;
+  endtask
+
+  // Writeback spans: every tile's beats, from the first to the last, within the 512 cycles of its sweep, whether the
+  // next tile is full, a single BLEND at index 127 or 0, or absent
+  task automatic run_sweep_pace();
+    string format_name [3] = '{"RGBA16F", "RGBA8", "RGB10A2"};
+    string next_name [4] = '{"1024 BLENDs", "one BLEND at index 127", "one BLEND at index 0", "nothing"};
+    logic [1:0] tile_format [4] = '{2'd0, 2'd2, 2'd0, 2'd0};
+    int span;
+    phase_clear();
+    for (int i = 0; i < 1024; i++)
+      void'(gen_op(2'(i % 4), OP_BLEND, 5'(i % 32), 5'(i / 32), 4'hf, test_color(21000 + i)));
+    gen_state(2'd2, 4'hf, 64'h0003_0155_02aa_0100);
+    void'(gen_op(2'd0, OP_TILE_END, 0, 0, 0, 0));
+    for (int i = 0; i < 1024; i++)
+      void'(gen_op(2'(i % 4), OP_BLEND, 5'(i % 32), 5'(i / 32), 4'hf, test_color(22000 + i)));
+    gen_state(2'd0, 4'hf, 64'h3c00_3800_3400_3000);
+    void'(gen_op(2'd1, OP_TILE_END, 0, 0, 0, 0));
+    void'(gen_op(2'd2, OP_BLEND, slice_x(3, 127), slice_y(3, 127), 4'hf, test_color(23000)));
+    gen_state(2'd0, 4'hf, 64'h0);
+    void'(gen_op(2'd3, OP_TILE_END, 0, 0, 0, 0));
+    void'(gen_op(2'd0, OP_BLEND, slice_x(6, 0), slice_y(6, 0), 4'hf, test_color(23001)));
+    void'(gen_op(2'd1, OP_TILE_END, 0, 0, 0, 0));
+    start_phase();
+    wait_phase("tiles of full and single BLENDs");
+    for (int t = 0; t < 4; t++) begin
+      span = int'(tile_last_beat[t] - tile_first_beat[t]);
+      $display("tile %0d in %s, %0d beats from cycle %0d to cycle %0d, span %0d cycles, followed by %s", t,
+               format_name[tile_format[t]], tile_beat_count[t], tile_first_beat[t], tile_last_beat[t], span,
+               next_name[t]);
+      if (span > SWEEP_SPAN)
+        fail($sformatf("tile %0d in %s followed by %s: writeback beats span %0d cycles, more than the sweep's %0d",
+                       t, format_name[tile_format[t]], next_name[t], span, SWEEP_SPAN));
+    end
+  endtask
+
+  // counting of directed loops, which are measured whatever loop_eligible says
+  task automatic begin_loop_case();
+    loop_directed = 1'b1;
+    loop_case_bound = HELD;
+    case_loop_max = 0;
+    case_loop_count = 0;
+  endtask
+
+  // The collision cases are known to miss the bound, so they only print their counts, which go into
+  // blend_loop_max for the loop-bound check to judge.
+  task automatic end_loop_case(input string name, input int needed, input bit bound_fails_run);
+    $display("loop case %s: %0d loops measured, worst count %0d (limit %0d)", name, case_loop_count, case_loop_max,
+             LOOP_BOUND);
+    if (case_loop_count < needed)
+      fail($sformatf("loop case %s: %0d loops measured, %0d expected", name, case_loop_count, needed));
+    if (bound_fails_run && case_loop_max > LOOP_BOUND)
+      fail($sformatf("loop case %s: worst count %0d, more than %0d", name, case_loop_max, LOOP_BOUND));
+    loop_directed = 1'b0;
+    loop_case_bound = LOOP_BOUND;
+  endtask
+
+  // A stalled writeback during a sweep: a STORE and the FETCH that it releases at a swept index, an unmatched STORE
+  // behind it, and a FETCH at a swept index with nothing waiting
+  task automatic run_sweep_stall();
+    int tile_end;
+    int fetch_f;
+    int fetch_g;
+    int fetch_h;
+    int store_f;
+    int stray;
+    int count;
+    phase_clear();
+    void'(gen_op(2'd0, OP_TILE_END, 0, 0, 0, 0));
+    start_phase();
+    wait_phase("tile before the stalled sweep");
+
+    // F answered at index 0, G waits behind it
+    begin_loop_case();
+    phase_clear();
+    tile_end = gen_op(2'd1, OP_TILE_END, 0, 0, 0, 0);
+    fetch_f = gen_op(2'd2, OP_FETCH, slice_x(5, 0), slice_y(5, 0), 4'hf, 64'h0);
+    store_f = gen_store_of(2'd2, fetch_f, 4'hf, test_color(23100));
+    store_anchor[store_f] = fetch_f;
+    store_anchor_delay[store_f] = HELD;
+    stray = gen_stray_store(2'd0, 2, 9, 23101);
+    fetch_g = gen_op(2'd3, OP_FETCH, slice_x(5, 0), slice_y(5, 0), 4'hf, 64'h0);
+    void'(gen_store_of(2'd3, fetch_g, 4'hf, test_color(23102)));
+    wb_block = 1'b1;
+    start_phase();
+    while (op_state[fetch_f] != 3) @(negedge clk);
+    wait_cycles(150);
+    store_anchor_delay[store_f] = 0;
+    @(negedge clk);
+    store_anchor_delay[stray] = 0;
+    while (store_state[store_f] != 2 || store_state[stray] != 2) @(negedge clk);
+    if (store_accept[stray] != store_accept[store_f] + 1)
+      fail($sformatf("bench: unmatched STORE taken %0d cycles after F's STORE, planned 1",
+                     store_accept[stray] - store_accept[store_f]));
+    while (cycle < store_accept[store_f] + 39) @(negedge clk);
+    check_dropped(1'b1, "read accepted 40 cycles after an unmatched STORE, writeback stalled");
+    while (op_beats_got[fetch_g] == 0 && cycle < store_accept[store_f] + 300) @(negedge clk);
+    wb_block = 1'b0;
+    wait_phase("STOREs during a stalled sweep");
+    count = int'(op_answer_cycle[fetch_g] - store_accept[store_f]);
+    $display("G's first beat %0d cycles after F's STORE, writeback stalled", count);
+    end_loop_case("sweep_stall", 1, 1'b1);
+    check_dropped(1'b1, "after the stalled sweep");
+    axi_write(ADDR_STATUS, 32'h1, 4'h1);
+
+    // H at swept index 0 with nothing waiting
+    phase_clear();
+    tile_end = gen_op(2'd0, OP_TILE_END, 0, 0, 0, 0);
+    fetch_h = gen_op(2'd1, OP_FETCH, slice_x(2, 0), slice_y(2, 0), 4'hf, 64'h0);
+    op_anchor[fetch_h] = tile_end;
+    op_anchor_delay[fetch_h] = HELD;
+    void'(gen_store_of(2'd1, fetch_h, 4'hf, test_color(23103)));
+    wb_block = 1'b1;
+    start_phase();
+    while (op_state[tile_end] != 3) @(negedge clk);
+    wait_cycles(150);
+    op_anchor_delay[fetch_h] = 0;
+    while (op_state[fetch_h] < 2) @(negedge clk);
+    while (op_beats_got[fetch_h] == 0 && cycle < op_accept[fetch_h] + 300) @(negedge clk);
+    if (op_beats_got[fetch_h] == 0)
+      fail("FETCH at swept index 0, writeback stalled: no beat in 300 cycles, the return waits for wb_ready");
+    else
+      $display("FETCH at swept index 0 answered %0d cycles after it was taken, writeback stalled",
+               op_answer_cycle[fetch_h] - op_accept[fetch_h]);
+    wb_block = 1'b0;
+    wait_phase("FETCH during a stalled sweep");
+  endtask
+
+  // FETCH A and 30 more in one slice, all answered and waiting for their STOREs, which puts the four clusters at
+  // their eight with B, the next FETCH at A's pixel. A's STORE is taken 40 cycles after B. With +rule_off the
+  // clusters keep only the old limit of unanswered operations and the table holds 32 answered FETCHes before B.
+  task automatic run_table_full();
+    int slices [2] = '{2, 5};
+    int others;
+    begin_loop_case();
+    others = rule_off ? 31 : 30;
+    foreach (slices[r]) begin
+      int s;
+      int fetch_a;
+      int fetch_b;
+      int store_a;
+      int index;
+      int held [$];
+      s = slices[r];
+      phase_clear();
+      fetch_a = gen_op(2'd0, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+      store_a = gen_store_of(2'd0, fetch_a, 4'hf, test_color(24000 + r));
+      for (int k = 0; k < others; k++) begin
+        index = gen_op(2'((k + 1) % 4), OP_FETCH, slice_x(s, 1 + k), slice_y(s, 1 + k), 4'hf, 64'h0);
+        held.push_back(gen_store_of(2'((k + 1) % 4), index, 4'hf, test_color(24100 + 32 * r + k)));
+      end
+      fetch_b = gen_op(2'd3, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+      void'(gen_store_of(2'd3, fetch_b, 4'hf, test_color(24200 + r)));
+      op_anchor[fetch_b] = fetch_a;
+      op_anchor_delay[fetch_b] = HELD;
+      store_anchor[store_a] = fetch_b;
+      store_anchor_delay[store_a] = 40;
+      foreach (held[i]) begin
+        store_anchor[held[i]] = fetch_b;
+        store_anchor_delay[held[i]] = 80;
+      end
+      start_phase();
+      for (int k = 0; k < fetch_b; k++) while (op_state[k] != 3) @(negedge clk);
+      op_anchor_delay[fetch_b] = 0;
+      wait_phase("FETCH at a pixel with the fragment table full of answered FETCHes");
+      if (store_accept[store_a] != op_accept[fetch_b] + 40)
+        fail($sformatf("bench: A's STORE taken %0d cycles after B, planned 40", store_accept[store_a] - op_accept[fetch_b]));
+      $display("slice %0d, %0d answered FETCHes before B: B's first beat %0d cycles after A's STORE", s, others + 1,
+               op_answer_cycle[fetch_b] - store_accept[store_a]);
+    end
+    end_loop_case(rule_off ? "table_full with +rule_off" : "table_full", 2, 1'b1);
+  endtask
+
+  // shadow values that differ from the reset values in every register: RGBA8 with red and blue written, a blend
+  // that keeps the destination through the constant alpha, and a clear color
+  localparam logic [31:0] OLD_SHADOW [6] = '{32'h0000_0051, 32'h0000_4c08, 32'h0012_0034, 32'h00ff_0056,
+                                             32'h0033_0022, 32'h0080_0011};
+  localparam logic [63:0] RELEASE_STORE = 64'h0123_0045_0067_0089;
+  localparam logic [63:0] RELEASE_BLEND = 64'h3c00_3555_b800_4200;
+
+  // the two beats that a tile shows after the release: its cleared pixel, and that pixel after a STORE and a BLEND
+  function automatic void release_expected(input bit old, output logic [63:0] cleared, output logic [63:0] final_word);
+    logic [1:0] format;
+    logic [3:0] write_mask;
+    logic [63:0] clear;
+    logic [63:0] word;
+    format = old ? OLD_SHADOW[0][1:0] : 2'd0;
+    write_mask = old ? OLD_SHADOW[0][7:4] : 4'hf;
+    clear = old ? {OLD_SHADOW[5], OLD_SHADOW[4]} : 64'h0;
+    word = pack_color(format, clear);
+    cleared = word;
+    word = merge_write(format, write_mask, word, RELEASE_STORE);
+    if (!old) word = merge_write(format, write_mask, word, RELEASE_BLEND);
+    final_word = word;
+  endfunction
+
+  // Kind 0 has no AXI reset and kind 1 one before the TILE_END, which must load the old and the reset values. Kind 2
+  // puts the TILE_END's answer offset cycles after axi_aresetn falls.
+  task automatic release_case(input int kind, input int offset, input int latency, output int measured,
+                              output int chosen);
+    int dummy;
+    int tile_end;
+    int fetch_first;
+    int blend;
+    int fetch_last;
+    int release_at;
+    int request_at;
+    int base;
+    longint fall;
+    logic [63:0] expected [2][2];
+    bit agrees [2];
+    logic [4:0] x;
+    logic [4:0] y;
+    x = slice_x(0, 0);
+    y = slice_y(0, 0);
+    phase_clear();
+    for (int r = 0; r < 6; r++) gen_write(8'(4 * r), OLD_SHADOW[r], 4'hf);
+    dummy = gen_op(2'd0, OP_BLEND, slice_x(1, 9), slice_y(1, 9), 4'hf, test_color(25000 + offset));
+    tile_end = gen_op(2'd1, OP_TILE_END, 0, 0, 0, 0);
+    op_anchor[tile_end] = dummy;
+    op_anchor_delay[tile_end] = HELD;
+    fetch_first = gen_op(2'd2, OP_FETCH, x, y, 4'hf, 64'h0);
+    op_capture[fetch_first] = 1'b1;
+    void'(add_store(fetch_first, 2'd2, op_tag[fetch_first], x, y, 4'hf, RELEASE_STORE));
+    blend = add_op(2'd3, 16'(model_tag), OP_BLEND, x, y, 4'hf, RELEASE_BLEND);
+    model_tag++;
+    fetch_last = gen_op(2'd0, OP_FETCH, x, y, 4'hf, 64'h0);
+    op_capture[fetch_last] = 1'b1;
+    void'(add_store(fetch_last, 2'd0, op_tag[fetch_last], x, y, 4'h0, 64'h0));
+    start_phase();
+    while (op_state[dummy] != 3 || writes_done < write_addr.size()) @(negedge clk);
+    wait_axi();
+    wait_cycles(4);
+
+    // AXI reset before the TILE_END
+    if (kind == 1) begin
+      axi_reset_request = AXI_RESET_CYCLES;
+      @(negedge clk);
+      while (!axi_aresetn || master_epoch != axi_epoch) @(negedge clk);
+      wait_cycles(4);
+    end
+
+    // TILE_END presented at release_at + 1 and taken one cycle later, axi_aresetn falling at request_at + 1
+    base = int'(cycle);
+    release_at = base + ((kind == 2 && offset - 1 - latency > 0) ? offset - 1 - latency : 0);
+    request_at = release_at + 1 + latency - offset;
+    fall = -1;
+    while (op_state[tile_end] < 2) begin
+      if (cycle == release_at) op_anchor_delay[tile_end] = 0;
+      if (kind == 2 && cycle == request_at) begin
+        axi_reset_request = AXI_RESET_CYCLES;
+        fall = cycle + 1;
+      end
+      @(negedge clk);
+    end
+    while (kind == 2 && fall < 0) begin
+      if (cycle == request_at) begin
+        axi_reset_request = AXI_RESET_CYCLES;
+        fall = cycle + 1;
+      end
+      @(negedge clk);
+    end
+    if (op_accept[tile_end] != release_at + 2)
+      fail($sformatf("bench: TILE_END taken at cycle %0d, planned %0d", op_accept[tile_end], release_at + 2));
+    while (op_state[fetch_last] != 3) @(negedge clk);
+    if (kind == 2) while (!axi_aresetn || master_epoch != axi_epoch) @(negedge clk);
+    measured = int'(op_answer_cycle[tile_end] - (kind == 2 ? fall : op_accept[tile_end]));
+
+    // all old or all reset values
+    for (int old = 0; old < 2; old++) begin
+      release_expected(old == 1, expected[old][0], expected[old][1]);
+      agrees[old] = captured_op.size() == 8;
+      foreach (captured_op[i]) begin
+        logic [1:0] format;
+        format = old ? OLD_SHADOW[0][1:0] : 2'd0;
+        if (captured_color[i] != unpack_word(format, expected[old][captured_op[i] == fetch_first ? 0 : 1]))
+          agrees[old] = 1'b0;
+      end
+    end
+    chosen = agrees[1] ? 1 : (agrees[0] ? 0 : -1);
+    if (chosen < 0) begin
+      foreach (captured_op[i])
+        $display("  beat %0d of tag %h: %h", i, op_tag[captured_op[i]], captured_color[i]);
+      fail($sformatf("TILE_END released around an AXI reset (kind %0d, offset %0d): the next tile matches neither the old nor the reset values",
+                     kind, offset));
+    end
+
+    // the bench's tile follows the values that the release copied, and the next TILE_END loads the reset values
+    if (kind == 0) for (int r = 0; r < 6; r++) gen_write(8'(4 * r), (r == 0) ? 32'h000000f0 : 32'h0, 4'hf);
+    for (int r = 0; r < 6; r++) model.shadow[r] = (r == 0) ? 32'h000000f0 : 32'h0;
+    model.format = (chosen == 1) ? OLD_SHADOW[0][1:0] : 2'd0;
+    model.write_mask = (chosen == 1) ? OLD_SHADOW[0][7:4] : 4'hf;
+    model.clear = (chosen == 1) ? {OLD_SHADOW[5], OLD_SHADOW[4]} : 64'h0;
+    model.blend_enable = 1'b0;
+    for (int i = 0; i < 1024; i++)
+      for (int s = 0; s < 4; s++) model.words[i][s] = pack_color(model.format, model.clear);
+    for (int s = 0; s < 4; s++)
+      model.words[int'(y) * 32 + int'(x)][s] = expected[chosen == 1 ? 1 : 0][1];
+    void'(gen_op(2'd3, OP_TILE_END, 0, 0, 0, 0));
+    phase_finish_links();
+    wait_phase("tile after a release around an AXI reset");
+  endtask
+
+  // A TILE_END released in each cycle around an AXI reset, after the shadow registers were written. In zero delay
+  // the bits cannot go metastable, so this checks the cycle-level outcome only.
+  task automatic run_release_axi_reset();
+    int latency;
+    int measured;
+    int chosen;
+    string line;
+    string name [2] = '{"reset", "old"};
+    // The answer's latency is taken from both calibration cases, since a release can wait longer after other work.
+    release_case(0, 0, 0, latency, chosen);
+    if (chosen != 1) fail("TILE_END without an AXI reset did not load the old shadow values");
+    release_case(1, 0, 0, measured, chosen);
+    if (chosen != 0) fail("TILE_END after an AXI reset did not load the reset values");
+    $display("TILE_END answered %0d and %0d cycles after it was taken", latency, measured);
+    if (measured < latency) latency = measured;
+    line = "";
+    for (int offset = -2; offset <= 10; offset++) begin
+      release_case(2, offset, latency, measured, chosen);
+      line = {line, $sformatf(" %0d:%s", measured, chosen >= 0 ? name[chosen] : "mixed")};
+    end
+    $display("values loaded by the TILE_END, by its answer's cycle less the cycle in which axi_aresetn fell:%s", line);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // loops at the ports that the budget leaves out
+
+  // STOREs of four ports at one slice in one cycle, and three more STOREs 1 to 6 cycles later that release the other
+  // FETCHes of B's port, so that B's first beat meets both waits
+  task automatic run_loop_distributor();
+    int slices [2] = '{1, 6};
+    int number;
+    begin_loop_case();
+    number = 0;
+    foreach (slices[r]) begin
+      for (int last = 0; last < 4; last++) begin
+        for (int k = 1; k <= 6; k++) begin
+          int s;
+          int first [4];
+          int first_store [4];
+          int other [3];
+          int other_store [3];
+          int waiting [3];
+          int fetch_b;
+          logic [1:0] port;
+          s = slices[r];
+          port = 2'(number % 4);
+          number++;
+          phase_clear();
+          for (int q = 0; q < 4; q++) begin
+            first[q] = gen_op(2'(q), OP_FETCH, slice_x(s, q), slice_y(s, q), 4'hf, 64'h0);
+            first_store[q] = gen_store_of(2'(q), first[q], 4'hf, test_color(26000 + 16 * number + q));
+          end
+          for (int j = 0; j < 3; j++) begin
+            other[j] = gen_op(port + 2'(1 + j), OP_FETCH, slice_x((s + 2 + j) % 8, 10), slice_y((s + 2 + j) % 8, 10),
+                              4'hf, 64'h0);
+            other_store[j] = gen_store_of(port + 2'(1 + j), other[j], 4'hf, test_color(26004 + 16 * number + j));
+          end
+          fetch_b = gen_op(port, OP_FETCH, slice_x(s, last), slice_y(s, last), 4'hf, 64'h0);
+          void'(gen_store_of(port, fetch_b, 4'hf, test_color(26008 + 16 * number)));
+          for (int j = 0; j < 3; j++) begin
+            waiting[j] = gen_op(port, OP_FETCH, slice_x((s + 2 + j) % 8, 10), slice_y((s + 2 + j) % 8, 10), 4'hf,
+                                64'h0);
+            void'(gen_store_of(port, waiting[j], 4'hf, test_color(26009 + 16 * number + j)));
+          end
+          for (int q = 0; q < 4; q++) begin
+            store_anchor[first_store[q]] = waiting[2];
+            store_anchor_delay[first_store[q]] = 30;
+          end
+          for (int j = 0; j < 3; j++) begin
+            store_anchor[other_store[j]] = waiting[2];
+            store_anchor_delay[other_store[j]] = 30 + k;
+          end
+          run_timed_phase("STOREs meeting at the distributor and the port");
+          for (int q = 0; q < 4; q++)
+            if (store_accept[first_store[q]] != op_accept[waiting[2]] + 30)
+              fail($sformatf("bench: STORE of port %0d taken %0d cycles after the anchor, planned 30", q,
+                             store_accept[first_store[q]] - op_accept[waiting[2]]));
+          for (int j = 0; j < 3; j++)
+            if (store_accept[other_store[j]] != op_accept[waiting[2]] + 30 + k)
+              fail($sformatf("bench: STORE in slice %0d taken %0d cycles after the anchor, planned %0d", (s + 2 + j) % 8,
+                             store_accept[other_store[j]] - op_accept[waiting[2]], 30 + k));
+        end
+      end
+    end
+    end_loop_case("loop_distributor", 4 * number, 1'b0);
+  endtask
+
+  // FETCH B of port V behind A at a pixel of slice s, while port Q gets the beats of FETCHes released by the STOREs of
+  // two or four others, one of them in slice s, whose STOREs come 0 to 3 cycles before A's
+  task automatic run_loop_port_beats();
+    int slices [2] = '{1, 6};
+    int number;
+    begin_loop_case();
+    number = 0;
+    foreach (slices[r]) begin
+      for (int count = 2; count <= 4; count += 2) begin
+        for (int late = 0; late <= 3; late++) begin
+          int s;
+          int fetch_a;
+          int store_a;
+          int fetch_b;
+          int others [4];
+          int other_store [4];
+          int behind [4];
+          logic [1:0] port_v;
+          logic [1:0] port_q;
+          logic [1:0] other_port [2];
+          s = slices[r];
+          port_v = 2'(number % 4);
+          port_q = port_v + 2'd1;
+          other_port = '{port_v + 2'd2, port_v + 2'd3};
+          number++;
+          phase_clear();
+          fetch_a = gen_op(port_v, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+          for (int i = 0; i < count; i++) begin
+            int os;
+            os = (i == 0) ? s : (s + 2 * i) % 8;
+            others[i] = gen_op(other_port[i % 2], OP_FETCH, slice_x(os, 5), slice_y(os, 5), 4'hf, 64'h0);
+          end
+          for (int i = 0; i < count; i++)
+            other_store[i] = gen_store_of(other_port[i % 2], others[i], 4'hf, test_color(27000 + 16 * number + i));
+          store_a = gen_store_of(port_v, fetch_a, 4'hf, test_color(27008 + 16 * number));
+          fetch_b = gen_op(port_v, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+          void'(gen_store_of(port_v, fetch_b, 4'hf, test_color(27009 + 16 * number)));
+          for (int i = 0; i < count; i++) begin
+            behind[i] = gen_op(port_q, OP_FETCH, op_x[others[i]], op_y[others[i]], 4'hf, 64'h0);
+            void'(gen_store_of(port_q, behind[i], 4'hf, test_color(27010 + 16 * number + i)));
+          end
+          for (int i = 0; i < count; i++) begin
+            store_anchor[other_store[i]] = behind[count - 1];
+            store_anchor_delay[other_store[i]] = 30 + i / 2;
+          end
+          store_anchor[store_a] = behind[count - 1];
+          store_anchor_delay[store_a] = 30 + (count - 1) / 2 + late;
+          run_timed_phase("FETCH loop while another port receives many beats");
+          for (int i = 0; i < count; i++)
+            if (store_accept[other_store[i]] != op_accept[behind[count - 1]] + 30 + i / 2)
+              fail($sformatf("bench: STORE of another FETCH taken %0d cycles after the anchor, planned %0d",
+                             store_accept[other_store[i]] - op_accept[behind[count - 1]], 30 + i / 2));
+          if (store_accept[store_a] != op_accept[behind[count - 1]] + 30 + (count - 1) / 2 + late)
+            fail($sformatf("bench: A's STORE taken %0d cycles after the anchor, planned %0d",
+                           store_accept[store_a] - op_accept[behind[count - 1]], 30 + (count - 1) / 2 + late));
+        end
+      end
+    end
+    end_loop_case("loop_port_beats", number, 1'b0);
+  endtask
+
+  // FETCH B of port V behind A, while port Q holds its fetch returns for 200 cycles with three FETCHes of the same
+  // slice released, and A's STORE is taken 60 cycles after them
+  task automatic run_loop_port_stall();
+    int slices [2] = '{1, 6};
+    begin_loop_case();
+    foreach (slices[r]) begin
+      int s;
+      int fetch_a;
+      int store_a;
+      int fetch_b;
+      int stalled [3];
+      longint start;
+      logic [1:0] port_v;
+      logic [1:0] port_q;
+      s = slices[r];
+      port_v = 2'(r);
+      port_q = port_v + 2'd1;
+      phase_clear();
+      fetch_a = gen_op(port_v, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+      store_a = gen_store_of(port_v, fetch_a, 4'hf, test_color(28000 + r));
+      fetch_b = gen_op(port_v, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+      void'(gen_store_of(port_v, fetch_b, 4'hf, test_color(28002 + r)));
+      for (int j = 0; j < 3; j++) begin
+        stalled[j] = gen_op(port_q, OP_FETCH, slice_x(s, 1 + j), slice_y(s, 1 + j), 4'hf, 64'h0);
+        op_anchor[stalled[j]] = fetch_a;
+        op_anchor_delay[stalled[j]] = 30;
+        void'(gen_store_of(port_q, stalled[j], 4'hf, test_color(28004 + 4 * r + j)));
+      end
+      store_anchor[store_a] = stalled[2];
+      store_anchor_delay[store_a] = 60;
+      start_phase();
+      while (op_state[fetch_a] != 3) @(negedge clk);
+      fetch_block[port_q] = 1'b1;
+      start = cycle;
+      while (cycle < start + 200) @(negedge clk);
+      fetch_block[port_q] = 1'b0;
+      wait_phase("FETCH loop while another port holds its fetch returns");
+      $display("slice %0d: port %0d held its returns for 200 cycles, A's STORE taken %0d cycles after they stopped, B's first beat %0d cycles after it",
+               s, port_q, store_accept[store_a] - start, op_answer_cycle[fetch_b] - store_accept[store_a]);
+    end
+    end_loop_case("loop_port_stall", 2, 1'b0);
+  endtask
+
+  // During a sweep, 16 pairs of FETCHes at pixels of indices 0 to 3 that the sweep has passed, the first of each
+  // pair stored 20 to 24 cycles after its answer. Sixteen pairs hold the four clusters at their eight.
+  task automatic run_loop_sweep_pairs();
+    begin_loop_case();
+    for (int round = 0; round < 3; round++) begin
+      int tile_end;
+      int first [16];
+      int second [16];
+      int pixels [$];
+      int pick;
+      phase_clear();
+      tile_end = gen_op(2'(round), OP_TILE_END, 0, 0, 0, 0);
+      for (int k = 0; k < 32; k++) pixels.push_back(k);
+      for (int i = 0; i < 16; i++) begin
+        int s;
+        int q;
+        pick = director_range(0, pixels.size() - 1);
+        s = pixels[pick] % 8;
+        q = pixels[pick] / 8;
+        pixels.delete(pick);
+        first[i] = gen_op(2'(i % 4), OP_FETCH, slice_x(s, q), slice_y(s, q), 4'hf, 64'h0);
+        op_anchor[first[i]] = tile_end;
+        op_anchor_delay[first[i]] = 40;
+      end
+      for (int i = 0; i < 16; i++) begin
+        int stored;
+        stored = gen_store_of(2'(i % 4), first[i], 4'hf, test_color(29000 + 32 * round + i));
+        store_answer_delay[stored] = director_range(20, 24);
+      end
+      for (int i = 0; i < 16; i++) begin
+        second[i] = gen_op(2'((i + 1 + i / 4) % 4), OP_FETCH, op_x[first[i]], op_y[first[i]], 4'hf, 64'h0);
+        op_anchor[second[i]] = tile_end;
+        op_anchor_delay[second[i]] = 40;
+        void'(gen_store_of(2'((i + 1 + i / 4) % 4), second[i], 4'hf, test_color(29016 + 32 * round + i)));
+      end
+      run_timed_phase("pairs of FETCHes during a sweep");
+    end
+    end_loop_case("loop_sweep_pairs", 48, 1'b0);
+  endtask
+
   // STATUS.store_dropped set exactly when the phase sent a STORE without its FETCH, then cleared
   task automatic check_drops();
     $display("cycle %0d: %0d STOREs sent without a FETCH to retire", cycle, stores_unmatched);
@@ -3168,36 +3935,21 @@ module rop_tb;
     end
   endtask
 
-  initial begin
-    string file;
-    for (int p = 0; p < 4; p++) begin
-      fetch_hold_data[p] = '0;
-      frag_hold_data[p] = '0;
-      presenting_kind[p] = 0;
-      presenting_index[p] = 0;
-      unanswered[p] = 0;
-      fetch_unanswered[p] = 0;
-      store_wait[p] = -1;
-      port_idle[p] = 0;
-      port_op_position[p] = 0;
-      port_store_position[p] = 0;
-    end
-    phase_clear();
-    model_reset(1'b1);
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 10;
-    engine_random.seed(32'h9e37_79b9 ^ 32'(seed));
-    master_random.seed(32'h85eb_ca6b ^ (32'(seed) << 4));
-    director_random.seed(32'hc2b2_ae35 ^ (32'(seed) << 8));
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    check_model_vectors();
-    if (test_name == "powerup_random") power_up_minimum();
-    else power_up();
-    // design review rows by run: 1, 4, 5, 8, 9, 11, 12 order; 2, 15 loop; 3 every run with fetch_ready high;
-    // 6, 13 formats and tiles; 7 reset_core and reset_both; 8 axi; 10 workload; 12 random;
-    // 14, 17 reset_core; 16 wbstall
-    case (test_name)
+  // stimulus settings of a run as it starts
+  task automatic restore_settings();
+    gap_percent = 0;
+    fetch_stall_percent = 0;
+    wb_stall_percent = 0;
+    store_delay_max = 0;
+    axi_stall_percent = 0;
+    loop_measure = 1'b1;
+    write_hold = 1'b0;
+    wb_block = 1'b0;
+    for (int p = 0; p < 4; p++) fetch_block[p] = 1'b0;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": begin
         workload_figure = 1'b1;
         run_file("tests/cases/scenario_workload.txt");
@@ -3240,6 +3992,16 @@ module rop_tb;
         run_file("tests/cases/scenario_loop.txt");
         run_loop_contention();
         run_loop_during_sweep();
+        restart_unit();
+        run_table_full();
+        restart_unit();
+        run_loop_distributor();
+        restart_unit();
+        run_loop_port_beats();
+        restart_unit();
+        run_loop_port_stall();
+        restart_unit();
+        run_loop_sweep_pairs();
       end
       "wbstall": begin
         loop_minimum = 1;
@@ -3258,8 +4020,70 @@ module rop_tb;
         run_release_stores();
       end
       "powerup_random": run_powerup_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "status_reset": run_status_reset();
+      "sweep_pace": run_sweep_pace();
+      "sweep_stall": run_sweep_stall();
+      "table_full": run_table_full();
+      "release_axi_reset": run_release_axi_reset();
+      "loop_distributor": run_loop_distributor();
+      "loop_port_beats": run_loop_port_beats();
+      "loop_port_stall": run_loop_port_stall();
+      "loop_sweep_pairs": run_loop_sweep_pairs();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string file;
+    string names;
+    bit first;
+    for (int p = 0; p < 4; p++) begin
+      fetch_hold_data[p] = '0;
+      frag_hold_data[p] = '0;
+      presenting_kind[p] = 0;
+      presenting_index[p] = 0;
+      unanswered[p] = 0;
+      fetch_unanswered[p] = 0;
+      store_wait[p] = -1;
+      port_idle[p] = 0;
+      port_op_position[p] = 0;
+      port_store_position[p] = 0;
+    end
+    phase_clear();
+    model_reset(1'b1);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 10;
+    rule_off = $test$plusargs("rule_off");
+    engine_random.seed(32'h9e37_79b9 ^ 32'(seed));
+    master_random.seed(32'h85eb_ca6b ^ (32'(seed) << 4));
+    director_random.seed(32'hc2b2_ae35 ^ (32'(seed) << 8));
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    check_model_vectors();
+    if (test_name == "powerup_random") power_up_minimum();
+    else power_up();
+    // design review rows by run: 1, 4, 5, 8, 9, 11, 12 order; 2, 15 loop; 3 every run with fetch_ready high;
+    // 6, 13 formats and tiles; 7 reset_core and reset_both; 8 axi; 10 workload; 12 random;
+    // 14, 17 reset_core; 16 wbstall
+    // A run may name several tests, separated by commas, each after a reset of both domains.
+    names = test_name;
+    first = 1'b1;
+    while (names.len() > 0) begin
+      int comma;
+      string name;
+      comma = -1;
+      for (int c = 0; c < names.len() && comma < 0; c++) if (names[c] == ",") comma = c;
+      name = (comma < 0) ? names : names.substr(0, comma - 1);
+      names = (comma < 0) ? "" : names.substr(comma + 1, names.len() - 1);
+      if (!first) begin
+        restore_settings();
+        wait_cycles(50);
+        restart_unit();
+      end
+      first = 1'b0;
+      $display("cycle %0d: test %s", cycle, name);
+      run_test(name);
+    end
     wait_cycles(50);
     if (loop_count < loop_minimum)
       fail($sformatf("only %0d blend loops measured, %0d needed", loop_count, loop_minimum));
