@@ -79,6 +79,7 @@ module rop
   logic clk_reg;
   logic core_rst_n;
   logic reg_rst_n;
+  logic reg_flop_rst_n;
 
   rop_sync u_divider_sync (
     .clk(clk),
@@ -114,10 +115,19 @@ module rop
     .rst_n_sync(reg_rst_n)
   );
 
+  // The register block's flops take the register reset through two more
+  // flops on clk_reg, so that its assertion, which is asynchronous at
+  // reg_rst_n, reaches every shadow bit on one edge.
+  rop_sync u_reg_flop_reset (
+    .clk(clk_reg),
+    .rst_n(1'b1),
+    .data_in(reg_rst_n),
+    .data_out(reg_flop_rst_n)
+  );
+
   // register block
-  logic        store_dropped;
+  logic        drop_seen;
   logic        sweep_busy;
-  logic        status_clear;
   logic [1:0]  shadow_format;
   logic [3:0]  shadow_write_mask;
   logic [14:0] shadow_blend;
@@ -127,6 +137,7 @@ module rop
   rop_reg_block u_reg_block (
     .clk(clk_reg),
     .rst_n(reg_rst_n),
+    .flop_rst_n(reg_flop_rst_n),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -144,14 +155,13 @@ module rop
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
-    .store_dropped(store_dropped),
+    .drop_seen(drop_seen),
     .sweep_busy(sweep_busy),
     .shadow_format(shadow_format),
     .shadow_write_mask(shadow_write_mask),
     .shadow_blend(shadow_blend),
     .shadow_const(shadow_const),
-    .shadow_clear(shadow_clear),
-    .status_clear(status_clear)
+    .shadow_clear(shadow_clear)
   );
 
   // port inputs
@@ -342,8 +352,7 @@ module rop
     .clk(clk),
     .rst_n(core_rst_n),
     .store_drop(received_store_drop),
-    .clear(status_clear),
-    .store_dropped(store_dropped)
+    .drop_seen(drop_seen)
   );
 
   // slices and their channels

@@ -1,14 +1,14 @@
-// AXI4-Lite slave on the register clock with the shadow registers. It accepts
-// one write and one read at a time. A write takes effect on the edge on which
-// its later half (address or data) is accepted, and a read samples the
-// registers on the edge on which its address is accepted, so a read and a
-// write on the same edge read the old value. Both readies stay low in reset,
-// and both valids are held low and both responses at OKAY from the moment the
-// reset is applied: the response flops reset only on a register clock edge,
-// and that clock stands still while the core reset is applied.
+// AXI4-Lite slave on the register clock with the shadow registers and STATUS.
+// It accepts one write and one read at a time. A write takes effect on the
+// edge on which its later half is accepted, and a read samples the registers
+// on the edge on which its address is accepted, so both on one edge read the
+// old value. The flops reset from flop_rst_n, whose assertion is synchronized
+// to clk, so that every shadow bit takes the reset on one edge; the handshakes
+// and responses are masked by rst_n from the moment the reset is applied.
 module rop_reg_block (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        flop_rst_n,
   input  logic        axi_awvalid,
   output logic        axi_awready,
   input  logic [7:0]  axi_awaddr,
@@ -26,14 +26,13 @@ module rop_reg_block (
   input  logic        axi_rready,
   output logic [31:0] axi_rdata,
   output logic [1:0]  axi_rresp,
-  input  logic        store_dropped,
+  input  logic        drop_seen,
   input  logic        sweep_busy,
   output logic [1:0]  shadow_format,
   output logic [3:0]  shadow_write_mask,
   output logic [14:0] shadow_blend,
   output logic [63:0] shadow_const,
-  output logic [63:0] shadow_clear,
-  output logic        status_clear
+  output logic [63:0] shadow_clear
 );
 
   localparam logic [5:0] ADDR_CONTROL = 6'h00;
@@ -67,17 +66,21 @@ module rop_reg_block (
   logic [1:0]  b_resp;
   logic        r_valid;
   logic [1:0]  r_resp;
+  logic        active;
+  logic        status_clear;
+  logic        store_dropped;
 
   // responses, held by the reset until their flops have seen a clock edge
-  assign axi_bvalid = b_valid && rst_n;
-  assign axi_bresp = b_resp & {2{rst_n}};
-  assign axi_rvalid = r_valid && rst_n;
-  assign axi_rresp = r_resp & {2{rst_n}};
+  assign active = rst_n && flop_rst_n;
+  assign axi_bvalid = b_valid && active;
+  assign axi_bresp = b_resp & {2{active}};
+  assign axi_rvalid = r_valid && active;
+  assign axi_rresp = r_resp & {2{active}};
 
   // handshakes
-  assign axi_awready = rst_n && !address_held && !axi_bvalid;
-  assign axi_wready = rst_n && !data_held && !axi_bvalid;
-  assign axi_arready = rst_n && !axi_rvalid;
+  assign axi_awready = active && !address_held && !axi_bvalid;
+  assign axi_wready = active && !data_held && !axi_bvalid;
+  assign axi_arready = active && !axi_rvalid;
   assign address_accept = axi_awvalid && axi_awready;
   assign data_accept = axi_wvalid && axi_wready;
   assign read = axi_arvalid && axi_arready;
@@ -94,7 +97,7 @@ module rop_reg_block (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!flop_rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
       b_valid <= 1'b0;
@@ -131,15 +134,13 @@ module rop_reg_block (
 
   // shadow registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!flop_rst_n) begin
       shadow_format <= 2'd0;
       shadow_write_mask <= 4'hF;
       shadow_blend <= '0;
       shadow_const <= '0;
       shadow_clear <= '0;
-      status_clear <= 1'b0;
     end else begin
-      status_clear <= write && (write_word == ADDR_STATUS) && write_strobe[0] && write_data[0];
       if (write) begin
         case (write_word)
           ADDR_CONTROL: begin
@@ -170,6 +171,17 @@ module rop_reg_block (
     end
   end
 
+  // STATUS.store_dropped, set by a drop in the same cycle as a clear
+  assign status_clear = write && (write_word == ADDR_STATUS) && write_strobe[0] && write_data[0];
+
+  always_ff @(posedge clk) begin
+    if (!flop_rst_n) begin
+      store_dropped <= 1'b0;
+    end else begin
+      store_dropped <= (store_dropped && !status_clear) || drop_seen;
+    end
+  end
+
   // read data
   always_comb begin
     read_mapped = 1'b1;
@@ -187,7 +199,7 @@ module rop_reg_block (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!flop_rst_n) begin
       r_valid <= 1'b0;
       axi_rdata <= '0;
       r_resp <= RESP_OKAY;

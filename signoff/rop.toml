@@ -46,6 +46,16 @@ to = ["u_divider_sync.*"]
 modes = ["func"]
 reason = "the divider takes the core reset through a plain two-flop synchronizer on clk"
 
+# The register block's flops take the register reset through a plain
+# two-flop synchronizer behind rop_reset_sync, so that its asynchronous
+# assertion reaches every shadow bit on one clk_reg edge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_aresetn"]
+to = ["u_reg_flop_reset.*"]
+modes = ["func"]
+reason = "the register block's reset passes through the two-flop synchronizer u_reg_flop_reset on clk_reg, so every shadow bit takes its assertion on the same edge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
