@@ -284,7 +284,6 @@ module rop
     .sweep_index(sweep_index),
     .sweep_resolve(sweep_resolve),
     .sweep_issue(sweep_issue),
-    .ordered_waiting(ordered_valid != '0),
     .ordered_open(ordered_open),
     .tile_end_open(tile_end_open),
     .sweep_active(sweep_active),

@@ -1,9 +1,10 @@
-// Resolve and writeback. Each slice's sweep samples land in a buffer of two
+// Resolve and writeback. Each slice's sweep samples land in a buffer of three
 // pixels of four samples, whose pops return the slice's resolve credits. Once
 // both pixels of the next pair (slices 0 and 1, 2 and 3, 4 and 5, 6 and 7) are
-// complete, two averaging units take them in one cycle. Their results are packed
-// in the sweep format and sent as one 128-bit beat per pair in RGBA16F, or one
-// per two pairs in the 32-bit formats, from a two-entry register at the pins.
+// complete, or complete in this cycle, two averaging units take them in one
+// cycle. Their results are packed in the sweep format and sent as one 128-bit
+// beat per pair in RGBA16F, or one per two pairs in the 32-bit formats, from a
+// two-entry register at the pins.
 module rop_top_resolve
   import rop_pkg::*;
 (
@@ -28,6 +29,7 @@ module rop_top_resolve
 
   logic [1:0]   pair;
   logic [SLICES-1:0] pixel_ready;
+  logic [SLICES-1:0] last_arriving;
   logic [255:0] pixel_samples [SLICES];
   logic [SLICES-1:0] pair_hit;
   logic [SLICES-1:0] consume;
@@ -83,16 +85,21 @@ module rop_top_resolve
     // the first credit of a consumed pixel leaves in the cycle after the consumption
     assign credit_now[s] = consume[s] || (pending != '0);
 
-    // AND-OR select over slices and slots, the pair and read slot are one-hot
+    // A pixel is ready in the cycle that its last sample arrives, which is then taken from the
+    // channel. That cycle lets the last pair of an index go twelve cycles after its SWEEP, which
+    // the tile control's pacing needs for one SWEEP every four cycles.
     assign pair_hit[s] = pair == 2'(s / 2);
-    assign pixel_ready[s] = full[read_slot];
+    assign last_arriving[s] = rsv_valid[s] && (write_pointer == {read_slot, 2'd3});
+    assign pixel_ready[s] = full[read_slot] || last_arriving[s];
 
+    // AND-OR select over slices and slots, the pair and read slot are one-hot
     always_comb begin
       pixel_samples[s] = '0;
       for (int slot = 0; slot < PIXEL_SLOTS; slot++) begin
         if (pair_hit[s] && (read_slot == SLOT_BITS'(slot))) begin
-          pixel_samples[s] = pixel_samples[s] | {entry[slot*SAMPLES + 3], entry[slot*SAMPLES + 2],
-                                                 entry[slot*SAMPLES + 1], entry[slot*SAMPLES]};
+          pixel_samples[s] = pixel_samples[s] | {full[slot] ? entry[slot*SAMPLES + 3] : rsv_data[s*64 +: 64],
+                                                 entry[slot*SAMPLES + 2], entry[slot*SAMPLES + 1],
+                                                 entry[slot*SAMPLES]};
         end
       end
     end
@@ -111,6 +118,7 @@ module rop_top_resolve
             full[write_pointer[ENTRY_BITS-1:2]] <= 1'b1;
           end
         end
+        // a pixel taken as its last sample arrives is never marked full
         if (consume[s]) begin
           full[read_slot] <= 1'b0;
           read_slot <= (read_slot == SLOT_BITS'(PIXEL_SLOTS - 1)) ? '0 : read_slot + 1'b1;

@@ -4,7 +4,8 @@
 // earlier through a register; its release sends the answer beat, moves the
 // current format to the sweep format and the shadow registers to the current
 // state, and starts the sweep of indices 0 to 127, at most one every four
-// cycles. The sweep ends once its samples are resolved.
+// cycles and each only when every slice will have the resolve credits to take
+// it at once. The sweep ends once its samples are resolved.
 module rop_top_tile_control
   import rop_pkg::*;
 (
@@ -21,7 +22,6 @@ module rop_top_tile_control
   output logic [PIXEL_BITS-1:0] sweep_index,
   output logic                  sweep_resolve,
   input  logic                  sweep_issue,
-  input  logic                  ordered_waiting,
   output logic                  ordered_open,
   output logic                  tile_end_open,
   output logic                  sweep_active,
@@ -55,7 +55,8 @@ module rop_top_tile_control
   } phase_t;
 
   localparam int TILE_PAIRS = PIXELS_PER_SLICE * SLICES / 2;
-  localparam int SWEEPS_AHEAD = RSV_DEPTH / SAMPLES;
+  localparam int SWEEPS_AHEAD = RSV_DEPTH / SAMPLES + 1;
+  localparam int RELEASE_DELAY = 3;
 
   // Synthesis keeps the phase and the held port as written, so that the
   // netlist's registers match the RTL's one for one.
@@ -68,7 +69,8 @@ module rop_top_tile_control
   logic        release_tile;
   logic        drained;
   logic        all_sent;
-  logic        resolve_room;
+  logic [2:0]  sweeps_allowed;
+  logic [RELEASE_DELAY-1:0] pixel_released;
   logic [9:0]  pairs_next;
   (* fsm_encoding = "none" *) logic [1:0] held_port;
   logic [TAG_BITS-1:0] held_tag;
@@ -91,24 +93,25 @@ module rop_top_tile_control
   assign release_tile = (phase == HELD) && held_returned && (answer_valid == '0);
   assign drained = sweep_resolve ? ((pairs == 10'(TILE_PAIRS)) && resolve_empty) : all_returned;
 
-  // A slice holds a SWEEP whose samples have no resolve credits, and the requests behind it.
-  // So while ordered operations wait we send no more SWEEPs ahead of the resolve than its
-  // buffers can take, and otherwise as many as the request credits allow.
   // sent stops at 128, so its top bit marks the last SWEEP
   assign all_sent = sent[7];
   assign sweep_due = (phase == SWEEP) && !all_sent && (spacing == 2'd0);
-  assign sweep_request = sweep_due && (!sweep_resolve || !ordered_waiting || resolve_room);
-
-  // The resolve room is registered from the next pair count, to keep the subtraction out
-  // of the merge's paths. It takes the current sent count, which differs from the next one
-  // only after a SWEEP, and the spacing then holds the next request back anyway.
+  assign sweep_request = sweep_due && (!sweep_resolve || (sweeps_allowed != 3'd0));
   assign pairs_next = pairs + 10'(resolve_pair);
 
+  // resolve credits of the slices
+  // A slice takes a SWEEP only once the credits of its previous pixel are all in its count, and it holds one
+  // pixel besides the RSV_DEPTH samples of the top's buffer, so SWEEP i may go when the resolve has taken
+  // pixel i - 4 in every slice. The last pair of an index is taken in cycle c and its fourth credit is counted
+  // in the slice at c + 6 (c + 7 in the top row), just when a SWEEP sent at c + 4 reaches the request head, so
+  // the release passes three registers and no SWEEP waits at a head, whatever the writeback does.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      resolve_room <= 1'b1;
+      pixel_released <= '0;
+      sweeps_allowed <= 3'(SWEEPS_AHEAD);
     end else begin
-      resolve_room <= release_tile || ((sent - pairs_next[9:2]) < 8'(SWEEPS_AHEAD));
+      pixel_released <= {pixel_released[RELEASE_DELAY-2:0], resolve_pair && (pairs[1:0] == 2'd3)};
+      sweeps_allowed <= sweeps_allowed - 3'(sweep_issue && sweep_resolve) + 3'(pixel_released[RELEASE_DELAY-1]);
     end
   end
 
