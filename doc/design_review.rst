@@ -7,7 +7,7 @@ plan. Rows 1 to 11 are the findings on the first plan, and rows 12 to 17 the
 findings on the fixed plan. The bench runs are named by their ``test=``
 argument, and ``make model`` runs the Murphi models. A status of passes means
 that the covering runs passed, the bench with all twelve runs under ``signoff
-run --only bench`` in run bench-tb6 (RTL of commit 6033ead) and the models under ``make model``
+run --only bench`` in run bench-rtl10 and the models under ``make model``
 (1 min 30 s, with the message model cut to one credit per cluster). Open means
 that a run has shown the case unresolved, and planned that the covering run
 has not yet run.
@@ -172,16 +172,20 @@ has not yet run.
        Two cases stay open. STOREs that collide at the distributor and first
        beats that collide at the port can add up to 18 cycles, which the
        design does not exclude. The response buffer that the four ports of a
-       slice share is read at its head, so a stalled port can delay another
-       port's first beat.
-     - ``test=loop``
-     - passes, both cases open
+       slice share is read at its head, so another port's beats, and above all
+       a stalled port, can delay a first beat.
+     - ``test=loop`` with its directed cases ``loop_distributor``,
+       ``loop_port_beats`` and ``loop_port_stall``
+     - open, worst counts 17, 16 and 139 against 14
    * - 16
      - A stalled writeback fills the shared response buffer with resolve
        samples and blocks fetch data for 200 cycles.
      - high
-     - Resolve samples have their own channel, credits and buffer.
-     - ``test=wbstall``
+     - Resolve samples have their own channel, credits and buffer. SWEEPs go
+       only when every slice will have the resolve credits to take them at
+       once, so a stall stops the sweep in the top, and no SWEEP holds STOREs
+       or operations at swept indices in a slice's request buffer.
+     - ``test=wbstall``, ``test=sweep_stall``
      - passes
    * - 17
      - After a core reset during writeback, L2 loses its place in the tile.

@@ -361,7 +361,11 @@ buffer frees a pixel's four slots together and returns their credits on
 ``rsv_credit`` one per cycle. The state inputs change only while the slice is
 idle. The top sends REQ_BLEND or REQ_FETCH only when it holds a request credit
 and a free entry of that slice, so the slice takes each request from its buffer
-at once.
+at once. A SWEEP with mask bit 0 set is taken from the head of the request
+buffer only when at most two beats of the previous sweep pixel remain and the
+slice holds resolve credits for them. Until then it stays at the head, the
+requests behind it wait, and the blend pipeline holds. The top sends a SWEEP
+only when the slice will take it at once.
 
 Operation fields
 ----------------
@@ -593,10 +597,18 @@ Rules for the shader cluster
    one port, and each port sends its ordered operations in increasing tag
    order. Admission is strictly in tag order, so a missing tag stops the unit
    until it arrives.
-3. A cluster has at most eight ordered operations sent and not yet answered.
-   Within those eight it has at most four unanswered FETCHes, because eight
-   released FETCHes for one port break the 15-cycle bound of the
-   programmable-blend loop.
+3. A cluster has at most eight ordered operations outstanding. An ordered
+   operation is outstanding from when it is taken until it is answered,
+   except a FETCH, which stays outstanding until 16 ``clk`` cycles after the
+   STORE that retires it is taken. Within those eight it has at most four
+   unanswered FETCHes, because eight released FETCHes for one port break the
+   15-cycle bound of the programmable-blend loop. An answered FETCH holds its
+   entry of the slice's 32-entry fragment table until its STORE, and the top
+   sends an ordered operation only to a slice with a free entry. With the four
+   clusters' 32 outstanding operations all in one slice, the next FETCH at a
+   pixel therefore has its entry before the earlier FETCH's STORE, and does
+   not wait in the top for the entry that the STORE frees, which would take
+   the loop to 21 cycles.
 4. A STORE is sent only after the last beat of its FETCH has been taken. It
    carries the FETCH's x, y and tag, and its mask selects the samples that it
    writes. A FETCH may be answered by several STOREs. Each writes its color to
@@ -676,7 +688,9 @@ Where requests meet
      - It waits until the SWEEP of that index has been sent, and sees the
        cleared pixel.
    * - stalled writeback during a sweep
-     - The sweep stops at the resolve. Fetch returns continue.
+     - The sweep stops in the top with at most four SWEEPs ahead of the
+       resolve. STOREs, operations at indices already swept and fetch returns
+       continue.
    * - AXI read and write to one register in one cycle
      - The read returns the value before the write.
    * - AXI read and write to different registers in one cycle
@@ -707,8 +721,8 @@ Where requests meet
      - It waits, since no fragment input is ready until the clear-only sweep
        has finished.
    * - transfer in the first cycle after ``axi_aresetn`` rises
-     - It waits until the register-domain synchronizer releases, two
-       ``clk_reg`` edges later, and then completes normally.
+     - It waits until the register block leaves its reset, four ``clk_reg``
+       edges later, and then completes normally.
 
 No ready or valid of a core-domain port is high at a rising edge of ``clk`` at
 which ``rst_n`` is low, and no AXI4-Lite ready is high while the register

@@ -145,9 +145,17 @@ issues a read.
 
 An entry is taken at admission and freed when a BLEND issues its last read or
 when a FETCH retires, so a count never exceeds 33 (32 waiting entries and one
-released BLEND whose entry is already free) and six bits hold it. Four ports
-with eight credits each can have 32 ordered operations unanswered, all for one
-slice, which is why the table has 32 entries. The top keeps a count of free
+released BLEND whose entry is already free) and six bits hold it. The four
+clusters can have 32 ordered operations outstanding, all for one slice, which
+is why the table has 32 entries. The interface counts an answered FETCH as
+outstanding until 16 cycles after its STORE, because its entry stays taken
+until the STORE and the entry credit then takes about nine cycles to reach
+the distributor. Without that rule, 32 answered FETCHes could fill a table,
+and the next FETCH at one of their pixels would wait in the top for the entry
+that its predecessor's STORE frees, a loop of 21 cycles. A released BLEND is
+no longer outstanding once answered but keeps its entry until its last read,
+so a FETCH can still find the table full for a few cycles, and then the loop
+bound holds only when it reaches the slice ahead of the STORE. The top keeps a count of free
 entries for each slice, restored by ``entry_credit``, and sends a BLEND or
 FETCH only when the slice has a free entry. The slice pulses ``entry_credit``
 one cycle after the entry is freed, whether by a BLEND's last read or by a
@@ -252,8 +260,9 @@ admission on every cycle around a retirement at one pixel.
 Credits and buffers
 -------------------
 
-A shader cluster may have at most eight ordered operations sent and not yet
-answered. Each port therefore has an eight-entry FIFO for ordered operations
+A shader cluster may have at most eight ordered operations outstanding, an
+answered FETCH counting until 16 cycles after its STORE, as the interface's
+rules give. Each port therefore has an eight-entry FIFO for ordered operations
 behind its input register, so its input never stops for an ordered operation
 and a STORE never waits behind one. Within its eight credits a cluster may have
 at most four unanswered FETCHes. With eight FETCHes released for one port in
@@ -327,7 +336,7 @@ credits to spare.
      - 5
      - 6
    * - resolve
-     - up to 8 cycles from a pixel's first sample to its release in the top,
+     - up to 6 cycles from a pixel's first sample to its release in the top,
        then credit flop, repeater, slice input, credit count
      - 12
      - 11
@@ -337,7 +346,8 @@ The top's resolve buffer frees a slot only with its whole pixel, when the
 resolve takes the pixel. It then returns the pixel's four credits one per
 cycle, one per sample, the first in the cycle after the pixel is taken. Twelve
 entries therefore keep one sample per cycle flowing. With eight entries a
-tile's sweep took about 720 cycles, and with twelve it takes the planned 512.
+tile's sweep took about 720 cycles. With twelve, and the SWEEP pacing given
+under the tile end, its 512 beats leave in 512 cycles.
 
 Nothing relies on equal latency across the rows. Each credit loop is per slice.
 A SWEEP goes to all eight slices in one cycle and reaches the bottom row one
@@ -551,8 +561,10 @@ The TILE_END rules are these.
    every entry back it finds no released FETCH. It is dropped and flagged as
    at any other time, and it reaches its slice ahead of the first SWEEP.
 4. The sweep sends SWEEP i, for i = 0 to 127, to all eight slices together,
-   at most one every four cycles, paced by the resolve credits so that each
-   slice can take its SWEEP at once.
+   at most one every four cycles, and only when the resolve took pixel i - 4
+   of every slice at least four cycles earlier. Each slice then has the
+   resolve credits to take its SWEEP in the cycle in which it reaches the
+   head of its request buffer, whether or not other operations wait.
 5. An ordered operation of the next tile for pixel index p may be sent once
    SWEEP p has been sent to its slice. A request that reaches a slice after
    its SWEEP of pixel p sees the cleared pixel. A SWEEP never meets outstanding
@@ -560,13 +572,20 @@ The TILE_END rules are these.
 
 Blending of the next tile therefore continues during a sweep, at about three
 quarters of the rate, since the sweep takes one read cycle and one write cycle
-in four. To keep one SWEEP every four cycles, the resolve credits must cover
-the round trip given under credits and buffers, which is why RSV_DEPTH is 12.
-While ordered operations wait, the top holds SWEEPs back until the resolve
-buffers have room, because a SWEEP sent ahead of its credits would wait at the
-head of the slice's request buffer and hold the operations behind it. A
-stalled writeback holds the resolve, the resolve credits run out and the sweep
-stops until the writeback moves again.
+in four. The tile controller counts the SWEEPs that the slices can still
+take. The count is four after a reset, three pixels of resolve buffer and the
+slice's sample register. It drops by one for each SWEEP and rises by one four
+cycles after the resolve takes the last pair of an index. Those four cycles
+are the fourth credit's path to the slice's count (6 cycles, 7 in the top
+row) less the SWEEP's path to the head of the request buffer (2 cycles, 3 in
+the top row), so no SWEEP waits at a head. The resolve takes a pixel in the
+cycle in which its last sample arrives, so the last pair of an index goes 12
+cycles after its SWEEP and four SWEEPs go every 16 cycles. A SWEEP sent ahead
+of its credits would wait at the head of the slice's request buffer and hold
+the operations behind it, and with a stalled writeback it would hold STOREs
+there until the writeback moved. A stalled writeback stops the resolve, the
+count runs out and the sweep stops in the top, while STOREs, operations at
+indices already swept and fetch returns go on.
 
 After a core reset the top runs one clear-only sweep (mask bit 0 of each SWEEP
 at 0) with the reset values of the current state, so the first tile starts from
@@ -748,36 +767,58 @@ index.
      - color leaves on ``scN_fetch_data``
 
 The plan is twelve cycles for the top row. The bottom row has no request
-repeater (cycle 3), so its plan is eleven cycles. Up to three more are
-spent at full load. At the distributor, STOREs from the other three ports can
+repeater (cycle 3), so its plan is eleven cycles. Two collisions can each add
+up to three cycles. At the distributor, STOREs from the other three ports can
 reach the same slice in the same cycle, and at the port up to three other
 first beats can arrive together, since a cluster has at most four unanswered
 FETCHes.
 
-Two cases are not yet covered by this budget. First, both waits can fall on the
-same loop. A STORE that waits three cycles at the distributor can release a
-FETCH whose first beat then waits behind three other first beats at its port,
-which gives 18 cycles. Second, the top's response buffer for a slice is read at
-its head. A first beat for port 0 that enters slice 3's buffer behind beats for
-port 1, while seven other slices also return beats to port 1, waits until those
-beats have left, so a stalled port can delay another port's first beat. The
-design excludes neither case, and both are open. The four-FETCH limit is a
-rule of the interface, which the design relies on and does not enforce. The
-bench measures the loops of each run and prints the worst one, from the
-cycle in which the STORE is accepted to the cycle of the first beat, which is
-one less than the number of rows that the loop takes in the table, so the
-limit of 15 cycles is a count of 14. In ``test=loop`` a FETCH released while a
-SWEEP reaches its slice loses its first read to the SWEEP, which costs the loop
-2 cycles; 32 sweeps with three such loops each count at most 13 in the bench
-run bench-tb5 (commit 419d277). In the
-bench run main-bench-3 (commit 1c3227c) the worst measured loop is 12 cycles, in
-``test=order`` (84 loops measured, 278 not, because the next FETCH or an
-operation before it had not yet reached the unit) and in ``test=loop`` (74
-measured, 29 not). In ``test=loop`` a FETCH in slice 4 that no other first
-beat and no competing STORE meets is held to 11 cycles, the top row's twelve
-rows, while three other slices of the west half return plain beats to its
-port. ``test=wbstall``, ``test=reset_core`` and ``test=axi`` stay
-at 11. No measured loop has exceeded 15 cycles.
+The bench measures each loop from the cycle in which the STORE is accepted to
+the cycle of the first beat, which is one less than the number of rows that
+the loop takes in the table, so the limit of 15 cycles is a count of 14. Its
+ordinary runs count a loop only when the next FETCH and every operation ahead
+of it reached the unit at least six cycles before the STORE, and there the
+worst count is 11 (bench run bench-rtl10). Four directed cases in
+``test=loop`` are counted whatever their timing, each with the measured
+FETCH's port taking its returns at once, and three of them miss the bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - case
+     - worst count
+     - cause
+   * - ``loop_distributor``: the four STOREs of one slice taken on four ports
+       in one cycle, while port P holds four unanswered FETCHes, one of them
+       waiting at one of the four pixels
+     - 17
+     - The STORE that the distributor takes last waits three cycles, and the
+       FETCH that it releases then meets the other first beats of port P at
+       the port's arbiter.
+   * - ``loop_port_beats``: the STOREs of two or four FETCHes that release
+       FETCHes of port Q, then the STORE that releases FETCH B of port V in
+       one of those slices
+     - 16
+     - The top's response buffer of a slice is shared by the four ports and
+       read at its head. Port Q's beats ahead of B's first beat wait there
+       for Q's arbiter, which takes beats from several slices.
+   * - ``loop_port_stall``: port Q holds ``fetch_ready`` low with three
+       FETCHes released in B's slice
+     - 139
+     - Port Q's beats hold the head of the shared response buffer until Q's
+       stall ends, and B's first beat waits behind them.
+   * - ``loop_sweep_pairs``: sixteen pairs of FETCHes at swept indices during
+       a sweep, the first of each pair stored 20 to 24 cycles after its answer
+     - 14
+     - Within the bound. The interface's limit of eight outstanding
+       operations per cluster allows sixteen pairs.
+
+The first beat's priority thus ends at the port's arbiter and at the head of
+the top's response buffers, and the bound of 15 cycles is missed. The causes
+in the table follow from the construction of each case and were not traced in
+a waveform. The limit of four unanswered FETCHes per cluster is a rule of the
+interface, which the design relies on and does not enforce.
 
 Clocks
 ------
@@ -807,9 +848,11 @@ Clocks
 ``clk_reg`` is synchronous to ``clk``, and its rising edges fall on
 alternate rising edges of ``clk``. Paths between the two domains are timed as
 synchronous paths, with no synchronizer. A one-cycle pulse of the core
-domain, such as a dropped STORE, is held in a core-domain flop until the
-register domain has taken it, because the ``clk_reg`` edges see only alternate
-cycles of ``clk``. AXI4-Lite is timed against
+domain, such as a dropped STORE, is held for two ``clk`` cycles in
+``rop_top_status``, because the ``clk_reg`` edges see only alternate cycles of
+``clk``. The sticky STATUS.store_dropped bit itself is a flop of the register
+block, so it takes the register-domain reset and keeps its state through a
+core reset, which stops ``clk_reg``. AXI4-Lite is timed against
 ``clk_reg``. In test mode (``test_mode`` at 1) ``rop_clock_mux`` puts ``clk``
 on the register domain, so all flops shift on one clock and ``clk_reg`` does
 not exist in ``shift``. The setup uncertainty is 27 ps and the hold uncertainty
@@ -859,7 +902,18 @@ since no ASAP7 scan flop has one. The other flops have a synchronous reset or
 none. The core synchronizer runs on ``clk``. The register-domain synchronizer
 runs on ``clk_reg`` and holds its output asserted until two ``clk_reg`` edges
 after ``axi_aresetn`` rises, so the register domain is reset even when both
-resets rise together. Each slice takes the synchronized core reset through a
+resets rise together. The register block's flops do not take that output
+directly. Its assertion is asynchronous, so near a ``clk_reg`` edge some
+shadow bits would take it on that edge and others on the next, and a TILE_END
+released in between would copy a mix of old and reset values into the
+current state for a whole tile. They take it through two more flops on
+``clk_reg`` (``rop_sync``), whose output asserts and releases on a clock edge,
+so every shadow bit is reset on the same edge and a release copies either the
+old or the reset values. The AXI4-Lite readies and valids are masked by both,
+from the asynchronous assertion until the later release, two ``clk_reg`` edges
+after the synchronizer's. With both resets applied, ``clk_reg`` stands still
+during the core reset, and the two flops take the reset from the
+synchronizer's output once the clock runs again. Each slice takes the synchronized core reset through a
 register stage of its own in the band (``rop_top_reset_stage``), which is a
 module so that synthesis keeps the eight stages apart, and registers it once
 more inside.
@@ -878,8 +932,8 @@ more inside.
        domain, with margin.
    * - ``axi_aresetn``
      - 4 ``clk_reg`` cycles (8 ``clk`` cycles)
-     - The register-domain synchronizer and the AXI4-Lite handshakes, with
-       margin.
+     - The register-domain synchronizer, the two flops behind it that reset
+       the register block, and the AXI4-Lite handshakes, with margin.
 
 A core reset alone ends all operations in flight, empties the FIFOs, tables
 and channels, and resets the current and sweep states. It stops ``clk_reg``,
@@ -1414,12 +1468,15 @@ Budgets
    * - sustained rate
      - at least 7.0 samples per cycle on four RGBA16F tiles of four
        full-coverage BLEND layers each, from the first BLEND of those tiles
-       accepted to their last writeback beat, measured 7.12
+       accepted to their last writeback beat, measured 7.11 (bench-rtl10)
    * - programmable-blend loop
-     - 12 cycles planned (11 for the bottom row), 15 at full load, 15 allowed,
-       a count of 13 the worst measured (bench-tb5)
+     - 12 cycles planned (11 for the bottom row), 15 allowed, missed: counts
+       of 17, 16 and 139 in three directed cases of collisions at the
+       distributor, the port and the response buffers (bench-rtl10)
    * - tile sweep
-     - 512 cycles, overlapped with the next tile
+     - 512 cycles, overlapped with the next tile, measured as 512 beats in a
+       span of 511 cycles in RGBA16F and 256 in 510 in RGB10A2
+       (``sweep_pace``, bench-rtl10)
    * - south band
      - about 55 um, from the wires crossing the midline, 63.2 um in the first
        floorplan, global route not yet run
@@ -1455,7 +1512,11 @@ with two threads and passes. The self-checking top-level testbench is written
 from the interface specification. Its run ``test=workload`` prints ``FIGURE
 samples_per_cycle``, and each run measures the programmable-blend loops that
 it can time. All twelve runs pass under ``signoff run --only bench`` (run
-bench-tb6, RTL of commit 6033ead). The cases that the design review found, and the runs that cover them,
+bench-rtl10). The command takes at most twelve runs, so four of them hold
+several tests, each after a reset of both domains: ``tiles,sweep_pace``,
+``wbstall,sweep_stall``, ``reset_axi,status_reset,release_axi_reset`` and
+``loop``, which also runs ``table_full`` and the four directed loop cases.
+The cases that the design review found, and the runs that cover them,
 are listed in the design review.
 
 Request buffer count after a core reset
