@@ -199,12 +199,13 @@ own-checks:
 	$(MAKE) -k flat-timing scan-shift LEVEL=rop || status=1; \
 	exit $$status
 
-# Continuous integration: function checks, and in parallel the slice through
-# global placement with its checks and the constraints of both levels
-.PHONY: ci ci-function ci-flow global-place-slice
+# Continuous integration: the function checks of each level, and in parallel
+# the slice through global placement with its checks and the constraints of
+# both levels
+.PHONY: ci ci-function ci-function-top ci-function-slice ci-flow global-place-slice
 
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function-top ci-function-slice ci-flow
 	$(MAKE) route-attempts-case
 
 # Case check of the ECO route's retries on stand-in router logs
@@ -212,9 +213,15 @@ ci:
 route-attempts-case:
 	sh scripts/route_attempts_case.sh build/route_attempts_case
 
-ci-function:
-	signoff run signoff/rop.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-rop
-	signoff run signoff/rop_slice.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci-rop_slice
+# The two levels run side by side under make -j, since the top's mutants take
+# most of the time.
+ci-function: ci-function-top ci-function-slice
+
+ci-function-top:
+	signoff run signoff/rop.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-rop
+
+ci-function-slice:
+	signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-rop_slice
 
 ci-flow: global-place-slice synth-top
 	$(MAKE) check-supply-slice check-floorplan-slice check-slvt-slice SLICE_DB=build/rop_slice/global_place.odb

@@ -78,6 +78,26 @@ packed credit counters, and the tile controller's phase and held port out of
 state-machine recoding). From now on an RTL change needs a reason from a
 report, a review finding or a failing test.
 
+After freeze the top's RTL took four repairs, each with the test that failed
+before it (record bench-rtl10). STATUS.store_dropped is a flop of the
+register block, so it keeps its state through a core reset alone and an AXI
+reset clears it (`status_reset`). SWEEPs go when every slice will have the
+resolve credits for them, whether or not anything waits, so a tile's 512
+beats span 511 cycles in place of 595, and a stalled writeback no longer
+holds STOREs behind SWEEPs (`sweep_pace`, `sweep_stall`). The register
+block's resets have their assertion synchronized to `clk_reg`, so a TILE_END
+release around an AXI reset copies old or reset values, never a mix
+(`release_axi_reset` for the cycles, the crossing list for the
+synchronizer). A rule of the interface for the shader clusters now counts an
+answered FETCH until 16 cycles after its STORE, so a full fragment table no
+longer takes the loop to 21 cycles (`table_full`). The programmable-blend
+loop misses its bound: directed cases of STOREs colliding at the
+distributor, of another port's beats and of another port's stall count 17,
+16 and 139 against 14, and the design excludes none of them. The slice's
+RTL is unchanged. The top has not been laid out with the repaired RTL, so
+every figure of the top's layout below is from the RTL of cc6bc06, and the
+top's timing, routing and sign-off must be run again.
+
 The figures below come from slice-route-2 and its sign-off runs (the slice),
 from top-route-10 (the top's sixth full pass, RTL of cc6bc06, flow of
 9068329, sign-off in groups from a checkout of 9068329 on a final database
@@ -91,9 +111,8 @@ database ahead of the ECO), kit-top-1 (the top's kit ECO stages on
 top-route-8r), kit-slice-s11 (the slice's sign-off on the updated kit,
 from a checkout of c928e3d), top-route-6 (the second full pass), top-route-4 (the
 first full pass), the earlier top runs named in the table, the bench run
-bench-rtl9b and the coverage run rtl9-coverage (RTL of cc6bc06), the bench
-and mutant runs tb9-bench-2 and tb9-mutants-2 (testbench of 650fbdf) and
-slice-mutants-5 (slice, commit 419d277).
+bench-rtl10 and the function runs fn-rtl10-top and fn-rtl10-slice (bench,
+coverage and mutants at each level, RTL and testbench of commit ce23627).
 [runs/README.rst](runs/README.rst) lists every run.
 
 | target | specification | measured | run |
@@ -114,13 +133,13 @@ slice-mutants-5 (slice, commit 419d277).
 | clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | sixth pass: skew on clk 27.8 ps at SS, 0 of 850 port registers over; clock slew 88.7 ps at TT at 1 of 21,847 pins, u_divider_sync/data_out (open); fifth pass: 32.0 ps and 134.7 ps at 14 pins; fourth pass: 36.4 ps and 55.1 ps, both pass | top-route-10r, top-route-9r and top-route-8r sign-off |
 | gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
-| sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl9b |
-| programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | worst count 12 (13 cycles) | bench `test=loop`, tb9-bench-2 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.7% branches (slice); 99.66% lines, 99.63% branches (top, RTL of cc6bc06) | slice-route-2 sign-off, rtl9-coverage |
+| sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl10 |
+| programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 16 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in the ordinary runs | bench `test=loop`, bench-rtl10 |
+| coverage | 90% of lines and branches | 97.8% lines, 97.7% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl10-slice, fn-rtl10-top |
 | slice size | 54,000 cells planned, 1.5x ceiling | 58,789 cells, buffers and ties aside | slice-route-2 sign-off |
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 61,806 cells, buffers and ties aside (open) | top-route-6 sign-off (synthesis of cc6bc06) |
-| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (survivors 5 and 92, described below) | tb9-mutants-2 (testbench of 650fbdf, RTL of cc6bc06) |
-| mutants, slice | as at the top | 29 of 30, 19 of 20 | slice-mutants-5 |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 (survivors 5, 28, 92 and 96, described below) | fn-rtl10-top |
+| mutants, slice | as at the top | 29 of 30, 17 of 20 (survivors 8, 100, 101 and 102) | fn-rtl10-slice |
 | kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; top: stages run to the global route on a top that is not signed off, no banned instance left, outline, pins and slices kept, not routed (open) | kit-slice-s11 sign-off, kit-top-1 |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
@@ -132,7 +151,10 @@ fed straight from the band, and the tile state taken off the request
 repeaters).
 
 Mutants that the bars allow but no test catches yet: at the top, numbers 92
-and 5 of tb9-mutants-2, the same two changes as 92 and 4 of mutants-4. Number
+and 5 of fn-rtl10-top, the same two changes as 92 and 4 of mutants-4, and
+28 and 96, which the bench caught before its cluster driver took the
+interface's rule of eight outstanding operations and its directed cases of
+held FETCHes were cut down to fit it. Number
 92 leaves slice 4's request-buffer count out of the core reset. A core reset of the minimum length empties the buffer anyway, with two
 cycles to spare, from every state reached after an earlier reset, as the
 specification shows with its cycle counts (Verification, request buffer count
@@ -150,9 +172,10 @@ input is always set. It is equivalent. `make one-minus-mutant` runs all 65,536
 inputs of the unit and of a mutated copy in Icarus, and the sum that the
 blender's next stage takes from the unit (truncated plus round_up) is the same
 for every input. The unit's own outputs differ only for +0 (0x3BFF rounded up,
-against 0x3C00). At the slice, 101 and 102 are caught since commit 419d277 by
-loops that meet a SWEEP in `test=loop`, each seen failing on the mutated
-design. Survivor 100 is argued equivalent (an entry's urgent bit is read only
+against 0x3C00). At the slice, 101 and 102 were caught from commit 419d277
+by loops that meet a SWEEP in `test=loop` with up to 30 held entries, and
+survive in fn-rtl10-slice since that fill was cut to 16 for the same rule.
+Survivor 100 is argued equivalent (an entry's urgent bit is read only
 while the entry is busy and released, and allocation clears it), and 8 (the
 resolve data left out of reset) changes only the slice's resolve data pin while
 its valid is low, which the top never loads. Neither argument is a proof.
@@ -253,18 +276,21 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs, side by side, the function checks (`signoff run --only
-lock,design,bench,mutants` at the top and `--only lock,design,bench` at the
-slice), and the slice from synthesis through a placement without repair with
-the supply, floorplan and SLVT checks, the top's synthesis, and `signoff run
---early` on the placed slice and the synthesized top, and then the case
+It runs, side by side, the function checks of each level (`signoff run
+--only lock,design,bench,coverage,mutants`, one run for the top and one for
+the slice), and the slice from synthesis through a placement without repair
+with the supply, floorplan and SLVT checks, the top's synthesis, and `signoff
+run --early` on the placed slice and the synthesized top, and then the case
 check of the ECO route's retries (`make route-attempts-case`), which runs
 `flow/stages/route_attempts.sh` on router logs of `tests/cases/route_attempts`
 and fails when a handled error is not retried or an unhandled or repeated
-one is. From an empty build
-folder and an empty HOME it took 24 minutes on three pinned cores while
-other runs shared the machine (commit 09bbc5c), most of it the mutant
-check.
+one is. The function checks of the two levels, run side by side as `make
+ci` runs them, took 21 minutes at the top on four pinned cores and 14 minutes
+at the slice on three (runs fn-rtl10-top and fn-rtl10-slice, RTL and
+testbench of commit ce23627), most of it the mutant checks, so `make ci` is at
+or over its 20-minute aim on such a machine. On three cores shared by both
+levels they took 47 minutes (RTL and testbench of commit fb1975e). The whole
+of `make ci` has not been timed with these checks.
 
 `make kit-update` writes the updated kit under `build/kit_update`, and
 `make kit-slice` runs the slice's kit ECO from its signed-off database
