@@ -6,7 +6,7 @@ The RTL after freeze took four repairs, each found by driving the ports of
 specification. This record gives the bench runs before and after them. The
 tests came first (commit fc5226f), so the run bench-before is the testbench
 of that commit on the RTL of fb1975e, and bench-rtl10 is the same testbench on
-the repaired RTL (commits 9d06594 and ce23627). Both are ``signoff run
+the repaired RTL (commits 9d06594 and 38686ad). Both are ``signoff run
 signoff/rop.toml --only design,bench`` in Verilator.
 
 The defects

@@ -112,7 +112,7 @@ top-route-8r), kit-slice-s11 (the slice's sign-off on the updated kit,
 from a checkout of c928e3d), top-route-6 (the second full pass), top-route-4 (the
 first full pass), the earlier top runs named in the table, the bench run
 bench-rtl10 and the function runs fn-rtl10-top and fn-rtl10-slice (bench,
-coverage and mutants at each level, RTL and testbench of commit ce23627).
+coverage and mutants at each level, RTL and testbench of commit 38686ad).
 [runs/README.rst](runs/README.rst) lists every run.
 
 | target | specification | measured | run |
@@ -287,7 +287,7 @@ and fails when a handled error is not retried or an unhandled or repeated
 one is. The function checks of the two levels, run side by side as `make
 ci` runs them, took 21 minutes at the top on four pinned cores and 14 minutes
 at the slice on three (runs fn-rtl10-top and fn-rtl10-slice, RTL and
-testbench of commit ce23627), most of it the mutant checks, so `make ci` is at
+testbench of commit 38686ad), most of it the mutant checks, so `make ci` is at
 or over its 20-minute aim on such a machine. On three cores shared by both
 levels they took 47 minutes (RTL and testbench of commit fb1975e). The whole
 of `make ci` has not been timed with these checks.
