@@ -314,4 +314,9 @@ on the estimated views of ``rop_sram_128x64_2p``.
 
 The choice of ``BLEND_LANES`` is recorded in `blend-lanes`_.
 
+The bench, coverage and mutant runs of the RTL repairs after freeze are
+recorded in `bench-rtl10`_.
+
+.. _bench-rtl10: bench-rtl10.rst
+
 .. _blend-lanes: blend-lanes.rst
