@@ -256,6 +256,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - none, 16% of M2-M6 kept
      - 13 (router), 9 of them at the bottom row's pin row
      - 102,903 cells after the global route, SLVT 19.8%
+   * - `top-route-11`_
+     - 38686ad
+     - seventh full pass, the first on the repaired RTL, from synthesis with the flow of 9068329 and the slice built again (its figures those of slice-route-2); reached the tree stage, still running
+     - -1.3 (placement estimates)
+     - -2.4 (placement estimates)
+     - -15.9 (placement estimates)
+     - not run
+     - not run
+     - 70,251 cells at synthesis, 58,751 logic cells, SLVT 21.4% placed
    * - `kit-slice-1`_
      - 83cea82
      - kit update on the signed-off slice: ECO and two passes of its detailed route, on the updated kit
@@ -295,6 +304,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _top-route-8: top-route-8.rst
 .. _top-route-9: top-route-9.rst
 .. _top-route-10: top-route-10.rst
+.. _top-route-11: top-route-11.rst
 .. _kit-slice-1: kit-slice-1.rst
 .. _kit-top-1: kit-top-1.rst
 .. _top-probe-3: top-probe-3.rst
