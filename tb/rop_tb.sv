@@ -2767,9 +2767,11 @@ module rop_tb;
 
   // FETCHes released by retirements while every fetch return is held back, 16 in one slice, so that their first
   // reads wait together and then go out by priority. FETCH A[i] is followed at its pixel by FETCH B[i], and the
-  // STOREs of A come newest first on each port while the returns are held. Each port sends four of A and four of
-  // B, all eight that the cluster rule allows while A waits for its STOREs, and every A comes before every B, so
-  // that no port's STORE of a B stands ahead of a STORE of an A.
+  // STOREs of A come while the returns are held. The groups are admitted as A[0..7], B[0..7], A[8..15],
+  // B[8..15], so that B stands in entries 8 to 15 and 24 to 31 of the table. Each port sends the STOREs of
+  // A[4..7], then of A[12..15] and A[8..11] newest first, and those of A[0..3] last, so that B[0..3] in entries 8 to
+  // 11 are released last. Each port sends four of A and four of B, all eight that the cluster rule allows while A
+  // waits for its STOREs, and each port's STOREs of A come before its STOREs of B.
   task automatic run_held_first_reads();
     for (int s = 0; s < 8; s++) begin
       int fetch_a [16];
@@ -2777,16 +2779,27 @@ module rop_tb;
       int stores [$];
       stores.delete();
       phase_clear();
-      for (int i = 0; i < 16; i++)
-        fetch_a[i] = gen_op(2'(i % 4), OP_FETCH, slice_x(s, i), slice_y(s, i), 4'hf, 64'h0);
-      for (int i = 15; i >= 0; i--) begin
-        void'(gen_store(2'(i % 4), op_tag[fetch_a[i]], slice_x(s, i), slice_y(s, i), 4'hf,
+      for (int group = 0; group < 2; group++) begin
+        for (int i = 8 * group; i < 8 * group + 8; i++)
+          fetch_a[i] = gen_op(2'(i % 4), OP_FETCH, slice_x(s, i), slice_y(s, i), 4'hf, 64'h0);
+
+        // the colors of A[0..3] enter the model here, ahead of B, and their STOREs are queued last
+        for (int i = 8 * group + 7; i >= 8 * group; i--) begin
+          if (i >= 4)
+            stores.push_back(gen_store_of(2'(i % 4), fetch_a[i], 4'hf, test_color(8000 + 16 * s + i)));
+          else
+            model.write_samples(int'(slice_y(s, i)) * 32 + int'(slice_x(s, i)), 4'hf, test_color(8000 + 16 * s + i));
+        end
+        for (int i = 8 * group; i < 8 * group + 8; i++)
+          fetch_b[i] = gen_op(2'((i + 1 + i / 8) % 4), OP_FETCH, slice_x(s, i), slice_y(s, i), 4'hf, 64'h0);
+      end
+      for (int i = 3; i >= 0; i--) begin
+        void'(add_store(fetch_a[i], 2'(i % 4), op_tag[fetch_a[i]], slice_x(s, i), slice_y(s, i), 4'hf,
                         test_color(8000 + 16 * s + i)));
         stores.push_back(store_port.size() - 1);
       end
       for (int i = 0; i < 16; i++)
-        fetch_b[i] = gen_fetch_store(2'((i + 1 + i / 8) % 4), slice_x(s, i), slice_y(s, i), 4'hf,
-                                     test_color(8200 + 16 * s + i));
+        void'(gen_store_of(2'((i + 1 + i / 8) % 4), fetch_b[i], 4'hf, test_color(8200 + 16 * s + i)));
       foreach (stores[k]) begin
         store_anchor[stores[k]] = fetch_b[15];
         store_anchor_delay[stores[k]] = 1000000;
@@ -2804,32 +2817,33 @@ module rop_tb;
     end
   endtask
 
-  // The same in slice 2 with an empty FETCH held in front, so that the FETCHes released while the returns are held
-  // stand in entries 9 to 16 of the table. BLEND answers fill the slice's response path first and the STOREs come
-  // oldest first, so most of these FETCHes find no response credit at release and take their first reads by
-  // priority once the returns flow again.
-  task automatic run_held_first_reads_behind();
+  // The same in one slice with an empty FETCH held in front, so that the FETCHes released while the returns are
+  // held stand in entries 9 to 16 of the table. The beats of three other FETCHes fill the slice's response path
+  // first and the STOREs come oldest first, so these FETCHes find no response credit at release and take their
+  // first reads by priority once the returns flow again.
+  task automatic run_held_first_reads_behind(input int s);
     int held;
-    int blend;
+    int filler;
     int fetch_a [8];
     int fetch_b [8];
     int stores [$];
     phase_clear();
-    held = gen_op(2'd1, OP_FETCH, slice_x(2, 20), slice_y(2, 20), 4'h0, 64'h0);
-    void'(gen_store(2'd1, op_tag[held], slice_x(2, 20), slice_y(2, 20), 4'h0, 64'h0));
+    held = gen_op(2'd1, OP_FETCH, slice_x(s, 20), slice_y(s, 20), 4'h0, 64'h0);
+    void'(gen_store(2'd1, op_tag[held], slice_x(s, 20), slice_y(s, 20), 4'h0, 64'h0));
     stores.push_back(store_port.size() - 1);
     for (int i = 0; i < 8; i++)
-      fetch_a[i] = gen_op(2'd0, OP_FETCH, slice_x(2, i), slice_y(2, i), 4'hf, 64'h0);
+      fetch_a[i] = gen_op(2'd0, OP_FETCH, slice_x(s, i), slice_y(s, i), 4'hf, 64'h0);
     for (int i = 0; i < 8; i++) begin
-      void'(gen_store(2'd0, op_tag[fetch_a[i]], slice_x(2, i), slice_y(2, i), 4'hf, test_color(8400 + i)));
+      void'(gen_store(2'd0, op_tag[fetch_a[i]], slice_x(s, i), slice_y(s, i), 4'hf, test_color(8400 + i)));
       stores.push_back(store_port.size() - 1);
     end
     for (int i = 0; i < 8; i++)
-      fetch_b[i] = gen_fetch_store(2'(1 + i / 4), slice_x(2, i), slice_y(2, i), 4'hf, test_color(8500 + i));
+      fetch_b[i] = gen_fetch_store(2'(1 + i / 4), slice_x(s, i), slice_y(s, i), 4'hf, test_color(8500 + i));
 
-    // answers that fill the slice's response path while the returns are held
-    for (int i = 0; i < 8; i++)
-      blend = gen_op(2'd3, OP_BLEND, slice_x(2, 24 + i), slice_y(2, 24 + i), 4'hf, test_color(8600 + i));
+    // Beats that fill the slice's response path while the returns are held, twelve for one port, more than its
+    // receive queue and both output registers take
+    for (int i = 0; i < 3; i++)
+      filler = gen_fetch_store(2'd3, slice_x(s, 24 + i), slice_y(s, 24 + i), 4'hf, test_color(8600 + i));
 
     foreach (stores[k]) begin
       store_anchor[stores[k]] = fetch_b[7];
@@ -2839,7 +2853,7 @@ module rop_tb;
     for (int i = 0; i < 8; i++) while (op_state[fetch_a[i]] != 3) @(negedge clk);
     while (op_state[fetch_b[7]] < 2) @(negedge clk);
     for (int p = 0; p < 4; p++) fetch_block[p] = 1'b1;
-    while (op_state[blend] < 2) @(negedge clk);
+    while (op_state[filler] < 2) @(negedge clk);
     wait_cycles(20);
     foreach (stores[k]) store_anchor_delay[stores[k]] = 0;
     while (store_state[stores[stores.size() - 1]] != 2) @(negedge clk);
@@ -2878,12 +2892,12 @@ module rop_tb;
     loop_case_bound = LOOP_BOUND;
   endtask
 
-  // FETCH loops in slice 4 while the previous tile is swept, with 0 to 16 other entries of the slice's table held
+  // FETCH loops in slice 4 while the previous tile is swept, with 0 to 25 other entries of the slice's table held
   // by empty FETCHes, and once with the second FETCH admitted into an entry that a STORE has just freed. The held
   // FETCHes are spread over the ports as far as each port's other FETCHes leave room in its eight. Four
   // STOREs of a FETCH in slice 6 end in the cycle of the loop's STORE, so the SWEEP that they hold back reaches
   // slice 4 in the next cycle and takes the read that the released FETCH would have made then. That FETCH's first
-  // beat meets plain beats of slices 0, 1 and 5 at its port, in three alignments with their round robin, and must
+  // beat meets plain beats of slices 0, 5 and 1 at its port, in three alignments with their round robin, and must
   // still go first, so that the loop keeps to the specification's bound. The loops start 170 cycles after the
   // TILE_END, when the sweep has passed every index that they use.
   task automatic run_loop_during_sweep();
@@ -2897,26 +2911,25 @@ module rop_tb;
     int held [$];
     int loops [$];
     int timed_stores [$];
-    int west [3] = '{0, 1, 5};
+    int west [3] = '{0, 5, 1};
     int loop;
     int longest;
     int measured;
     restart_unit();
     longest = 0;
     measured = 0;
-    for (int variant = 0; variant <= 17; variant++) begin
+    for (int variant = 0; variant <= 26; variant++) begin
       logic [1:0] port;
       logic [1:0] first_port;
       logic [1:0] stream_port;
       logic [1:0] held_port;
-      logic [1:0] fill_port [16];
       bit reuse;
       int fill;
       phase_clear();
       held.delete();
       loops.delete();
       timed_stores.delete();
-      reuse = variant == 17;
+      reuse = variant == 26;
       fill = reuse ? 0 : variant;
       port = 2'(variant % 4);
       first_port = port + 2'd1;
@@ -2924,12 +2937,14 @@ module rop_tb;
       held_port = port + 2'd3;
       tile_end = gen_op(held_port, OP_TILE_END, 0, 0, 0, 0);
 
-      // table entries held until the loops are done, seven on the TILE_END's port, four on each port with one
-      // loop FETCH per step, one on the port with four
-      fill_port = '{held_port, first_port, stream_port, port, held_port, first_port, stream_port, held_port,
-                    first_port, stream_port, held_port, first_port, stream_port, held_port, held_port, held_port};
+      // Table entries held until the loops are done, eight on the TILE_END's port, seven on each port with one
+      // loop FETCH per step, and three on the loop's port, where the second FETCH of the next step and the three
+      // plain FETCHes take the rest.
       for (int k = 0; k < fill; k++) begin
-        other = gen_op(fill_port[k], OP_FETCH, slice_x(4, 3 + k), slice_y(4, 3 + k), 4'h0, 64'h0);
+        logic [1:0] fill_port;
+        if (k < 21) fill_port = (k % 3 == 0) ? held_port : ((k % 3 == 1) ? first_port : stream_port);
+        else fill_port = (k == 21) ? held_port : port;
+        other = gen_op(fill_port, OP_FETCH, slice_x(4, 3 + k), slice_y(4, 3 + k), 4'h0, 64'h0);
         void'(gen_store(held_port, op_tag[other], slice_x(4, 3 + k), slice_y(4, 3 + k), 4'h0, 64'h0));
         held.push_back(store_port.size() - 1);
       end
@@ -3005,17 +3020,19 @@ module rop_tb;
 
   // Port 0 holds its fetch returns while the answers of its BLENDs fill the response path of slice 4, whose table is
   // full. The BLENDs of port 1 were answered and their answers taken, so they must still read, write and free
-  // their entries. That admits the BLENDs of port 2 that wait for entries, and the BLEND after them in slice 0.
-  // The 14 held FETCHes stand on ports 1 and 3, seven each, so that every port stays within its eight.
+  // their entries. That admits the next BLENDs of port 1 that wait for entries, and the BLEND after them in slice 0.
+  // The 15 held FETCHes stand eight on port 2 and seven on port 3, beside the watched BLEND, and port 1 sends its
+  // second eight as the answers of its first eight are taken, so that every port stays within its eight. The
+  // second eight cannot be answered while port 0 holds its returns, so port 1 takes no held FETCH.
   task automatic run_held_port_entries();
     int held [$];
     int index;
     int watched;
     longint start;
     phase_clear();
-    for (int k = 0; k < 14; k++) begin
-      index = gen_op(2'(1 + 2 * (k % 2)), OP_FETCH, slice_x(4, k), slice_y(4, k), 4'h1, 64'h0);
-      void'(gen_store(2'(1 + 2 * (k % 2)), op_tag[index], slice_x(4, k), slice_y(4, k), 4'h1, test_color(9000 + k)));
+    for (int k = 0; k < 15; k++) begin
+      index = gen_op(2'(2 + k / 8), OP_FETCH, slice_x(4, k), slice_y(4, k), 4'h1, 64'h0);
+      void'(gen_store(2'(2 + k / 8), op_tag[index], slice_x(4, k), slice_y(4, k), 4'h1, test_color(9000 + k)));
       held.push_back(store_port.size() - 1);
     end
     for (int k = 0; k < 8; k++)
@@ -3023,7 +3040,7 @@ module rop_tb;
     for (int k = 0; k < 8; k++)
       index = gen_op(2'd0, OP_BLEND, slice_x(4, 24 + k), slice_y(4, 24 + k), 4'hf, test_color(9200 + k));
     for (int k = 0; k < 8; k++)
-      index = gen_op(2'd2, OP_BLEND, slice_x(4, 32 + k), slice_y(4, 32 + k), 4'hf, test_color(9300 + k));
+      index = gen_op(2'd1, OP_BLEND, slice_x(4, 32 + k), slice_y(4, 32 + k), 4'hf, test_color(9300 + k));
     watched = gen_op(2'd3, OP_BLEND, slice_x(0, 0), slice_y(0, 0), 4'hf, test_color(9400));
     foreach (held[i]) begin
       store_anchor[held[i]] = watched;
@@ -3049,7 +3066,8 @@ module rop_tb;
     loop_measure = 1'b0;
     run_held_returns();
     run_held_first_reads();
-    run_held_first_reads_behind();
+    run_held_first_reads_behind(2);
+    run_held_first_reads_behind(7);
     run_held_port_entries();
     loop_measure = 1'b1;
   endtask
@@ -4029,6 +4047,7 @@ module rop_tb;
       "loop_port_beats": run_loop_port_beats();
       "loop_port_stall": run_loop_port_stall();
       "loop_sweep_pairs": run_loop_sweep_pairs();
+      "loop_during_sweep": run_loop_during_sweep();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
