@@ -135,6 +135,15 @@ coverage fell for the same reason::
     note: survivor 96 (control): rtl/rop_slice_sequencer.sv:145: g_slice[4].u_slice.u_sequencer.pending_fetch stuck at 1 in '~pending_fetch'
     note: survivor 101 (control): rtl/rop_slice_sequencer.sv:234: 'pick[i] & entry_urgent[i]' stuck at 0 in 'pick_urgent | (pick[i] & entry_urgent[i])'
 
+With the directed cases of held FETCHes filled again within the rule
+(testbench of 427459f), the runs fn-rtl10b-top and fn-rtl10b-slice catch all four
+again: 29 of 30 and 19 of 20 at each level, survivors 5 and 92 at the top
+and 8 and 100 at the slice. Mutants 101 and 102 are caught only at a fill of
+25 held FETCHes, so that catch is fragile. Coverage stays at 99.5%/99.3% and
+97.8%/97.7%. The lines that the slice no longer reaches are its request
+buffer (``rop_slice_request``): with the SWEEP pacing every request finds
+the head register free, so the buffer is never written in a legal run.
+
 Not checked
 -----------
 

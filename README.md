@@ -115,8 +115,9 @@ database ahead of the ECO), kit-top-1 (the top's kit ECO stages on
 top-route-8r), kit-slice-s11 (the slice's sign-off on the updated kit,
 from a checkout of c928e3d), top-route-6 (the second full pass), top-route-4 (the
 first full pass), the earlier top runs named in the table, the bench run
-bench-rtl10 and the function runs fn-rtl10-top and fn-rtl10-slice (bench,
-coverage and mutants at each level, RTL and testbench of commit 38686ad).
+bench-rtl10 and the function runs fn-rtl10b-top and fn-rtl10b-slice (bench,
+coverage and mutants at each level, RTL of 38686ad and testbench of
+427459f).
 [runs/README.rst](runs/README.rst) lists every run.
 
 | target | specification | measured | run |
@@ -139,11 +140,11 @@ coverage and mutants at each level, RTL and testbench of commit 38686ad).
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
 | sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl10 |
 | programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 16 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in the ordinary runs | bench `test=loop`, bench-rtl10 |
-| coverage | 90% of lines and branches | 97.8% lines, 97.7% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl10-slice, fn-rtl10-top |
+| coverage | 90% of lines and branches | 97.8% lines, 97.7% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl10b-slice, fn-rtl10b-top |
 | slice size | 54,000 cells planned, 1.5x ceiling | 58,789 cells, buffers and ties aside | slice-route-2 sign-off |
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 61,806 cells, buffers and ties aside (open) | top-route-6 sign-off (synthesis of cc6bc06) |
-| mutants, top | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 (survivors 5, 28, 92 and 96, described below) | fn-rtl10-top |
-| mutants, slice | as at the top | 29 of 30, 17 of 20 (survivors 8, 100, 101 and 102) | fn-rtl10-slice |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (survivors 5 and 92, described below) | fn-rtl10b-top |
+| mutants, slice | as at the top | 29 of 30, 19 of 20 (survivors 8 and 100) | fn-rtl10b-slice |
 | kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; top: stages run to the global route on a top that is not signed off, no banned instance left, outline, pins and slices kept, not routed (open) | kit-slice-s11 sign-off, kit-top-1 |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
@@ -155,10 +156,7 @@ fed straight from the band, and the tile state taken off the request
 repeaters).
 
 Mutants that the bars allow but no test catches yet: at the top, numbers 92
-and 5 of fn-rtl10-top, the same two changes as 92 and 4 of mutants-4, and
-28 and 96, which the bench caught before its cluster driver took the
-interface's rule of eight outstanding operations and its directed cases of
-held FETCHes were cut down to fit it. Number
+and 5 of fn-rtl10b-top, the same two changes as 92 and 4 of mutants-4. Number
 92 leaves slice 4's request-buffer count out of the core reset. A core reset of the minimum length empties the buffer anyway, with two
 cycles to spare, from every state reached after an earlier reset, as the
 specification shows with its cycle counts (Verification, request buffer count
@@ -176,9 +174,14 @@ input is always set. It is equivalent. `make one-minus-mutant` runs all 65,536
 inputs of the unit and of a mutated copy in Icarus, and the sum that the
 blender's next stage takes from the unit (truncated plus round_up) is the same
 for every input. The unit's own outputs differ only for +0 (0x3BFF rounded up,
-against 0x3C00). At the slice, 101 and 102 were caught from commit 419d277
-by loops that meet a SWEEP in `test=loop` with up to 30 held entries, and
-survive in fn-rtl10-slice since that fill was cut to 16 for the same rule.
+against 0x3C00). At the slice, 101 and 102 are caught by loops that meet a
+SWEEP in `test=loop`, which fill the table with up to 25 held FETCHes spread
+over the ports as the interface's rule of eight outstanding operations
+allows. Only the fill of 25 catches them, so that catch is fragile.
+The slice's coverage fell from 99.7% to 97.8% of lines with the SWEEP
+pacing: every request now finds the slice's head register free, so its
+request buffer (`rop_slice_request`) is never written in a legal run, and
+at the top only `test=powerup_random` reaches it from a random start.
 Survivor 100 is argued equivalent (an entry's urgent bit is read only
 while the entry is busy and released, and allocation clears it), and 8 (the
 resolve data left out of reset) changes only the slice's resolve data pin while
