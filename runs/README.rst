@@ -258,7 +258,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - 102,903 cells after the global route, SLVT 19.8%
    * - `top-route-11`_
      - 38686ad
-     - seventh full pass, the first on the repaired RTL, from synthesis with the flow of 9068329 and the slice built again (its figures those of slice-route-2); reached the tree stage, still running
+     - seventh full pass, the first on the repaired RTL, from synthesis with the flow of 9068329 and the slice built again (its figures those of slice-route-2); finished the tree stage (-161.8 setup and -420.3 hold before repair, not yet read); the clock tree stage was stopped
      - -1.3 (placement estimates)
      - -2.4 (placement estimates)
      - -15.9 (placement estimates)

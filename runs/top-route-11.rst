@@ -5,8 +5,8 @@ The top's seventh full pass, the first on the repaired RTL (commit 38686ad,
 record bench-rtl10), with the flow of commit 9068329 unchanged. The build
 folder began empty, so the slice was built again from its committed RTL and
 flow before the top, at the same eight threads as slice-route-2. The pass
-had reached the top's tree stage when this record was written, and it goes
-on from there.
+had finished the top's tree stage and was in its clock tree stage at the
+stop, which ends every run.
 
 The slice built again
 ---------------------
@@ -79,10 +79,23 @@ among the ten worst.
 
 After stitching, setup reads -10.0 ps and hold -15.9 ps.
 
+The tree stage took 2,085 s and ends its log with::
+
+    Clock clk
+      729.4 source latency u_divider_sync/data_out$_SDFF_PN0_/CLK ^
+     -324.3 target latency u_clock_div/phase_n$_SDFF_PN1_/CLK ^
+    ...
+    worst slack max -161.8
+    worst slack min -420.3
+
+against -64.0 ps of setup on top-route-10's tree before its repair. The
+worst paths of this stage were not read before the stop, so the cause is not
+known. The clock tree stage, which repairs, was running at the stop.
+
 Not run
 -------
 
-The tree, clock tree, global and detailed routes, the final database and
-every sign-off group of the top are still to run on this RTL. The crossing
+The clock tree stage's repair, the global and detailed routes, the final
+database and every sign-off group of the top are still to run on this RTL. The crossing
 check, which judges the register block's new synchronizer, needs the final
 database and has not run.

@@ -97,10 +97,11 @@ distributor, of another port's beats and of another port's stall count 17,
 RTL is unchanged. The top has not yet been laid out with the repaired RTL,
 so every figure of the top's layout below is from the RTL of cc6bc06, and the
 top's timing, routing and sign-off must be run again. Its seventh full pass,
-top-route-11, runs on the repaired RTL from synthesis and had reached the
-tree stage at this commit: the placement reads -1.3 ps of setup and -15.9 ps
-of hold on its estimates, and the repairs' new paths into the resolve +9.4
-ps.
+top-route-11, ran on the repaired RTL from synthesis through the tree
+stage: the placement reads -1.3 ps of setup and -15.9 ps of hold on its
+estimates and the repairs' new paths into the resolve +9.4 ps, and the tree
+before its repair -161.8 ps of setup, against -64.0 ps on top-route-10, for a
+cause not yet read.
 
 The figures below come from slice-route-2 and its sign-off runs (the slice),
 from top-route-10 (the top's sixth full pass, RTL of cc6bc06, flow of
