@@ -295,10 +295,11 @@ and fails when a handled error is not retried or an unhandled or repeated
 one is. The function checks of the two levels, run side by side as `make
 ci` runs them, took 21 minutes at the top on four pinned cores and 14 minutes
 at the slice on three (runs fn-rtl10-top and fn-rtl10-slice, RTL and
-testbench of commit 38686ad), most of it the mutant checks, so `make ci` is at
-or over its 20-minute aim on such a machine. On three cores shared by both
-levels they took 47 minutes (RTL and testbench of commit fb1975e). The whole
-of `make ci` has not been timed with these checks.
+testbench of commit 38686ad), most of it the mutant checks. The whole of
+`make ci`, these checks included, passed in CI in 1,102 s (18.4 minutes) for
+commit 216e1f9, within its 20-minute aim. On three cores shared by both
+levels the function checks took 47 minutes (RTL and testbench of commit
+fb1975e).
 
 `make kit-update` writes the updated kit under `build/kit_update`, and
 `make kit-slice` runs the slice's kit ECO from its signed-off database
