@@ -984,6 +984,11 @@ stages of the blender and the resolve.
 A clock gate's enable must settle about a gate's lead before its registers'
 edge, so an enable never waits for a pop that an arbiter far away decides
 late. The two-entry registers load on speculation whenever an entry is free.
+The resolve's averaging units load their first stage whenever both pixels of
+the next pair are complete or lack only their last samples, which registers
+alone decide, and their valid flags mark the cycles in which a pair is taken,
+so that the enable does not wait for a slice's last sample on its way from
+the row.
 In the response crossbar's halves the pop comes from the port's arbiter at
 the middle of the band, so their output registers are a ring of two entries
 with a read pointer (``rop_top_ring_pipe``), whose gates are enabled by the

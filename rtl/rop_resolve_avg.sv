@@ -14,6 +14,7 @@ module rop_resolve_avg
   input  logic                 scan_en,
   input  logic                 hold,
   input  logic                 in_valid,
+  input  logic                 in_expected,
   input  logic [META_BITS-1:0] in_meta,
   input  logic [1:0]           format,
   input  logic [63:0]          sample0,
@@ -37,7 +38,11 @@ module rop_resolve_avg
   logic [3:0] stage_clk;
   logic [63:0] captured [4];
 
-  assign stage_enable = {valid[2:0], in_valid} & {4{!hold}};
+  // Stage 1 opens on in_expected, a superset of in_valid that the caller
+  // derives from registers, so that the clock gate's enable does not wait for
+  // in_valid. A stage 1 loaded without in_valid is never taken on, since
+  // valid[0] follows in_valid.
+  assign stage_enable = {valid[2:0], in_expected} & {4{!hold}};
 
   for (genvar stage = 0; stage < 4; stage++) begin : g_stage_gate
     rop_clock_gate u_gate (

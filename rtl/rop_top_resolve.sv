@@ -30,6 +30,8 @@ module rop_top_resolve
   logic [1:0]   pair;
   logic [SLICES-1:0] pixel_ready;
   logic [SLICES-1:0] last_arriving;
+  logic [SLICES-1:0] pixel_expected;
+  logic         pair_expected;
   logic [255:0] pixel_samples [SLICES];
   logic [SLICES-1:0] pair_hit;
   logic [SLICES-1:0] consume;
@@ -91,6 +93,8 @@ module rop_top_resolve
     assign pair_hit[s] = pair == 2'(s / 2);
     assign last_arriving[s] = rsv_valid[s] && (write_pointer == {read_slot, 2'd3});
     assign pixel_ready[s] = full[read_slot] || last_arriving[s];
+    // the same from registers alone: the pixel is complete or lacks only its last sample
+    assign pixel_expected[s] = full[read_slot] || (write_pointer == {read_slot, 2'd3});
 
     // AND-OR select over slices and slots, the pair and read slot are one-hot
     always_comb begin
@@ -132,6 +136,8 @@ module rop_top_resolve
   // pair issue in sweep order
   assign hold = !space;
   assign pair_issue = pixel_ready[2*pair] && pixel_ready[2*pair+1] && !hold;
+  // pair_issue implies pair_expected, which opens the averaging units' first stage
+  assign pair_expected = pixel_expected[2*pair] && pixel_expected[2*pair+1] && !hold;
   assign samples_even = pixel_samples[0] | pixel_samples[2] | pixel_samples[4] | pixel_samples[6];
   assign samples_odd = pixel_samples[1] | pixel_samples[3] | pixel_samples[5] | pixel_samples[7];
 
@@ -158,6 +164,7 @@ module rop_top_resolve
     .scan_en(scan_en),
     .hold(hold),
     .in_valid(pair_issue),
+    .in_expected(pair_expected),
     .in_meta(pair[0]),
     .format(sweep_format),
     .sample0(samples_even[63:0]),
@@ -177,6 +184,7 @@ module rop_top_resolve
     .scan_en(scan_en),
     .hold(hold),
     .in_valid(pair_issue),
+    .in_expected(pair_expected),
     .in_meta(pair[0]),
     .format(sweep_format),
     .sample0(samples_odd[63:0]),
