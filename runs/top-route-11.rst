@@ -88,9 +88,72 @@ The tree stage took 2,085 s and ends its log with::
     worst slack max -161.8
     worst slack min -420.3
 
-against -64.0 ps of setup on top-route-10's tree before its repair. The
-worst paths of this stage were not read before the stop, so the cause is not
-known. The clock tree stage, which repairs, was running at the stop.
+against -64.0 ps of setup on top-route-10's tree before its repair.
+
+Why the tree reads -161.8 ps
+----------------------------
+
+The tree stage's database was timed again in own sessions with the stage's
+constraints (``flow/stages/tree_constraints.tcl``) and placement parasitics:
+once with both corners loaded, as the stages run, and once each with the slow
+or the fast corner alone, as sign-off times them. Setup is the same in all
+three. 1,368 endpoints miss at SS: 846 in the distributor, 212 in the
+resolve, 188 in the response crossbar's first half.
+
+* The two worst are the clock gates of the first stage of the resolve's
+  averaging units, ``u_resolve/u_resolve_odd/g_stage_gate[0].u_gate/u_icg/ENA``
+  at -161.8 ps and the even unit's at -146.0 ps. The path starts at slice 4's
+  response repeater above the band (clock at 663.7 ps), crosses about 330 ps
+  of wire and buffers to the resolve, and runs through the pixel-ready logic
+  and ``pair_issue`` to both gates. A clock gate stands at the root of the
+  tree of its registers, so its clock arrives at 475.2 ps (early at SS),
+  where its 258 registers are clocked at about 690 ps, and the gate's enable
+  check takes 78.6 ps. With ideal clocks at placement the gate had no such
+  offset, which is why the placement's estimates did not show this path. The
+  same logic into ``u_resolve_odd/valid[0]``, a flop, meets by 22.0 ps. The
+  path is new with the repaired RTL, whose resolve takes a pixel in the
+  cycle that its last sample arrives.
+* The distributor's request and entry credit registers follow, worst
+  ``u_distributor/request_credits[25]`` at -103.6 ps, from port 3's ordered
+  queue through the merge, 25 cells. The launch is a gated register of the
+  queue (clock at 765.7 ps late) and the capture a register of the register
+  tree (570.8 ps early at SS, 656.8 ps late), so about 195 ps of the path is
+  the spread of the two trees with the 5% derates. top-route-10's worst path
+  was of the same kind.
+
+Hold reads -420.3 ps with both corners loaded and -184.6 ps with the fast
+corner alone, both at ``u_reg_block/r_valid``'s SI, the first register of
+the register block's chain behind the clock divider's register. With both
+corners loaded, the divided clock ``clk_reg`` takes the slow corner's
+latency up to its divider at FF as well (a trap that the `signoff` command's
+closing notes for the kit describe), so its registers' hold checks read up
+to about 240 ps worse than at FF alone: the register block's other SI pins
+read about -225 ps with both corners and are not among the misses with the
+fast corner alone, whose worst after ``r_valid`` are the divider
+synchronizer's SI pins (-110.6 ps) and port 0's input registers (-82.9 ps).
+The flow's stages repair hold with both corners loaded, so they repair these
+register-block pins that sign-off does not fail, and in the other direction,
+from ``clk_reg`` into ``clk``, they can miss real hold misses. That is open
+in the flow.
+
+Clock tree stage
+----------------
+
+The stage (1,642 s) repaired with the flow of commit 9068329 unchanged::
+
+    before repair      worst slack max -161.8, tns max -54443.5,
+                       worst slack min -417.5, tns min -135839.0
+    setup repair       worst slack max -107.0, tns max -8157.0
+    8983 delay buffers on SI pins
+    hold repair        1491 HB4xp67_ASAP7_75t_R, 3 BUFx2_ASAP7_75t_R
+    end                worst slack max -107.2, tns max -8569.5,
+                       worst slack min -147.9, tns min -225.5
+
+against -47.3 ps, TNS -11.1 ns and +2.0 ps of hold on top-route-10, with
+9,999 SI delay cells and 1,663 hold buffers. The worst endpoint after the
+setup repair is the odd unit's first-stage clock gate again; the setup
+repair works through the worst 1% of endpoints in three rounds, and this
+one path takes most of them.
 
 Not run
 -------
