@@ -155,6 +155,29 @@ setup repair is the odd unit's first-stage clock gate again; the setup
 repair works through the worst 1% of endpoints in three rounds, and this
 one path takes most of them.
 
+Global route
+------------
+
+The stage took 3,702 s and ends with no overflow (18.0% of the resources
+used, M4 the fullest at 30.0%) and 2,193 signal nets across the midline::
+
+    first global route   worst slack max -181.9, tns max -65322.2, worst slack min -150.5
+    setup repair         -141.6 ps; 908 cells resized, 902 of them to a faster threshold voltage
+    hold delay cells     8973 on 8474 pins: HB2xp67 7288, HB3xp67 454, HB4xp67 1231
+    after them           worst slack max -177.8, tns max -36412.2, worst slack min -29.3
+    second setup repair  1764 cells resized, 1761 of them to a faster threshold voltage
+    end                  worst slack max -162.3, tns max -20879.1, worst slack min -1.4
+
+against top-route-10's -183.7 ps (TNS -113.3 ns) at the first route and
+-77.5 ps (TNS -27.8 ns) and +10.0 ps of hold at the end, with 6,649 delay
+cells on 6,464 pins. The cells number 107,812 (SLVT 19.4%). Only the two
+first-stage clock gates of the resolve's averaging units miss by more than
+72 ps (-162.3 and -160.5 ps); the next are the averaging units' stage 2
+(-71.4 ps) and the response crossbar's first half (-69.8 ps). The
+detailed route was started on this database even so, since the two gates'
+cause is known and mended in the RTL of commit da1c323 (top-route-12), and
+the route gives the sign-off figures that do not hang on those paths.
+
 Not run
 -------
 
