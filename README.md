@@ -94,17 +94,25 @@ longer takes the loop to 21 cycles (`table_full`). The programmable-blend
 loop misses its bound: directed cases of STOREs colliding at the
 distributor, of another port's beats and of another port's stall count 17,
 16 and 139 against 14, and the design excludes none of them. The slice's
-RTL is unchanged. The top has not yet been laid out with the repaired RTL,
-so every figure of the top's layout below is from the RTL of cc6bc06, and the
-top's timing, routing and sign-off must be run again. Its seventh full pass,
-top-route-11, ran on the repaired RTL from synthesis through the tree
-stage: the placement reads -1.3 ps of setup and -15.9 ps of hold on its
-estimates and the repairs' new paths into the resolve +9.4 ps, and the tree
-before its repair -161.8 ps of setup, against -64.0 ps on top-route-10, for a
-cause not yet read.
+RTL is unchanged. The top has not been laid out and signed off on the
+repaired RTL, so every sign-off figure of the top's layout below is from the
+RTL of cc6bc06. Its seventh full pass, top-route-11 (RTL 38686ad, flow
+9068329), ran from synthesis, and its tree stage read -161.8 ps of setup at
+the clock gates of the first stage of the resolve's averaging units: their
+enable waited for a slice's sample valid on its way from the row, since the
+resolve now takes a pixel in the cycle of its last sample, and a clock gate
+is clocked about 200 ps ahead of its registers. Commit da1c323 opens those
+gates from registers alone, with the bench, coverage and mutants unchanged
+(bench-rtl11, fn-rtl11-top). The eighth pass, top-route-12 on that RTL and
+the same flow, ended its global route at -84.6 ps of setup (TNS -11.2 ns),
+against -162.3 ps (TNS -20.9 ns) on top-route-11 and -77.5 ps (TNS
+-27.8 ns) on top-route-10, and has not been routed further. top-route-11
+was taken on through its detailed route, on the older RTL, for the
+figures that do not hang on those gates (record top-route-11).
 
 The figures below come from slice-route-2 and its sign-off runs (the slice),
-from top-route-10 (the top's sixth full pass, RTL of cc6bc06, flow of
+from top-route-12 and top-route-11 (the eighth and seventh passes, RTLs of
+da1c323 and 38686ad, not signed off), from top-route-10 (the top's sixth full pass, RTL of cc6bc06, flow of
 9068329, sign-off in groups from a checkout of 9068329 on a final database
 made by hand from its detailed route, top-route-10r), top-route-9 (the fifth
 pass, flow of f908dca, sign-off in groups on a final database made by hand
@@ -116,9 +124,10 @@ database ahead of the ECO), kit-top-1 (the top's kit ECO stages on
 top-route-8r), kit-slice-s11 (the slice's sign-off on the updated kit,
 from a checkout of c928e3d), top-route-6 (the second full pass), top-route-4 (the
 first full pass), the earlier top runs named in the table, the bench run
-bench-rtl10 and the function runs fn-rtl10b-top and fn-rtl10b-slice (bench,
-coverage and mutants at each level, RTL of 38686ad and testbench of
-427459f).
+bench-rtl11 and the function run fn-rtl11-top (bench, coverage and
+mutants at the top, RTL of da1c323 and testbench of 427459f, record
+top-route-12), the bench run bench-rtl10 and the function run fn-rtl10b-slice
+(the slice, whose RTL da1c323 does not change).
 [runs/README.rst](runs/README.rst) lists every run.
 
 | target | specification | measured | run |
@@ -139,12 +148,12 @@ coverage and mutants at each level, RTL of 38686ad and testbench of
 | clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | sixth pass: skew on clk 27.8 ps at SS, 0 of 850 port registers over; clock slew 88.7 ps at TT at 1 of 21,847 pins, u_divider_sync/data_out (open); fifth pass: 32.0 ps and 134.7 ps at 14 pins; fourth pass: 36.4 ps and 55.1 ps, both pass | top-route-10r, top-route-9r and top-route-8r sign-off |
 | gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
-| sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl10 |
-| programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 16 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in the ordinary runs | bench `test=loop`, bench-rtl10 |
-| coverage | 90% of lines and branches | 97.8% lines, 97.7% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl10b-slice, fn-rtl10b-top |
+| sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl11 |
+| programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 16 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in the ordinary runs | bench `test=loop`, bench-rtl11 |
+| coverage | 90% of lines and branches | 97.8% lines, 97.7% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl10b-slice, fn-rtl11-top |
 | slice size | 54,000 cells planned, 1.5x ceiling | 58,789 cells, buffers and ties aside | slice-route-2 sign-off |
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 61,806 cells, buffers and ties aside (open) | top-route-6 sign-off (synthesis of cc6bc06) |
-| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (survivors 5 and 92, described below) | fn-rtl10b-top |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (survivors 5 and 92, described below) | fn-rtl11-top |
 | mutants, slice | as at the top | 29 of 30, 19 of 20 (survivors 8 and 100) | fn-rtl10b-slice |
 | kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; top: stages run to the global route on a top that is not signed off, no banned instance left, outline, pins and slices kept, not routed (open) | kit-slice-s11 sign-off, kit-top-1 |
 
@@ -157,7 +166,7 @@ fed straight from the band, and the tile state taken off the request
 repeaters).
 
 Mutants that the bars allow but no test catches yet: at the top, numbers 92
-and 5 of fn-rtl10b-top, the same two changes as 92 and 4 of mutants-4. Number
+and 5 of fn-rtl11-top (and of fn-rtl10b-top), the same two changes as 92 and 4 of mutants-4. Number
 92 leaves slice 4's request-buffer count out of the core reset. A core reset of the minimum length empties the buffer anyway, with two
 cycles to spare, from every state reached after an earlier reset, as the
 specification shows with its cycle counts (Verification, request buffer count
