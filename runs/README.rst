@@ -258,13 +258,22 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - 102,903 cells after the global route, SLVT 19.8%
    * - `top-route-11`_
      - 38686ad
-     - seventh full pass, the first on the repaired RTL, from synthesis with the flow of 9068329 and the slice built again (its figures those of slice-route-2); finished the tree stage (-161.8 setup and -420.3 hold before repair, not yet read); the clock tree stage was stopped
-     - -1.3 (placement estimates)
-     - -2.4 (placement estimates)
-     - -15.9 (placement estimates)
+     - seventh full pass, the first on the repaired RTL, from synthesis with the flow of 9068329 and the slice built again (its figures those of slice-route-2); tree stage -161.8 before repair, at the first-stage clock gates of the resolve's averaging units, whose enable waited for a slice's sample valid (mended in da1c323); clock tree stage -107.2; global route -162.3 (TNS -20.9 ns), hold -1.4, no overflow; detailed route
+     - -162.3 (global route)
+     - -20,879 (global route)
+     - -1.4 (global route, both corners loaded)
+     - none
+     - see record
+     - 107,812 cells after the global route, SLVT 19.4%
+   * - `top-route-12`_
+     - da1c323
+     - eighth full pass, the resolve's first-stage gates opened from registers alone, flow of 9068329: tree stage -96.0 before repair, clock tree stage -42.7, global route -84.6 (TNS -11.2 ns); not routed further
+     - -84.6 (global route)
+     - -11,240 (global route)
+     - -15.7 (global route, both corners loaded)
+     - none
      - not run
-     - not run
-     - 70,251 cells at synthesis, 58,751 logic cells, SLVT 21.4% placed
+     - 104,752 cells after the global route, SLVT 19.7%
    * - `kit-slice-1`_
      - 83cea82
      - kit update on the signed-off slice: ECO and two passes of its detailed route, on the updated kit
@@ -305,6 +314,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _top-route-9: top-route-9.rst
 .. _top-route-10: top-route-10.rst
 .. _top-route-11: top-route-11.rst
+.. _top-route-12: top-route-12.rst
 .. _kit-slice-1: kit-slice-1.rst
 .. _kit-top-1: kit-top-1.rst
 .. _top-probe-3: top-probe-3.rst
@@ -325,7 +335,8 @@ on the estimated views of ``rop_sram_128x64_2p``.
 The choice of ``BLEND_LANES`` is recorded in `blend-lanes`_.
 
 The bench, coverage and mutant runs of the RTL repairs after freeze are
-recorded in `bench-rtl10`_.
+recorded in `bench-rtl10`_, and those of the resolve's first-stage enable
+(bench-rtl11, fn-rtl11-top) in `top-route-12`_.
 
 .. _bench-rtl10: bench-rtl10.rst
 
