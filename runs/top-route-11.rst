@@ -178,6 +178,51 @@ detailed route was started on this database even so, since the two gates'
 cause is known and mended in the RTL of commit da1c323 (top-route-12), and
 the route gives the sign-off figures that do not hang on those paths.
 
+Detailed route
+--------------
+
+Thirteen passes took 10,204 s (12 threads on twelve CPUs, peak 26.7 GB) and
+ended at 31 violations, against 13 on top-route-10::
+
+    violations by pass: 58459 15445 13805 1349 316 209 163 96 47 42 35 32 31
+
+* 15 in the distributor at x = 265.3 to 266.1 um, y = 34.2 to 48.6 um: seven
+  M2 and seven M3 markers (shorts between signal nets, spacing to VSS and
+  VDD, end-of-line keep-outs) and one V3 cut spacing. top-route-10 had one M2
+  short and one M3 spacing marker at the same x.
+* 8 M7 shorts at the bottom row's pin row (y = 63.4 to 63.7 um), where a top
+  net's M7 wire meets a slice pin of another net, as on every earlier pass.
+* 6 M6 markers at slice 1's right edge (x = 360.8 um), three top nets each
+  shorted to the slice's obstruction and to VDD, against two markers on
+  top-route-10.
+* 2 M6 markers (spacing and end of line) at slice 2's edge (x = 544.3 um).
+
+Antennas: none found by the route's own check.
+
+Final database
+--------------
+
+The ECO stage is not used (top-route-9 record), so a final database, its
+parasitics and GDS were made by hand from the detailed route, as for
+top-route-10r: ``flow/stages/final.tcl`` with ``STAGE_IN=route`` and the
+stream-out of ``make gds-top``, from the flow of this pass (top-route-11r).
+On its extracted wires, in the stage's own session with both corners
+loaded::
+
+    worst slack max -230.0
+    tns max -60288.0
+    worst slack min -36.1
+    tns min -1303.7
+
+against -142.3 ps (TNS -80.5 ns) and -37.5 ps for top-route-10 timed the
+same way. The two first-stage clock gates lead at -230.0 and -220.3 ps; the
+next is the distributor's ``req_color[83]`` at -134.2 ps, then port 3's
+fetch output register at -119.0 ps. The global route's -162.3 ps became
+-230.0 ps on the routed wires, and TNS -20.9 ns became -60.3 ns. Hold misses
+at port 0's ``input_valid`` (-36.1 ps) and at the tile controller's current
+state registers (``state_const``, ``state_clear``, about -21 ps), which the
+release copies from the register block's shadow registers.
+
 Not run
 -------
 

@@ -47,14 +47,13 @@ modes = ["func"]
 reason = "the divider takes the core reset through a plain two-flop synchronizer on clk"
 
 # The register block's flops take the register reset through a plain
-# two-flop synchronizer behind rop_reset_sync, so that its asynchronous
-# assertion reaches every shadow bit on one clk_reg edge.
-[[crossing]]
-scheme = "synchroniser"
-from = ["axi_aresetn"]
-to = ["u_reg_flop_reset.*"]
-modes = ["func"]
-reason = "the register block's reset passes through the two-flop synchronizer u_reg_flop_reset on clk_reg, so every shadow bit takes its assertion on the same edge"
+# two-flop synchronizer on clk_reg (u_reg_flop_reset) behind rop_reset_sync,
+# so that its asynchronous assertion reaches every shadow bit on one clk_reg
+# edge. The crossings check follows an asynchronous input to the first
+# registers it reaches, here rop_reset_sync's chain, and takes the chain's
+# output as clocked, so an entry for u_reg_flop_reset matches no crossing
+# (top-route-11r-crossings). The second synchronizer is therefore not judged
+# by sign-off; signoff/pending names it.
 
 [[crossing]]
 scheme = "reset"

@@ -10,8 +10,9 @@ the core clock runs at 1.1 GHz at SS, 0.63 V, 100 C.
 
 ![routed top](runs/top_route.png)
 
-The picture is the routed top of run top-route-10 (its final database made
-by hand from the detailed route, top-route-10r, drawn by `make picture`)
+The picture is the routed top of run top-route-11 (RTL of 38686ad, its
+final database made by hand from the detailed route, top-route-11r, drawn by
+`make picture`)
 without its supply nets: two rows of four
 slices, the south band with the port logic, the crossbars, resolve and
 writeback, and the row channel between the slices, which M7 reaches over
@@ -87,8 +88,9 @@ beats span 511 cycles in place of 595, and a stalled writeback no longer
 holds STOREs behind SWEEPs (`sweep_pace`, `sweep_stall`). The register
 block's resets have their assertion synchronized to `clk_reg`, so a TILE_END
 release around an AXI reset copies old or reset values, never a mix
-(`release_axi_reset` for the cycles, the crossing list for the
-synchronizer). A rule of the interface for the shader clusters now counts an
+(`release_axi_reset` for the cycles; the crossings check of `signoff`
+does not reach the second synchronizer, which stands open as
+`reg_reset_assertion` in the pending list). A rule of the interface for the shader clusters now counts an
 answered FETCH until 16 cycles after its STORE, so a full fragment table no
 longer takes the loop to 21 cycles (`table_full`). The programmable-blend
 loop misses its bound: directed cases of STOREs colliding at the
