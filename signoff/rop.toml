@@ -49,11 +49,11 @@ reason = "the divider takes the core reset through a plain two-flop synchronizer
 # The register block's flops take the register reset through a plain
 # two-flop synchronizer on clk_reg (u_reg_flop_reset) behind rop_reset_sync,
 # so that its asynchronous assertion reaches every shadow bit on one clk_reg
-# edge. The crossings check follows an asynchronous input to the first
-# registers it reaches, here rop_reset_sync's chain, and takes the chain's
-# output as clocked, so an entry for u_reg_flop_reset matches no crossing
-# (top-route-11r-crossings). The second synchronizer is therefore not judged
-# by sign-off; signoff/pending names it.
+# edge. The crossings check finds the crossings of axi_aresetn into
+# rop_reset_sync's chain alone and none into u_reg_flop_reset, so an entry
+# for u_reg_flop_reset matched no crossing and failed (top-route-11r-crossings).
+# The second synchronizer is therefore not judged by sign-off;
+# signoff/pending names it.
 
 [[crossing]]
 scheme = "reset"
