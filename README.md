@@ -110,7 +110,14 @@ the same flow, ended its global route at -84.6 ps of setup (TNS -11.2 ns),
 against -162.3 ps (TNS -20.9 ns) on top-route-11 and -77.5 ps (TNS
 -27.8 ns) on top-route-10, and has not been routed further. top-route-11
 was taken on through its detailed route, on the older RTL, for the
-figures that do not hang on those gates (record top-route-11).
+figures that do not hang on those gates: 31 violations after thirteen
+passes, and -230.0 ps of setup on its routed wires in the flow's own
+session, led by those gates, with the next path at -134.2 ps. On a final
+database made by hand from that route (top-route-11r, checkout of 189ca4e)
+the `signoff` command's equiv, rtl, structure and crossings checks pass,
+the last once the crossing entry for the register block's second reset
+synchronizer, which matched no crossing, was taken out (record
+top-route-11).
 
 The figures below come from slice-route-2 and its sign-off runs (the slice),
 from top-route-12 and top-route-11 (the eighth and seventh passes, RTLs of
@@ -135,7 +142,7 @@ top-route-12), the bench run bench-rtl10 and the function run fn-rtl10b-slice
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
-| core clock at SS, top | 909 ps | sixth full pass, no ECO: setup -142.3 ps (TNS -80.5 ns, 1,996 endpoints), hold -25.8 ps at FF (TNS -2.45 ns, 290 endpoints), sc3_frag_ready 10.8 ps over its budget (open); fifth pass, no ECO: setup -236.6 ps (2,726 endpoints), hold -18.7 ps (51); after its ECO: setup -2,545.1 ps, hold -40.8 ps, not used | top-route-10r sign-off, top-route-9r sign-off, top-route-9 sign-off |
+| core clock at SS, top | 909 ps | sixth full pass, no ECO: setup -142.3 ps (TNS -80.5 ns, 1,996 endpoints), hold -25.8 ps at FF (TNS -2.45 ns, 290 endpoints), sc3_frag_ready 10.8 ps over its budget (open); fifth pass, no ECO: setup -236.6 ps (2,726 endpoints), hold -18.7 ps (51); after its ECO: setup -2,545.1 ps, hold -40.8 ps, not used; seventh and eighth passes, not signed off: -230.0 ps on the routed wires of top-route-11 in the flow's own session (RTL 38686ad), -84.6 ps at the global route of top-route-12 (RTL da1c323) | top-route-10r sign-off, top-route-9r sign-off, top-route-9 sign-off |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
 | shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-2, top-route-7r sign-off |
 | SLVT share | at most 35% | slice 30.1%, top 19.8% | slice-place-4, top-route-10 global route |
@@ -144,7 +151,7 @@ top-route-12), the bench run bench-rtl10 and the function run fn-rtl10b-slice
 | slice DRC and LVS | no class beyond a stock block's | DRC and LVS pass | slice-route-2 sign-off |
 | static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top 1.06% (VDD), 1.08% (VSS) fed at 136 bumps, with M8 at a 7.2 um pitch and M9 4.8 um wide, from 2.30% and 2.25% in top-route-8r | slice-route-2 sign-off, top-route-9r and top-route-10r sign-off |
 | top global route | no overflow | none with 16% of M2 to M6 kept; 2,157 signal nets across the midline | top-route-10 |
-| top detailed route | no violation | 13 after thirteen passes, 9 of them at the bottom row's pin row (open); 18 in top-route-9, 28 in top-route-8, 123 in top-route-6, 1,400 in the first pass; top-route-9's ECO route 47 | top-route-10, top-route-9, top-route-8, top-route-6, top-route-4 |
+| top detailed route | no violation | 13 after thirteen passes, 9 of them at the bottom row's pin row (open); 31 on top-route-11 (RTL 38686ad), 15 of them in the distributor; 18 in top-route-9, 28 in top-route-8, 123 in top-route-6, 1,400 in the first pass; top-route-9's ECO route 47 | top-route-10, top-route-11, top-route-9, top-route-8, top-route-6, top-route-4 |
 | top DRC and LVS | no class beyond a stock block's | DRC on 548 of 2,738 windows of the third pass: one rule beyond a stock block's, M6.AUX.3 with 2 markers on the detailed route's M6 short over slice 0 (open), not run on later passes; LVS 8 shorts on the sixth pass, those of the detailed route, no open (open), 12 on the fifth, 22 on the third | top-route-7r and top-route-10r sign-off |
 | top power | none | 229.8 mW at TT on the workload, each slice at the 24.58 mW of its own run | top-route-10r sign-off |
 | clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | sixth pass: skew on clk 27.8 ps at SS, 0 of 850 port registers over; clock slew 88.7 ps at TT at 1 of 21,847 pins, u_divider_sync/data_out (open); fifth pass: 32.0 ps and 134.7 ps at 14 pins; fourth pass: 36.4 ps and 55.1 ps, both pass | top-route-10r, top-route-9r and top-route-8r sign-off |
