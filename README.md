@@ -142,7 +142,7 @@ top-route-12), the bench run bench-rtl10 and the function run fn-rtl10b-slice
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
-| core clock at SS, top | 909 ps | sixth full pass, no ECO: setup -142.3 ps (TNS -80.5 ns, 1,996 endpoints), hold -25.8 ps at FF (TNS -2.45 ns, 290 endpoints), sc3_frag_ready 10.8 ps over its budget (open); fifth pass, no ECO: setup -236.6 ps (2,726 endpoints), hold -18.7 ps (51); after its ECO: setup -2,545.1 ps, hold -40.8 ps, not used; seventh and eighth passes, not signed off: -230.0 ps on the routed wires of top-route-11 in the flow's own session (RTL 38686ad), -84.6 ps at the global route of top-route-12 (RTL da1c323) | top-route-10r sign-off, top-route-9r sign-off, top-route-9 sign-off |
+| core clock at SS, top | 909 ps | sixth full pass, no ECO: setup -142.3 ps (TNS -80.5 ns, 1,996 endpoints), hold -25.8 ps at FF (TNS -2.45 ns, 290 endpoints), sc3_frag_ready 10.8 ps over its budget (open); fifth pass, no ECO: setup -236.6 ps (2,726 endpoints), hold -18.7 ps (51); after its ECO: setup -2,545.1 ps, hold -40.8 ps, not used; seventh and eighth passes, not signed off: -230.0 ps on the routed wires of top-route-11 in the flow's own session (RTL 38686ad), -84.6 ps at the global route of top-route-12 (RTL da1c323) | top-route-10r sign-off, top-route-9r sign-off, top-route-9 sign-off, top-route-11, top-route-12 |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
 | shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-2, top-route-7r sign-off |
 | SLVT share | at most 35% | slice 30.1%, top 19.8% | slice-place-4, top-route-10 global route |
