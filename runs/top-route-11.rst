@@ -247,6 +247,15 @@ database (top-route-11r-crossings2, 5 of 5 items, 277 s). That synchronizer
 is not judged by sign-off, and it stands open as ``reg_reset_assertion`` in
 the pending list.
 
+LVS (top-route-11r-lvs, 1,718 s) finds 14 shorts and no open of 107,744
+nets; its other six items pass (GDS against the database, wells, device
+layers, port labels). The shorts are the detailed route's: the three top
+nets at slice 1's right edge joined to VDD, M7 wires at the bottom row's
+pin row onto slice pins (``g_slice[0].slice_state[60]``,
+``g_slice[2].out_rsp_color[3]`` and others), and signal shorts in the
+distributor (``admit_data[71]``, ``req_color[367]``). top-route-10r had 8.
+The power check passes its three items (top-route-11r-power, 1,294 s).
+
 Not run
 -------
 
