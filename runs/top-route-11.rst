@@ -259,7 +259,8 @@ The power check passes its three items (top-route-11r-power, 1,294 s).
 Not run
 -------
 
-The clock tree stage's repair, the global and detailed routes, the final
-database and every sign-off group of the top are still to run on this RTL. The crossing
-check, which judges the register block's new synchronizer, needs the final
-database and has not run.
+The ECO stage, which the top cannot use as it stands. The drc, clocks and
+gatesim groups were not started on top-route-11r, and the timing
+(corners, parasitics, slack, electrical), IR drop and routing groups had
+not reported when this record was written. The RTL of this pass is
+superseded by da1c323, whose layout is top-route-12.
