@@ -254,13 +254,40 @@ nets at slice 1's right edge joined to VDD, M7 wires at the bottom row's
 pin row onto slice pins (``g_slice[0].slice_state[60]``,
 ``g_slice[2].out_rsp_color[3]`` and others), and signal shorts in the
 distributor (``admit_data[71]``, ``req_color[367]``). top-route-10r had 8.
-The power check passes its three items (top-route-11r-power, 1,294 s).
+The timing group (top-route-11r-timing, corners, parasitics, slack and
+electrical, 2,496 s) passes corners and parasitics::
+
+    fail setup/func/SS: -0.23004 ns, g_slice[4].g_top_row.u_response_repeater/control_out[1]
+         to u_resolve/u_resolve_odd/g_stage_gate[0].u_gate/u_icg/ENA; 1714 of 45918 endpoints
+         miss, by 60.79 ns in all
+    fail hold/func/FF: -0.020002 ns, u_reg_block/shadow_const[19] to u_tile_control/state_const[19];
+         115 of 45953 endpoints miss, by 0.7879 ns in all
+    fail hold/func/SS: -0.008946 ns, 5 endpoints; hold/func/TT: -0.002203 ns, 2 endpoints
+    fail slew/func/SS: 1073 pins over, worst u_status/_08_/C 0.5667 ns (at most 0.32)
+    fail capacitance/func/SS: 15 pins over, worst 28.85 fF (at most 23.04)
+
+against -142.3 ps on 1,996 endpoints, -25.8 ps at FF on 290, and 986 and 16
+pins on top-route-10r. The worst setup path is the first-stage clock gate
+that da1c323 mends. The worst hold misses at FF are the release copy from
+the register block's shadow registers (``clk_reg``) into the tile
+controller's current state (``clk``), the direction in which the flow's
+stages, with both corners loaded, can hide misses (section on the tree
+stage); the flow's own final session read them at about -21 ps.
+
+The power and drop group (top-route-11r-power) passes: 33.89 mW at TT on
+the workload, and a drop of 0.716% on VDD and 0.741% on VSS. Both leave the
+slices out, since the slice's own sign-off run is not in this build folder
+(the machine was new) and the command then counts a hardened block at what
+its Liberty states, which is nothing (its note: "the power of rop_slice is
+only what Liberty and power.macro_mw state, if anything"). They are not
+comparable to top-route-10r's 229.8 mW and 1.06% and 1.08%, which counted
+each slice at its run's 24.58 mW.
 
 Not run
 -------
 
 The ECO stage, which the top cannot use as it stands. The drc, clocks and
-gatesim groups were not started on top-route-11r, and the timing
-(corners, parasitics, slack, electrical), IR drop and routing groups had
-not reported when this record was written. The RTL of this pass is
+gatesim groups were not started on top-route-11r, and the routing group had not reported when
+this record was written. The slice's own sign-off run was not repeated on
+this machine, so power and drop count the top's cells alone. The RTL of this pass is
 superseded by da1c323, whose layout is top-route-12.
