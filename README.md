@@ -116,8 +116,12 @@ session, led by those gates, with the next path at -134.2 ps. On a final
 database made by hand from that route (top-route-11r, checkout of 189ca4e)
 the `signoff` command's equiv, rtl, structure and crossings checks pass,
 the last once the crossing entry for the register block's second reset
-synchronizer, which matched no crossing, was taken out (record
-top-route-11).
+synchronizer, which matched no crossing, was taken out. Setup misses by
+230.0 ps on 1,714 endpoints at that clock gate, hold at FF by 20.0 ps on
+115 endpoints (the release copy from the register block's shadow registers
+into the tile controller's state), LVS finds 14 shorts (the route's) and no
+open, and power and drop pass without the slices, whose own sign-off run
+was not repeated on this machine (record top-route-11).
 
 The figures below come from slice-route-2 and its sign-off runs (the slice),
 from top-route-12 and top-route-11 (the eighth and seventh passes, RTLs of
