@@ -258,12 +258,12 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - 102,903 cells after the global route, SLVT 19.8%
    * - `top-route-11`_
      - 38686ad
-     - seventh full pass, the first on the repaired RTL, from synthesis with the flow of 9068329 and the slice built again (its figures those of slice-route-2); tree stage -161.8 before repair, at the first-stage clock gates of the resolve's averaging units, whose enable waited for a slice's sample valid (mended in da1c323); clock tree stage -107.2; global route -162.3 (TNS -20.9 ns), hold -1.4, no overflow; detailed route
-     - -162.3 (global route)
-     - -20,879 (global route)
-     - -1.4 (global route, both corners loaded)
+     - seventh full pass, the first on the repaired RTL, from synthesis with the flow of 9068329 and the slice built again (its figures those of slice-route-2); tree stage -161.8 before repair, at the first-stage clock gates of the resolve's averaging units, whose enable waited for a slice's sample valid (mended in da1c323); clock tree stage -107.2; global route -162.3 (TNS -20.9 ns), hold -1.4, no overflow; detailed route of 13 passes, final database by hand, sign-off in groups (top-route-11r: setup -230.0 on 1,714 endpoints, hold -20.0 at FF on 115, LVS 14 shorts, equiv, rtl, structure and crossings pass)
+     - -230.0 (sign-off; -162.3 at global route)
+     - -60,790 (sign-off)
+     - -20.0 (sign-off)
      - none
-     - see record
+     - 31 (router), 15 of them in the distributor
      - 107,812 cells after the global route, SLVT 19.4%
    * - `top-route-12`_
      - da1c323
