@@ -287,7 +287,7 @@ Not run
 -------
 
 The ECO stage, which the top cannot use as it stands. The drc, clocks and
-gatesim groups were not started on top-route-11r, and the routing group had not reported when
-this record was written. The slice's own sign-off run was not repeated on
+gatesim groups were not started on top-route-11r, and the routing group was stopped after
+63 minutes without a report. The slice's own sign-off run was not repeated on
 this machine, so power and drop count the top's cells alone. The RTL of this pass is
 superseded by da1c323, whose layout is top-route-12.
