@@ -90,7 +90,7 @@
       "+test=loop",
       "+test=wbstall,sweep_stall",
       "+test=reset_core",
-      "+test=reset_axi,status_reset,release_axi_reset",
+      "+test=reset_axi,status_reset,release_axi_reset,drop_in_axi_reset",
       "+test=reset_both",
       "+test=axi",
       "+test=powerup_random +verilator+rand+reset+2 +verilator+seed+7"

@@ -3411,6 +3411,83 @@ module rop_tb;
     for (int r = 0; r < 6; r++) model.shadow[r] = (r == 0) ? 32'h000000f0 : 32'h0;
   endtask
 
+  // An unmatched STORE taken at the k-th rising edge of clk after axi_aresetn falls between two edges, with the AXI
+  // reset held for eight cycles and reg_clk at either level at the fall. The drop must be flagged once the register
+  // block is out of its reset, however early in the reset the STORE was taken.
+  task automatic run_drop_in_axi_reset();
+    int edges [16] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14, 16, 20, 30};
+    for (int phase = 0; phase < 2; phase++) begin
+      string line;
+      string lost;
+      logic level;
+      line = "";
+      lost = "";
+      foreach (edges[e]) begin
+        int k;
+        int salt;
+        int blend;
+        int stray;
+        longint fall;
+        logic [31:0] value;
+        k = edges[e];
+        salt = 400 + 32 * phase + e;
+        phase_clear();
+        blend = gen_op(2'd0, OP_BLEND, slice_x(2, e), slice_y(2, e), 4'hf, test_color(28000 + salt));
+        stray = gen_stray_store(2'(k % 4), (k + phase) % 8, 64 + e, salt);
+        start_phase();
+        while (op_state[blend] != 3) @(negedge clk);
+
+        // cleared flag, no sweep, idle register port
+        axi_write(ADDR_STATUS, 32'h1, 4'h1);
+        axi_read_expect(ADDR_STATUS, 32'h0, 32'hffffffff);
+        wait_phase_edge(phase);
+
+        // The reset changes a quarter period after the falling edge of clk, so that no edge of clk or reg_clk
+        // coincides with it.
+        fall = cycle + 1;
+        while (store_state[stray] != 2 || cycle <= fall + AXI_RESET_CYCLES) begin
+          if (cycle == fall + k - 2) store_anchor_delay[stray] = 0;
+          if (cycle == fall) begin
+            #(period_ns / 4);
+            axi_aresetn = 1'b0;
+            axi_epoch++;
+            axi_epoch_time = $realtime;
+            level = reg_clk;
+          end
+          if (cycle == fall + AXI_RESET_CYCLES) begin
+            #(period_ns / 4);
+            axi_aresetn = 1'b1;
+          end
+          @(negedge clk);
+        end
+        if (store_accept[stray] != fall + k)
+          fail($sformatf("bench: unmatched STORE taken at edge %0d after axi_aresetn fell, planned %0d",
+                         store_accept[stray] - fall, k));
+        wait_phase("unmatched STORE during an AXI reset");
+        while (cycle < store_accept[stray] + 60) @(negedge clk);
+        read_status(value);
+        for (int r = 0; r < 6; r++) model.shadow[r] = (r == 0) ? 32'h000000f0 : 32'h0;
+        line = {line, $sformatf(" %0d:%0d", k, value[0])};
+        if (!value[0]) lost = {lost, $sformatf(" %0d", k)};
+      end
+      $display("store_dropped 60 cycles after an unmatched STORE, by the STORE's edge after axi_aresetn fell with reg_clk %0b:%s",
+               level, line);
+      if (lost.len() > 0)
+        fail($sformatf("unmatched STORE during an AXI reset (reg_clk %0b at the fall) not flagged, STORE at edges%s",
+                       level, lost));
+    end
+
+    // a core reset alone leaves a cleared flag at 0
+    axi_write(ADDR_STATUS, 32'h1, 4'h1);
+    axi_read_expect(ADDR_STATUS, 32'h0, 32'h1);
+    core_reset(RESET_CYCLES);
+    model_tag = 0;
+    wait_cycles(2);
+    while (guard_left > 0 || first_ready_cycle < 0) @(negedge clk);
+    check_dropped(1'b0, "cleared, then a core reset alone");
+    model_reset(1'b0);
+  endtask
+
   // Writeback spans: every tile's beats, from the first to the last, within the 512 cycles of its sweep, whether the
   // next tile is full, a single BLEND at index 127 or 0, or absent
   task automatic run_sweep_pace();
@@ -3580,6 +3657,65 @@ module rop_tb;
                op_answer_cycle[fetch_b] - store_accept[store_a]);
     end
     end_loop_case(rule_off ? "table_full with +rule_off" : "table_full", 2, 1'b1);
+  endtask
+
+  // FETCH A at pixel p of slice s, then BLENDs of the other three ports at other pixels of the slice, as fast as
+  // their eight allow, so that released BLENDs fill the table and the last ones wait in the top for entries. B, the
+  // next FETCH at p, is sent once every BLEND has been taken, and A's STORE 20 to 40 cycles after B. The case of 40
+  // BLENDs is the short one, whose BLENDs are all admitted about when A's STORE comes. A TILE_END after B's STORE
+  // writes back every BLEND.
+  task automatic run_table_blends();
+    int slices [6] = '{6, 1, 1, 6, 3, 4};
+    int blends [6] = '{100, 100, 60, 60, 80, 40};
+    int delays [6] = '{20, 20, 40, 40, 30, 20};
+    foreach (slices[c]) begin
+      int s;
+      int p;
+      logic [1:0] port;
+      int fetch_a;
+      int store_a;
+      int fetch_b;
+      int store_b;
+      int tile_end;
+      int first;
+      longint last_answer;
+      string name;
+      s = slices[c];
+      p = (37 * c) % 128;
+      port = 2'(c % 4);
+      name = $sformatf("table_blends in slice %0d, %0d BLENDs, A's STORE %0d cycles after B", s, blends[c], delays[c]);
+      phase_clear();
+      fetch_a = gen_op(port, OP_FETCH, slice_x(s, p), slice_y(s, p), 4'hf, 64'h0);
+      store_a = gen_store_of(port, fetch_a, 4'hf, test_color(27000 + c));
+      first = op_kind.size();
+      for (int k = 0; k < blends[c]; k++) begin
+        int q;
+        q = (p + 1 + k) % 128;
+        void'(gen_op(port + 2'(1 + k % 3), OP_BLEND, slice_x(s, q), slice_y(s, q), 4'hf,
+                     test_color(27100 + 128 * c + k)));
+      end
+      fetch_b = gen_op(port, OP_FETCH, slice_x(s, p), slice_y(s, p), 4'hf, 64'h0);
+      store_b = gen_store_of(port, fetch_b, 4'hf, test_color(27010 + c));
+      tile_end = gen_op(port, OP_TILE_END, 0, 0, 0, 0);
+      op_after_store[tile_end] = store_b;
+      op_anchor[fetch_b] = fetch_a;
+      op_anchor_delay[fetch_b] = HELD;
+      store_anchor[store_a] = fetch_b;
+      store_anchor_delay[store_a] = delays[c];
+      begin_loop_case();
+      start_phase();
+      for (int k = first; k < fetch_b; k++) while (op_state[k] < 2) @(negedge clk);
+      op_anchor_delay[fetch_b] = 0;
+      wait_phase("FETCH at a pixel with the fragment table full of released BLENDs");
+      if (store_accept[store_a] != op_accept[fetch_b] + delays[c])
+        fail($sformatf("bench: A's STORE taken %0d cycles after B, planned %0d",
+                       store_accept[store_a] - op_accept[fetch_b], delays[c]));
+      last_answer = 0;
+      for (int k = first; k < fetch_b; k++) if (op_answer_cycle[k] > last_answer) last_answer = op_answer_cycle[k];
+      $display("slice %0d, %0d BLENDs, the last answered %0d cycles after B was taken: B's first beat %0d cycles after A's STORE",
+               s, blends[c], last_answer - op_accept[fetch_b], op_answer_cycle[fetch_b] - store_accept[store_a]);
+      end_loop_case(name, 1, 1'b1);
+    end
   endtask
 
   // shadow values that differ from the reset values in every register: RGBA8 with red and blue written, a blend
@@ -4013,6 +4149,8 @@ module rop_tb;
         restart_unit();
         run_table_full();
         restart_unit();
+        run_table_blends();
+        restart_unit();
         run_loop_distributor();
         restart_unit();
         run_loop_port_beats();
@@ -4039,9 +4177,11 @@ module rop_tb;
       end
       "powerup_random": run_powerup_random();
       "status_reset": run_status_reset();
+      "drop_in_axi_reset": run_drop_in_axi_reset();
       "sweep_pace": run_sweep_pace();
       "sweep_stall": run_sweep_stall();
       "table_full": run_table_full();
+      "table_blends": run_table_blends();
       "release_axi_reset": run_release_axi_reset();
       "loop_distributor": run_loop_distributor();
       "loop_port_beats": run_loop_port_beats();
