@@ -697,6 +697,11 @@ Where requests meet
      - Both complete, and the order is free.
    * - dropped STORE and a write of 1 to STATUS.store_dropped in one cycle
      - The bit stays set.
+   * - dropped STORE and an AXI reset
+     - A STORE dropped at or after the falling edge of ``axi_aresetn`` sets
+       the bit once the register domain has left its reset. For a STORE
+       dropped in the 32 ``clk`` cycles before that edge, within which the
+       bit may not yet be set, whether it is set after the reset is free.
    * - register write during a tile
      - It takes effect at the next TILE_END release. A write whose response
        arrives before the TILE_END is taken at its port is in that release.

@@ -847,12 +847,17 @@ Clocks
 
 ``clk_reg`` is synchronous to ``clk``, and its rising edges fall on
 alternate rising edges of ``clk``. Paths between the two domains are timed as
-synchronous paths, with no synchronizer. A one-cycle pulse of the core
-domain, such as a dropped STORE, is held for two ``clk`` cycles in
-``rop_top_status``, because the ``clk_reg`` edges see only alternate cycles of
-``clk``. The sticky STATUS.store_dropped bit itself is a flop of the register
-block, so it takes the register-domain reset and keeps its state through a
-core reset, which stops ``clk_reg``. AXI4-Lite is timed against
+synchronous paths, with no synchronizer. A dropped STORE is a one-cycle
+pulse of the core domain, and ``rop_top_status`` holds it until the register
+block has been out of its reset for six ``clk`` cycles in a row. The
+``clk_reg`` edges see only alternate cycles of ``clk``, and the register block
+may be in its AXI reset when the drop arrives. An AXI reset reaches the
+block's flops two ``clk_reg`` edges (at most four ``clk`` cycles) after
+``axi_aresetn`` falls, so a drop that is still held then stays held through
+the reset and sets the bit once the block has left it. The sticky
+STATUS.store_dropped bit itself is a flop of the register block, so it takes
+the register-domain reset and keeps its state through a core reset, which
+stops ``clk_reg``. AXI4-Lite is timed against
 ``clk_reg``. In test mode (``test_mode`` at 1) ``rop_clock_mux`` puts ``clk``
 on the register domain, so all flops shift on one clock and ``clk_reg`` does
 not exist in ``shift``. The setup uncertainty is 27 ps and the hold uncertainty

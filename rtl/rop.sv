@@ -351,6 +351,7 @@ module rop
     .clk(clk),
     .rst_n(core_rst_n),
     .store_drop(received_store_drop),
+    .register_active(reg_flop_rst_n),
     .drop_seen(drop_seen)
   );
 
