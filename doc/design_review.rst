@@ -3,11 +3,12 @@ Design review
 
 The plan was given with the requirements for review before any design work,
 and every finding below was worked through a concrete case and fixed in the
-plan. Rows 1 to 11 are the findings on the first plan, and rows 12 to 17 the
-findings on the fixed plan. The bench runs are named by their ``test=``
+plan. Rows 1 to 11 are the findings on the first plan, rows 12 to 17 the
+findings on the fixed plan, and row 18 a case found at the ports after RTL
+freeze, whose fix changed the slice's read sequencer. The bench runs are named by their ``test=``
 argument, and ``make model`` runs the Murphi models. A status of passes means
 that the covering runs passed, the bench with all twelve runs under ``signoff
-run --only bench`` in run bench-rtl10 and the models under ``make model``
+run --only bench`` in run bench-rtl12 and the models under ``make model``
 (1 min 30 s, with the message model cut to one credit per cluster). Open means
 that a run has shown the case unresolved, and planned that the covering run
 has not yet run.
@@ -193,4 +194,17 @@ has not yet run.
      - The writeback receiver's beat counter takes the same ``rst_n`` and
        restarts at beat 0.
      - ``test=reset_core``
+     - passes
+   * - 18
+     - Three ports send 60 to 100 BLENDs to one slice, each answered at its
+       release. The released BLENDs keep their table entries until their last
+       reads, so the table fills and the last 24 BLENDs wait in the top. A
+       FETCH at a pixel of that slice waits in the top behind them and then
+       in the slice behind their reads, and its loop counts up to 192.
+     - high
+     - A BLEND's answer moves it from the table into a two-entry read queue
+       and frees its entry, so every entry belongs to an operation that its
+       cluster counts. The queue reads only when no FETCH read takes the
+       memory.
+     - ``test=loop`` with ``table_blends``
      - passes

@@ -419,7 +419,9 @@ Fetch return fields
      - tag
      - order tag of the operation answered
 
-Each ordered operation is answered once, when it is released.
+Each ordered operation is answered once, after it is released. A BLEND's
+answer can wait after its release until the slice has room to queue its
+reads.
 
 .. list-table::
    :header-rows: 1
@@ -603,8 +605,9 @@ Rules for the shader cluster
    STORE that retires it is taken. Within those eight it has at most four
    unanswered FETCHes, because eight released FETCHes for one port break the
    15-cycle bound of the programmable-blend loop. An answered FETCH holds its
-   entry of the slice's 32-entry fragment table until its STORE, and the top
-   sends an ordered operation only to a slice with a free entry. With the four
+   entry of the slice's 32-entry fragment table until its STORE, an answered
+   BLEND holds none, and the top sends an ordered operation only to a slice
+   with a free entry. With the four
    clusters' 32 outstanding operations all in one slice, the next FETCH at a
    pixel therefore has its entry before the earlier FETCH's STORE, and does
    not wait in the top for the entry that the STORE frees, which would take
@@ -668,7 +671,7 @@ Where requests meet
    * - repeated or unmatched STORE
      - It is dropped and STATUS.store_dropped is set. Nothing is written.
    * - BLEND with an empty mask
-     - It is answered at release with one zero beat and writes nothing. It
+     - It is answered with one zero beat and writes nothing. It
        retires when its token step has passed the blend pipeline, and the
        next operation at its pixel waits until then.
    * - FETCH with an empty mask

@@ -94,20 +94,21 @@ admitted and not yet retired. The ordering rules are these.
 * At most one operation per pixel is released and not yet retired. A released
   operation therefore reads the color that all earlier operations left.
 
-Each ordered operation is answered once, on its port, when it is released. A
+Each ordered operation is answered once, on its port, after it is released. A
 FETCH is answered by its data beats, one per covered sample in ascending sample
 order, or by one beat of zero color for an empty mask. A BLEND is answered by
 one beat of zero color, and a TILE_END by one beat of zero color that the top
 sends itself. These answers are the credit returns of the shader ports. The
-slice keeps a released BLEND's answer in its table entry and sends it in the
-first cycle in which no FETCH beat takes the response output, so the answer
+slice sends a released BLEND's answer in the first cycle in which no FETCH
+beat takes the response output and its read queue has room, so the answer
 does not wait for the BLEND's reads.
 
 A released BLEND reads each covered sample, blends it with its color (or takes
 its color unchanged when blending is disabled) and writes it back with the
-channel write mask. Its table entry is freed when its last read is issued, and
-it retires when its last sample is written. A BLEND with an empty mask is
-answered at release like any other. It then takes one step through the read
+channel write mask. Its answer moves it from its table entry, which is then
+freed, into the slice's two-entry read queue, where it waits for its reads,
+and it retires when its last sample is written. A BLEND with an empty mask is
+answered like any other. It then takes one step through the read
 sequencer and the blend pipeline as a token that reads and writes nothing, and
 it retires when the token leaves the pipeline. Until then its pixel counts it
 as outstanding, so the next operation at the pixel waits for it.
@@ -143,25 +144,38 @@ BLEND reads can go on during a hold. Their samples wait in a five-entry queue
 in front of the blender, whose slots the read sequencer reserves before it
 issues a read.
 
-An entry is taken at admission and freed when a BLEND issues its last read or
-when a FETCH retires, so a count never exceeds 33 (32 waiting entries and one
-released BLEND whose entry is already free) and six bits hold it. The four
-clusters can have 32 ordered operations outstanding, all for one slice, which
-is why the table has 32 entries. The interface counts an answered FETCH as
-outstanding until 16 cycles after its STORE, because its entry stays taken
-until the STORE and the entry credit then takes about nine cycles to reach
-the distributor. Without that rule, 32 answered FETCHes could fill a table,
-and the next FETCH at one of their pixels would wait in the top for the entry
-that its predecessor's STORE frees, a loop of 21 cycles. A released BLEND is
-no longer outstanding once answered but keeps its entry until its last read,
-so a FETCH can still find the table full for a few cycles, and then the loop
-bound holds only when it reaches the slice ahead of the STORE. The top keeps a count of free
-entries for each slice, restored by ``entry_credit``, and sends a BLEND or
-FETCH only when the slice has a free entry. The slice pulses ``entry_credit``
-one cycle after the entry is freed, whether by a BLEND's last read or by a
-STORE, and a longer return only delays admissions. That wait always ends,
-because released BLENDs drain by themselves and the STOREs that free FETCH
-entries never wait behind an ordered operation.
+An entry is taken at admission and freed when a BLEND is answered or when a
+FETCH retires, so a count never exceeds 33 (32 waiting entries and one
+released BLEND whose entry is already free) and six bits hold it. Every
+entry is therefore held by an operation that the interface counts as
+outstanding. The four clusters can have 32 ordered operations outstanding,
+all for one slice, which is why the table has 32 entries, and with every
+cluster within its eight the next FETCH at a pixel always finds an entry.
+The interface counts an answered FETCH as outstanding until 16 cycles after
+its STORE, because its entry stays taken until the STORE and the entry credit
+then takes about nine cycles to reach the distributor. Without that rule, 32
+answered FETCHes could fill a table, and the next FETCH at one of their
+pixels would wait in the top for the entry that its predecessor's STORE
+frees, a loop of 21 cycles. A BLEND's entry credit leaves with its answer and
+reaches the distributor before any operation that the cluster sends on that
+answer.
+
+The read queue holds two answered BLENDs. While it is full, a released BLEND
+keeps its entry and its answer waits, so its cluster still counts it. The
+queue's reads go in order, one sample per cycle, whenever no FETCH read takes
+the memory, so a FETCH never waits behind the reads of released BLENDs. Two
+entries keep the workload's sustained rate at 7.11 samples per cycle, as
+four did. Answering a BLEND only after its last read would need no queue, but
+the clusters would then hold their credits through the reads, and the rate
+fell to 6.50 in that trial (record bench-rtl12).
+
+The top keeps a count of free entries for each slice, restored by
+``entry_credit``, and sends a BLEND or FETCH only when the slice has a free
+entry. The slice pulses ``entry_credit`` one cycle after the entry is freed,
+whether by a BLEND's answer or by a STORE, and a longer return only delays
+admissions. That wait always ends, because released BLENDs drain by
+themselves and the STOREs that free FETCH entries never wait behind an
+ordered operation.
 
 The ordered merge expects exactly one port to hold the expected tag. This
 holds as long as fewer tags than the tag space lie between
@@ -663,8 +677,8 @@ Slice units and pipeline
      - 128 outstanding counts, the 32-entry fragment table, one admission and
        one retirement per cycle
    * - read sequencer
-     - one sample read per cycle for released BLENDs and FETCHes, four in one
-       cycle for a SWEEP
+     - one sample read per cycle for released FETCHes and, from the
+       two-entry read queue, answered BLENDs, four in one cycle for a SWEEP
    * - unpack
      - stored format to four 16-bit lanes
    * - blender
@@ -678,9 +692,10 @@ Slice units and pipeline
 
 A request is captured at the pins, and in the next cycle the interlock admits
 or retires it, and a STORE or SWEEP writes its SRAMs. The read sequencer picks
-its next read one cycle ahead into a pending register, so that the SRAM read
-address and enables leave flops. A FETCH released by a retirement bypasses
-this pick and reads at the retiring pixel in the next cycle. The read data is
+its next FETCH read one cycle ahead into a pending register, so that the SRAM
+read address and enables leave flops. A FETCH released by a retirement
+bypasses this pick and reads at the retiring pixel in the next cycle. The
+read queue's head reads in any cycle that no FETCH read takes. The read data is
 unpacked in the cycle after the read, and a fetch beat then goes to the
 response output register. A BLEND's sample goes from unpack through the blend
 queue and the blender, and then to pack and write. The write of one operation
@@ -778,7 +793,7 @@ the cycle of the first beat, which is one less than the number of rows that
 the loop takes in the table, so the limit of 15 cycles is a count of 14. Its
 ordinary runs count a loop only when the next FETCH and every operation ahead
 of it reached the unit at least six cycles before the STORE, and there the
-worst count is 11 (bench run bench-rtl10). Four directed cases in
+worst count is 11 (bench run bench-rtl12). Five directed cases in
 ``test=loop`` are counted whatever their timing, each with the measured
 FETCH's port taking its returns at once, and three of them miss the bound.
 
@@ -813,6 +828,13 @@ FETCH's port taking its returns at once, and three of them miss the bound.
      - 14
      - Within the bound. The interface's limit of eight outstanding
        operations per cluster allows sixteen pairs.
+   * - ``table_blends``: three ports send 60 to 100 BLENDs to one slice as
+       fast as their credits allow, then port V sends FETCH B at the pixel
+       of its answered FETCH A, whose STORE comes 20 to 40 cycles later
+     - 11
+     - Within the bound. Every table entry belongs to an operation that its
+       cluster counts, so B finds an entry at once, and its reads go ahead
+       of the BLENDs' queued reads.
 
 The first beat's priority thus ends at the port's arbiter and at the head of
 the top's response buffers, and the bound of 15 cycles is missed. The causes

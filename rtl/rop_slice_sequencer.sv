@@ -1,10 +1,11 @@
-// Read sequencer of the slice. Each cycle it selects one step of a released
-// entry (one sample read, or the single step of an empty mask) in age order
-// into a pending register, and issues the pending step in the next cycle, so
-// the memory address leaves a flop. A FETCH released by a retirement skips the
-// select and issues its first read in the cycle after its release, at the
-// retiring pixel. Release answers of BLENDs leave in any cycle in which no
-// FETCH beat takes the response channel, without waiting for a read.
+// Read sequencer of the slice. FETCH reads come from the fragment table: each
+// cycle the oldest step of a released FETCH is selected into a pending
+// register and issued in the next cycle, so the memory address leaves a flop,
+// and a FETCH released by a retirement skips the select. A released BLEND is
+// answered as soon as the response channel and the read queue have room, and
+// its answer moves it from the table into the read queue, which frees its
+// entry. The queue's reads go in order whenever no FETCH read takes the
+// memory, so a FETCH never waits behind the reads of released BLENDs.
 module rop_slice_sequencer
   import rop_pkg::*;
 (
@@ -56,6 +57,7 @@ module rop_slice_sequencer
   // One slot more than the blend queue's latency from select to pop, so that
   // BLEND reads go on at one per cycle.
   localparam int BLEND_SLOTS = 5;
+  localparam int QUEUE_BITS = $clog2(READ_QUEUE_DEPTH);
 
   logic [RSP_DEPTH-1:0]   response_credits;
   logic [BLEND_SLOTS-1:0] blend_slots;
@@ -67,7 +69,6 @@ module rop_slice_sequencer
   logic take_blend;
 
   logic [TABLE_ENTRIES-1:0][3:0] first_read;
-  logic [TABLE_ENTRIES-1:0] last_read;
   logic [TABLE_ENTRIES-1:0] eligible;
   logic [TABLE_ENTRIES-1:0] urgent_eligible;
   logic [TABLE_ENTRIES-1:0] first_urgent;
@@ -76,18 +77,14 @@ module rop_slice_sequencer
   logic                     select_valid;
   logic                     select_enable;
 
-  logic        pick_fetch;
   logic        pick_urgent;
   logic        pick_token;
-  logic        pick_last;
   logic [6:0]  pick_pixel;
   logic [3:0]  pick_sample;
 
   logic                     pending_valid;
-  logic                     pending_fetch;
   logic                     pending_urgent;
   logic                     pending_token;
-  logic                     pending_last;
   logic [6:0]               pending_pixel;
   logic [3:0]               pending_sample;
   logic [TABLE_ENTRIES-1:0] pending_entry;
@@ -102,17 +99,40 @@ module rop_slice_sequencer
   logic [3:0]               fast_sample;
   logic                     fast_go;
 
+  logic [TABLE_ENTRIES-1:0] answer_request;
   logic [TABLE_ENTRIES-1:0] answer_pick;
   logic                     answer_any;
   logic                     answer_waiting;
   logic                     answer_go;
+
+  logic [QUEUE_BITS:0]                       queue_count;
+  logic                                      queue_room;
+  logic                                      push_valid;
+  logic [QUEUE_BITS-1:0]                     push_slot;
+  logic [QUEUE_BITS-1:0]                     head_slot;
+  logic [READ_QUEUE_DEPTH-1:0]               slot_valid;
+  logic [READ_QUEUE_DEPTH-1:0][6:0]          slot_pixel;
+  logic [READ_QUEUE_DEPTH-1:0][3:0]          slot_reads;
+  logic [READ_QUEUE_DEPTH-1:0]               slot_token;
+  logic [READ_QUEUE_DEPTH-1:0][63:0]         slot_color;
+  logic [6:0]                                push_pixel;
+  logic [3:0]                                push_reads;
+  logic                                      push_token;
+  logic [63:0]                               push_color;
+  logic                                      head_valid;
+  logic [3:0]                                head_reads;
+  logic                                      head_token;
+  logic [3:0]                                head_sample;
+  logic                                      head_last;
+  logic                                      queue_go;
+  logic [63:0]                               blend_color;
+  logic [6:0]                                blend_pixel;
 
   logic [3:0]               issue_sample;
   logic [1:0]               issue_index;
   logic                     issue_go;
   logic                     step_load;
   logic                     step_clock;
-  logic [TABLE_ENTRIES-1:0] step_entry;
   logic [TABLE_ENTRIES-1:0] response_entry;
 
   // first read of a released FETCH
@@ -141,10 +161,11 @@ module rop_slice_sequencer
   assign fast_sample = fast_reads & ~(fast_reads - 4'd1);
   assign fast_go = fast_valid & ~block & response_available;
 
-  // pending step issue
-  assign pending_go = pending_valid & ~block & ~fast_go & (~pending_fetch | response_available);
-  assign issue_go = fast_go | pending_go;
-  assign issue_sample = fast_go ? fast_sample : pending_sample;
+  // table step issue, then a queue read when the memory is free
+  assign pending_go = pending_valid & ~block & ~fast_go & response_available;
+  assign queue_go = head_valid & ~block & ~fast_go & ~pending_go & blend_available;
+  assign issue_go = fast_go | pending_go | queue_go;
+  assign issue_sample = fast_go ? fast_sample : (pending_go ? pending_sample : head_sample);
 
   always_comb begin
     issue_index = 2'd0;
@@ -156,22 +177,25 @@ module rop_slice_sequencer
   end
 
   assign read_enable = issue_go ? issue_sample : 4'b0000;
-  assign read_address = fast_go ? fast_pixel : pending_pixel;
+  assign read_address = fast_go ? fast_pixel : (pending_go ? pending_pixel : slot_pixel[head_slot]);
 
-  assign read_done = (pending_go & ~pending_fetch & pending_last) ? pending_entry : '0;
-  assign read_freed = pending_go & ~pending_fetch & pending_last;
+  // release answers, oldest first, each moving its BLEND into the read queue
+  assign queue_room = queue_count != (QUEUE_BITS+1)'(READ_QUEUE_DEPTH);
+  assign answer_request = entry_answer & {TABLE_ENTRIES{queue_room}};
 
-  // release answers
-  rop_slice_lowest #(
-    .WIDTH(TABLE_ENTRIES)
+  rop_slice_age_select #(
+    .ENTRIES(TABLE_ENTRIES)
   ) u_answer_pick (
-    .request(entry_answer),
-    .grant(answer_pick)
+    .candidate(answer_request),
+    .older(entry_older),
+    .oldest(answer_pick)
   );
 
-  assign answer_any = |entry_answer;
-  assign answer_go = answer_any & response_available & ~fast_go & ~(pending_go & pending_fetch);
+  assign answer_any = |answer_request;
+  assign answer_go = answer_any & response_available & ~fast_go & ~pending_go;
   assign answered = answer_go ? answer_pick : '0;
+  assign read_done = answered;
+  assign read_freed = answer_go;
 
   // The select sees the answers of the previous cycle, so the 32-entry OR
   // stays off its path. A stale bit only moves a FETCH read by one cycle.
@@ -183,21 +207,15 @@ module rop_slice_sequencer
     end
   end
 
-  // Eligibility. A BLEND keeps its entry, and with it its tag, until its
-  // answer has left, so its last read waits for the answer. A FETCH that was
-  // not released by a retirement lets pending answers go first. The entry of
-  // a first read in flight is left out even when that read is blocked, which
+  // Eligibility. Only FETCHes read from the table. One that has already
+  // issued its first read lets pending answers go first. The entry of a
+  // first read in flight is left out even when that read is blocked, which
   // keeps the block and credit terms off the select.
   always_comb begin
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       first_read[i] = entry_reads[i] & ~(entry_reads[i] - 4'd1);
-      last_read[i] = ((entry_reads[i] & (entry_reads[i] - 4'd1)) == 4'b0000);
-      eligible[i] = entry_released[i] & ((|entry_reads[i]) | entry_token[i]) & ~fast_entry[i];
-      if (entry_fetch[i]) begin
-        eligible[i] = eligible[i] & response_available & (entry_urgent[i] | ~answer_waiting);
-      end else begin
-        eligible[i] = eligible[i] & blend_available & ~(entry_answer[i] & last_read[i]);
-      end
+      eligible[i] = entry_released[i] & entry_fetch[i] & ((|entry_reads[i]) | entry_token[i]) & ~fast_entry[i]
+                    & response_available & (entry_urgent[i] | ~answer_waiting);
     end
   end
 
@@ -223,17 +241,13 @@ module rop_slice_sequencer
   assign pick = (|urgent_eligible) ? first_urgent : oldest_eligible;
 
   always_comb begin
-    pick_fetch = 1'b0;
     pick_urgent = 1'b0;
     pick_token = 1'b0;
-    pick_last = 1'b0;
     pick_sample = '0;
     pick_pixel = '0;
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      pick_fetch = pick_fetch | (pick[i] & entry_fetch[i]);
       pick_urgent = pick_urgent | (pick[i] & entry_urgent[i]);
       pick_token = pick_token | (pick[i] & entry_token[i]);
-      pick_last = pick_last | (pick[i] & last_read[i]);
       pick_sample = pick_sample | ({4{pick[i]}} & first_read[i]);
       pick_pixel = pick_pixel | ({7{pick[i]}} & entry_pixel[i]);
     end
@@ -258,18 +272,70 @@ module rop_slice_sequencer
   );
 
   always_ff @(posedge pending_clock) begin
-    pending_fetch <= pick_fetch;
     pending_urgent <= pick_urgent;
     pending_token <= pick_token;
-    pending_last <= pick_last;
     pending_sample <= pick_sample;
     pending_pixel <= pick_pixel;
     pending_entry <= pick;
   end
 
+  // Read queue. The answered BLEND's payload is taken from the table in the
+  // cycle after its answer, through the same select as its tag, and the
+  // count includes that push so that the answer never finds the queue full.
+  assign head_valid = slot_valid[head_slot];
+  assign head_reads = slot_reads[head_slot];
+  assign head_token = slot_token[head_slot];
+  assign head_sample = head_reads & ~(head_reads - 4'd1);
+  assign head_last = (head_reads & (head_reads - 4'd1)) == 4'b0000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      push_valid <= 1'b0;
+      push_slot <= '0;
+      head_slot <= '0;
+      slot_valid <= '0;
+    end else begin
+      push_valid <= answer_go;
+      if (answer_go & ~(queue_go & head_last)) begin
+        queue_count <= queue_count + 1'b1;
+      end else if (~answer_go & queue_go & head_last) begin
+        queue_count <= queue_count - 1'b1;
+      end
+      if (push_valid) begin
+        slot_valid[push_slot] <= 1'b1;
+        push_slot <= push_slot + 1'b1;
+      end
+      if (queue_go & head_last) begin
+        slot_valid[head_slot] <= 1'b0;
+        head_slot <= head_slot + 1'b1;
+      end
+    end
+  end
+
+  // A push never meets the head's slot, since the count keeps one of them
+  // empty or full.
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      slot_pixel[push_slot] <= push_pixel;
+      slot_color[push_slot] <= push_color;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      slot_reads[push_slot] <= push_reads;
+      slot_token[push_slot] <= push_token;
+    end
+    if (queue_go) begin
+      slot_reads[head_slot] <= head_reads & (head_reads - 4'd1);
+      slot_token[head_slot] <= 1'b0;
+    end
+  end
+
   // credits
-  assign take_response = fast_go | (pending_go & pending_fetch) | answer_go;
-  assign take_blend = select_valid & ~pick_fetch;
+  assign take_response = fast_go | pending_go | answer_go;
+  assign take_blend = queue_go;
 
   // Credits and slots are counted in thermometer code, so that taking and
   // returning one is a shift and no adder follows the select.
@@ -312,7 +378,7 @@ module rop_slice_sequencer
     end else begin
       step_valid <= step_load;
       step_response <= take_response;
-      step_blend <= pending_go & ~pending_fetch;
+      step_blend <= queue_go;
     end
   end
 
@@ -327,28 +393,35 @@ module rop_slice_sequencer
   always_ff @(posedge step_clock) begin
     step_answer <= answer_go | (fast_go & fast_token) | (pending_go & pending_token);
     step_first <= fast_go | (pending_go & pending_urgent);
-    step_write <= ~pending_token;
-    step_last <= pending_last;
+    step_write <= ~head_token;
+    step_last <= head_last;
     step_sample <= issue_index;
-    step_entry <= pending_entry;
     response_entry <= answer_go ? answer_pick : (fast_go ? fast_entry : pending_entry);
+    blend_pixel <= slot_pixel[head_slot];
+    blend_color <= slot_color[head_slot];
   end
 
-  // The payload of the issued entry is selected one cycle after the issue, so
-  // the wide mux is off the select's path. An entry is freed at the earliest
-  // by the issue of its last read or the departure of its answer, and is
-  // written again at the earliest at the end of the next cycle.
+  // The payload of the answered entry is selected one cycle after the answer,
+  // so the wide mux is off the select's path. The entry is freed by the
+  // answer and written again at the earliest at the end of the next cycle.
   always_comb begin
-    step_pixel = '0;
+    push_pixel = '0;
+    push_reads = '0;
+    push_token = 1'b0;
+    push_color = '0;
     step_tag = '0;
     step_port = '0;
-    step_color = '0;
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      step_pixel = step_pixel | ({7{step_entry[i]}} & entry_pixel[i]);
-      step_color = step_color | ({64{step_entry[i]}} & entry_color[i]);
+      push_pixel = push_pixel | ({7{response_entry[i]}} & entry_pixel[i]);
+      push_reads = push_reads | ({4{response_entry[i]}} & entry_reads[i]);
+      push_token = push_token | (response_entry[i] & entry_token[i]);
+      push_color = push_color | ({64{response_entry[i]}} & entry_color[i]);
       step_tag = step_tag | ({16{response_entry[i]}} & entry_tag[i]);
       step_port = step_port | ({2{response_entry[i]}} & entry_port[i]);
     end
   end
+
+  assign step_pixel = blend_pixel;
+  assign step_color = blend_color;
 
 endmodule
