@@ -177,7 +177,7 @@ has not yet run.
        a stalled port, can delay a first beat.
      - ``test=loop`` with its directed cases ``loop_distributor``,
        ``loop_port_beats`` and ``loop_port_stall``
-     - open, worst counts 17, 16 and 139 against 14
+     - open, worst counts 17, 20 and 139 against 14
    * - 16
      - A stalled writeback fills the shared response buffer with resolve
        samples and blocks fetch data for 200 cycles.

@@ -811,10 +811,12 @@ FETCH's port taking its returns at once, and three of them miss the bound.
      - The STORE that the distributor takes last waits three cycles, and the
        FETCH that it releases then meets the other first beats of port P at
        the port's arbiter.
-   * - ``loop_port_beats``: the STOREs of two or four FETCHes that release
-       FETCHes of port Q, then the STORE that releases FETCH B of port V in
-       one of those slices
-     - 16
+   * - ``loop_port_beats``: the STOREs of two or four FETCHes, one in B's
+       slice and the others in the slices two, four and six further on, that
+       release FETCHes of port Q, taken 2 to 0 cycles before a reference
+       cycle, then the STORE that releases FETCH B of port V 0 to 3 cycles
+       after it
+     - 20
      - The top's response buffer of a slice is shared by the four ports and
        read at its head. Port Q's beats ahead of B's first beat wait there
        for Q's arbiter, which takes beats from several slices.
@@ -1500,11 +1502,11 @@ Budgets
    * - sustained rate
      - at least 7.0 samples per cycle on four RGBA16F tiles of four
        full-coverage BLEND layers each, from the first BLEND of those tiles
-       accepted to their last writeback beat, measured 7.11 (bench-rtl10)
+       accepted to their last writeback beat, measured 7.11 (bench-rtl12)
    * - programmable-blend loop
      - 12 cycles planned (11 for the bottom row), 15 allowed, missed: counts
-       of 17, 16 and 139 in three directed cases of collisions at the
-       distributor, the port and the response buffers (bench-rtl10)
+       of 17, 20 and 139 in three directed cases of collisions at the
+       distributor, the port and the response buffers (bench-rtl12)
    * - tile sweep
      - 512 cycles, overlapped with the next tile, measured as 512 beats in a
        span of 511 cycles in RGBA16F and 256 in 510 in RGB10A2
@@ -1544,10 +1546,12 @@ with two threads and passes. The self-checking top-level testbench is written
 from the interface specification. Its run ``test=workload`` prints ``FIGURE
 samples_per_cycle``, and each run measures the programmable-blend loops that
 it can time. All twelve runs pass under ``signoff run --only bench`` (run
-bench-rtl10). The command takes at most twelve runs, so four of them hold
+bench-rtl12). The command takes at most twelve runs, so four of them hold
 several tests, each after a reset of both domains: ``tiles,sweep_pace``,
-``wbstall,sweep_stall``, ``reset_axi,status_reset,release_axi_reset`` and
-``loop``, which also runs ``table_full`` and the four directed loop cases.
+``wbstall,sweep_stall``,
+``reset_axi,status_reset,release_axi_reset,drop_in_axi_reset`` and ``loop``,
+which also runs ``table_full``, ``table_blends`` and the four directed loop
+cases.
 The cases that the design review found, and the runs that cover them,
 are listed in the design review.
 

@@ -3936,7 +3936,8 @@ module rop_tb;
   endtask
 
   // FETCH B of port V behind A at a pixel of slice s, while port Q gets the beats of FETCHes released by the STOREs of
-  // two or four others, one of them in slice s, whose STOREs come 0 to 3 cycles before A's
+  // two or four others, the first in slice s. Each other STORE is taken 2 to 0 cycles before a reference cycle and
+  // A's 0 to 3 cycles after it. A STORE goes on its FETCH's port, or on the next port free in its cycle.
   task automatic run_loop_port_beats();
     int slices [2] = '{1, 6};
     int number;
@@ -3944,52 +3945,90 @@ module rop_tb;
     number = 0;
     foreach (slices[r]) begin
       for (int count = 2; count <= 4; count += 2) begin
-        for (int late = 0; late <= 3; late++) begin
+        for (int code = 0; code < 3 ** count; code++) begin
           int s;
-          int fetch_a;
-          int store_a;
-          int fetch_b;
-          int others [4];
-          int other_store [4];
-          int behind [4];
-          logic [1:0] port_v;
-          logic [1:0] port_q;
-          logic [1:0] other_port [2];
+          int offset [4];
+          string times;
+          string counts;
           s = slices[r];
-          port_v = 2'(number % 4);
-          port_q = port_v + 2'd1;
-          other_port = '{port_v + 2'd2, port_v + 2'd3};
-          number++;
-          phase_clear();
-          fetch_a = gen_op(port_v, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+          times = "";
+          counts = "";
           for (int i = 0; i < count; i++) begin
-            int os;
-            os = (i == 0) ? s : (s + 2 * i) % 8;
-            others[i] = gen_op(other_port[i % 2], OP_FETCH, slice_x(os, 5), slice_y(os, 5), 4'hf, 64'h0);
+            offset[i] = (code / 3 ** i) % 3 - 2;
+            times = {times, $sformatf(" %0d", offset[i])};
           end
-          for (int i = 0; i < count; i++)
-            other_store[i] = gen_store_of(other_port[i % 2], others[i], 4'hf, test_color(27000 + 16 * number + i));
-          store_a = gen_store_of(port_v, fetch_a, 4'hf, test_color(27008 + 16 * number));
-          fetch_b = gen_op(port_v, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
-          void'(gen_store_of(port_v, fetch_b, 4'hf, test_color(27009 + 16 * number)));
-          for (int i = 0; i < count; i++) begin
-            behind[i] = gen_op(port_q, OP_FETCH, op_x[others[i]], op_y[others[i]], 4'hf, 64'h0);
-            void'(gen_store_of(port_q, behind[i], 4'hf, test_color(27010 + 16 * number + i)));
+          for (int late = 0; late <= 3; late++) begin
+            int fetch_a;
+            int store_a;
+            int fetch_b;
+            int others [4];
+            int other_store [4];
+            int behind [4];
+            logic [1:0] port_v;
+            logic [1:0] port_q;
+            logic [1:0] other_port [2];
+            logic [1:0] sender [4];
+            logic [5:0] busy [4];
+            bit placed;
+            port_v = 2'(number % 4);
+            port_q = port_v + 2'd1;
+            other_port = '{port_v + 2'd2, port_v + 2'd3};
+
+            // ports of the STOREs
+            busy = '{default: '0};
+            busy[port_v][2 + late] = 1'b1;
+            placed = 1'b1;
+            for (int i = 0; i < count; i++) begin
+              int k;
+              k = 0;
+              while (k < 3 && busy[other_port[i % 2] + 2'(k)][offset[i] + 2]) k++;
+              sender[i] = other_port[i % 2] + 2'(k);
+              placed &= !busy[sender[i]][offset[i] + 2];
+              busy[sender[i]][offset[i] + 2] = 1'b1;
+            end
+
+            // Five STOREs in one cycle do not fit on four ports, so that timing is left out.
+            if (!placed) begin
+              counts = {counts, " -"};
+              continue;
+            end
+
+            number++;
+            phase_clear();
+            fetch_a = gen_op(port_v, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+            for (int i = 0; i < count; i++)
+              others[i] = gen_op(other_port[i % 2], OP_FETCH, slice_x((s + 2 * i) % 8, 5),
+                                 slice_y((s + 2 * i) % 8, 5), 4'hf, 64'h0);
+            for (int t = -2; t <= 0; t++)
+              for (int i = 0; i < count; i++)
+                if (offset[i] == t)
+                  other_store[i] = gen_store_of(sender[i], others[i], 4'hf, test_color(27000 + 16 * number + i));
+            store_a = gen_store_of(port_v, fetch_a, 4'hf, test_color(27008 + 16 * number));
+            fetch_b = gen_op(port_v, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+            void'(gen_store_of(port_v, fetch_b, 4'hf, test_color(27009 + 16 * number)));
+            for (int i = 0; i < count; i++) begin
+              behind[i] = gen_op(port_q, OP_FETCH, op_x[others[i]], op_y[others[i]], 4'hf, 64'h0);
+              void'(gen_store_of(port_q, behind[i], 4'hf, test_color(27010 + 16 * number + i)));
+            end
+            for (int i = 0; i < count; i++) begin
+              store_anchor[other_store[i]] = behind[count - 1];
+              store_anchor_delay[other_store[i]] = 32 + offset[i];
+            end
+            store_anchor[store_a] = behind[count - 1];
+            store_anchor_delay[store_a] = 32 + late;
+            run_timed_phase("FETCH loop while another port receives many beats");
+
+            for (int i = 0; i < count; i++)
+              if (store_accept[other_store[i]] != op_accept[behind[count - 1]] + 32 + offset[i])
+                fail($sformatf("bench: STORE of another FETCH taken %0d cycles after the anchor, planned %0d",
+                               store_accept[other_store[i]] - op_accept[behind[count - 1]], 32 + offset[i]));
+            if (store_accept[store_a] != op_accept[behind[count - 1]] + 32 + late)
+              fail($sformatf("bench: A's STORE taken %0d cycles after the anchor, planned %0d",
+                             store_accept[store_a] - op_accept[behind[count - 1]], 32 + late));
+            counts = {counts, $sformatf(" %0d", op_answer_cycle[fetch_b] - store_accept[store_a])};
           end
-          for (int i = 0; i < count; i++) begin
-            store_anchor[other_store[i]] = behind[count - 1];
-            store_anchor_delay[other_store[i]] = 30 + i / 2;
-          end
-          store_anchor[store_a] = behind[count - 1];
-          store_anchor_delay[store_a] = 30 + (count - 1) / 2 + late;
-          run_timed_phase("FETCH loop while another port receives many beats");
-          for (int i = 0; i < count; i++)
-            if (store_accept[other_store[i]] != op_accept[behind[count - 1]] + 30 + i / 2)
-              fail($sformatf("bench: STORE of another FETCH taken %0d cycles after the anchor, planned %0d",
-                             store_accept[other_store[i]] - op_accept[behind[count - 1]], 30 + i / 2));
-          if (store_accept[store_a] != op_accept[behind[count - 1]] + 30 + (count - 1) / 2 + late)
-            fail($sformatf("bench: A's STORE taken %0d cycles after the anchor, planned %0d",
-                           store_accept[store_a] - op_accept[behind[count - 1]], 30 + (count - 1) / 2 + late));
+          $display("slice %0d, other STOREs at%s: B's first beat at count%s for A's STORE at 0 to 3", s, times,
+                   counts);
         end
       end
     end

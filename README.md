@@ -84,7 +84,7 @@ one change for timing with its reason (record top-route-12):
 
 The programmable-blend loop misses its bound: directed cases of STOREs
 colliding at the distributor, of another port's beats and of another port's
-stall count 17, 16 and 139 against 14, and the design excludes none of them.
+stall count 17, 20 and 139 against 14, and the design excludes none of them.
 
 The figures below come from the runs named in each row: top-route-12 and its
 sign-off in groups (top-route-12e-*) for the top's layout, slice-route-2 and
@@ -113,7 +113,7 @@ change), and older top passes where a check has not run since.
 | gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
 | sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl11 |
-| programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 16 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in the ordinary runs | bench `test=loop`, bench-rtl11 |
+| programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 20 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in `table_full` and `table_blends` and in the ordinary runs | bench `test=loop`, bench-rtl12 |
 | coverage | 90% of lines and branches | 97.8% lines, 97.7% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl10b-slice, fn-rtl11-top |
 | slice size | 54,000 cells planned, 1.5x ceiling | 58,789 cells, buffers and ties aside | slice-route-2 sign-off |
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 64,303 cells, buffers and ties aside (open) | top-route-12e sign-off (synthesis of da1c323) |
