@@ -9,7 +9,7 @@ freeze, whose fix changed the slice's read sequencer. The bench runs are named b
 argument, and ``make model`` runs the Murphi models. A status of passes means
 that the covering runs passed, the bench with all twelve runs under ``signoff
 run --only bench`` in run bench-rtl12 and the models under ``make model``
-(1 min 30 s, with the message model cut to one credit per cluster). Open means
+(3 min 30 s, with the message model cut to one credit per cluster). Open means
 that a run has shown the case unresolved, and planned that the covering run
 has not yet run.
 

@@ -209,18 +209,19 @@ invariant that a pixel with outstanding work always has a released operation.
      - result
    * - messages
      - 2 clusters with 1 credit each, 4 tags, 2 pixels, 2 samples, 2 table
-       entries, 1 blend write in flight
-     - 595,234
-     - 18 s
+       entries, 1 answered BLEND in flight
+     - 501,970
+     - 46 s
      - no error
    * - interlock
-     - 2 pixels, 2 samples, 3 table entries, 2 blend stages, 2 tags
-     - 2,107,900
-     - 61 s
+     - 2 pixels, 2 samples, 2 table entries, a read queue of 1, 2 blend
+       stages, 2 tags
+     - 859,680
+     - 70 s
      - no error
    * - interlock, admission before retirement
      - as the interlock model
-     - 12
+     - 383 to 1,630
      - under 1 s
      - fails, as it must
 
@@ -239,9 +240,14 @@ to the testbench.
 
 The interlock model takes one rule firing as one clock cycle of the slice
 interlock, with the read sequencer, the STORE write, the blend pipeline, the
-retirement and the admission in that order within the cycle. It leaves out
-TILE_END and the sweep, the response output and the channel credits, and
-unmatched STOREs. Its tags are one bit wide.
+retirement and the admission in that order within the cycle. A released
+BLEND's answer moves it from the table into the read queue and frees its
+entry, and the queue's head reads only in a cycle without a FETCH read. It
+leaves out TILE_END and the sweep, the response output and the channel
+credits, and unmatched STOREs. Its tags are one bit wide. With three table
+entries it had not finished after 30 minutes (15.4 million states), so it has
+two, and with two pixels a queue of two could never be full while a BLEND
+waits for it, so its queue has one entry.
 
 The models had to settle these points, and the design follows them.
 
@@ -254,21 +260,22 @@ The models had to settle these points, and the design follows them.
 * There is no liveness check. The deadlock check and the invariant above take
   its place.
 
-The slice RTL differs from the interlock model in two points of timing. It
-retires an empty BLEND through the blend pipeline as a token that writes
-nothing, where the model retires it on the first free retirement cycle, and it
+The slice RTL differs from the interlock model in three points of timing. It
 lets BLEND reads continue into the blend queue during a hold, where the model
-issues no BLEND read in a held cycle. The order is the same in both, since an
-operation still reads only after the earlier one at its pixel has retired, so
-the order rules hold either way.
+issues no BLEND read in a held cycle. It copies an answered BLEND into the
+read queue one cycle after the answer. And it sends an answer that has waited
+a cycle ahead of a FETCH's later reads, where the model lets either go first.
+The order is the same in both, since an operation still reads only after the
+earlier one at its pixel has retired, so the order rules hold either way.
 
 With the admission taken before the same cycle's retirement, as the plan stood
 before review (Design review, row 1), the interlock model fails
-in two cycles. BLEND A with an empty mask is admitted and released at pixel 0.
-In the next cycle A retires and finds no waiting entry, while BLEND B for
-pixel 0 sees a count of 1 and waits, so the pixel keeps outstanding work with
-nothing released and B never leaves. With the fixed rule B is released in that
-cycle. The case is a directed testbench case in the run ``test=order``, with an
+in five cycles. BLEND A with an empty mask is admitted and released at pixel 0,
+and goes through the read queue and the blend pipeline as a token. In the
+cycle in which the token leaves the pipeline, A retires and finds no waiting
+entry, while BLEND B for pixel 0 is admitted, sees a count of 1 and waits, so
+the pixel keeps outstanding work with nothing released and B never leaves.
+With the fixed rule B is released in that cycle. The case is a directed testbench case in the run ``test=order``, with an
 admission on every cycle around a retirement at one pixel.
 
 Credits and buffers
@@ -1541,8 +1548,8 @@ results of each scenario, and writes the test cases in ``tests/cases/``. Two
 Murphi models check the protocol, as described under protocol models.
 ``model/murphi/protocol.m`` models the messages between the clusters, the top
 and the slices, and ``model/murphi/interlock.m`` models the interlock pipeline
-cycle by cycle with its tables. ``make model`` runs them in about 1 min 30 s
-with two threads and passes. The self-checking top-level testbench is written
+cycle by cycle with its tables. ``make model`` runs them in about 3 min 30 s
+with two threads on one shared core and passes. The self-checking top-level testbench is written
 from the interface specification. Its run ``test=workload`` prints ``FIGURE
 samples_per_cycle``, and each run measures the programmable-blend loops that
 it can time. All twelve runs pass under ``signoff run --only bench`` (run

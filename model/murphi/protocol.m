@@ -137,7 +137,7 @@ begin
   n := 0;
   for e: 0..ENTRIES - 1 do
     if e < tableCount then
-      if table[e].port = c & table[e].state = WAITING then
+      if table[e].port = c & (table[e].state = WAITING | table[e].op = BLEND) then
         n := n + 1;
       end;
     end;
@@ -259,13 +259,6 @@ begin
         if table[e].op = FETCH then
           CheckRead(p, table[e].mask);
           SendAnswer(table[e].port, FETCH, table[e].tag, p, table[e].mask);
-        else
-          SendAnswer(table[e].port, BLEND, 0, p, table[e].mask);
-        end;
-        if table[e].op = BLEND & Empty(table[e].mask) then
-          -- an empty BLEND retires on release, which releases the next one
-          RemoveEntry(e);
-          Retire(p);
         end;
       end;
     end;
@@ -477,12 +470,6 @@ ruleset c: ClusterId; m0: boolean; m1: boolean do
         if message.op = FETCH then
           CheckRead(p, m);
           SendAnswer(c, FETCH, message.tag, p, m);
-        else
-          SendAnswer(c, BLEND, 0, p, m);
-        end;
-        if message.op = BLEND & Empty(m) then
-          RemoveEntry(tableCount - 1);
-          Retire(p);
         end;
       else
         table[tableCount - 1].state := WAITING;
@@ -530,14 +517,17 @@ begin
   end;
 end;
 
--- Read sequencer for a released BLEND. The entry is freed with the last read.
+-- Answer of a released BLEND. It needs room in the read queue, and it moves
+-- the BLEND out of the table, so the entry is freed with the answer. pipe
+-- holds the answered BLENDs, in the read queue or the blend pipeline. An
+-- empty BLEND goes the same way and writes nothing.
 
 ruleset e: 0..ENTRIES - 1 do
-  rule "blend reads"
+  rule "blend answered"
     e < tableCount & pipeCount < PIPE_DEPTH & table[e].state = RELEASED & table[e].op = BLEND
   ==>
   begin
-      assert !Empty(table[e].mask) "empty BLEND left in the table";
+      SendAnswer(table[e].port, BLEND, 0, table[e].pixel, table[e].mask);
       CheckRead(table[e].pixel, table[e].mask);
       pipe[pipeCount] := table[e].pixel;
       pipeCount := pipeCount + 1;
@@ -545,7 +535,7 @@ ruleset e: 0..ENTRIES - 1 do
   end;
 end;
 
--- Blend writes, retirement with the last write
+-- Blend writes, retirement with the last write or the token
 
 ruleset k: 0..PIPE_DEPTH - 1 do
   rule "blend writes"

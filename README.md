@@ -319,7 +319,7 @@ them), `make signoff-slice` (the slice through stitching, the tree, routing, the
 ECO stage, GDS and hand-off views, then `signoff run` on it), `make gds-top`
 and `make signoff-top` (the same for the top, which reads the slice's hand-off
 views), `make picture LEVEL=rop STAGE=final PICTURE=FILE` (a stage's layout
-without its supply nets), `make model` (the Murphi models, outside CI, about 2
+without its supply nets), `make model` (the Murphi models, outside CI, about 4
 minutes), `make pipe-proof` (an unbounded proof that the ring output register
 of the response crossbar's halves behaves at its ports exactly as the plain
 two-entry register, outside CI, about a second) and `make cases` (regenerates
