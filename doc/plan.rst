@@ -1557,8 +1557,8 @@ bench-rtl12). The command takes at most twelve runs, so four of them hold
 several tests, each after a reset of both domains: ``tiles,sweep_pace``,
 ``wbstall,sweep_stall``,
 ``reset_axi,status_reset,release_axi_reset,drop_in_axi_reset`` and ``loop``,
-which also runs ``table_full``, ``table_blends`` and the four directed loop
-cases.
+which also runs ``table_full``, ``table_refill``, ``table_blends`` and the
+four directed loop cases.
 The cases that the design review found, and the runs that cover them,
 are listed in the design review.
 

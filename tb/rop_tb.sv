@@ -3718,6 +3718,69 @@ module rop_tb;
     end
   endtask
 
+  // Every slice in turn gets 32 answered FETCHes, which take every entry of its fragment table, and each is retired
+  // by two partial STOREs sent on another port. Right after they retire, 32 more FETCHes at the same pixels take
+  // every entry again, read back both halves and are retired the same way with the halves swapped. The STOREs of a
+  // fill are held until all its FETCHes are answered, so no entry is freed while the fill is admitted. A TILE_END
+  // writes every slice back at the end.
+  task automatic run_table_refill();
+    longint start;
+    start = cycle;
+    phase_clear();
+    for (int s = 0; s < 8; s++) begin
+      for (int fill = 0; fill < 2; fill++) begin
+        int fetches [32];
+        for (int k = 0; k < 32; k++) begin
+          int q;
+          q = (5 * k + 16 * s) % 128;
+          fetches[k] = gen_op(2'(k % 4), OP_FETCH, slice_x(s, q), slice_y(s, q), 4'hf, 64'h0);
+        end
+        for (int k = 0; k < 32; k++) begin
+          logic [3:0] first_mask;
+          logic [1:0] port;
+          int store;
+          first_mask = (k % 2 == 0) ? 4'b0011 : 4'b0110;
+          if (fill == 1) first_mask = ~first_mask;
+          port = 2'(k % 4 + 1 + fill);
+          store = gen_store_of(port, fetches[k], first_mask, test_color(29000 + 256 * s + 128 * fill + 4 * k));
+          store_anchor[store] = fetches[31];
+          store_anchor_delay[store] = HELD;
+          store = gen_store_of(port, fetches[k], ~first_mask, test_color(29001 + 256 * s + 128 * fill + 4 * k));
+          store_anchor[store] = fetches[31];
+          store_anchor_delay[store] = HELD;
+        end
+      end
+    end
+    void'(gen_op(2'd0, OP_TILE_END, 0, 0, 0, 0));
+    start_phase();
+
+    // release each fill's STOREs once its FETCHes are answered
+    for (int s = 0; s < 8; s++) begin
+      for (int fill = 0; fill < 2; fill++) begin
+        int last;
+        longint last_store;
+        last = 64 * s + 32 * fill + 31;
+        for (int k = last - 31; k <= last; k++) while (op_state[k] != 3) @(negedge clk);
+        foreach (store_anchor[i]) if (store_anchor[i] == last) store_anchor_delay[i] = 0;
+        if (fill == 1) continue;
+
+        // STATUS.store_dropped is set within 32 cycles of a drop
+        last_store = 0;
+        foreach (store_anchor[i]) begin
+          if (store_anchor[i] != last) continue;
+          while (store_state[i] != 2) @(negedge clk);
+          if (store_accept[i] > last_store) last_store = store_accept[i];
+        end
+        while (cycle < last_store + 40) @(negedge clk);
+        check_dropped(1'b0, $sformatf("slice %0d, 32 FETCHes each retired by two partial STOREs", s));
+      end
+    end
+    wait_phase("two fills of every fragment table, each FETCH retired by two partial STOREs");
+    check_drops();
+    $display("table_refill: %0d FETCHes and %0d STOREs in %0d cycles", op_kind.size() - 1, store_port.size(),
+             cycle - start);
+  endtask
+
   // shadow values that differ from the reset values in every register: RGBA8 with red and blue written, a blend
   // that keeps the destination through the constant alpha, and a clear color
   localparam logic [31:0] OLD_SHADOW [6] = '{32'h0000_0051, 32'h0000_4c08, 32'h0012_0034, 32'h00ff_0056,
@@ -4188,6 +4251,8 @@ module rop_tb;
         restart_unit();
         run_table_full();
         restart_unit();
+        run_table_refill();
+        restart_unit();
         run_table_blends();
         restart_unit();
         run_loop_distributor();
@@ -4221,6 +4286,7 @@ module rop_tb;
       "sweep_stall": run_sweep_stall();
       "table_full": run_table_full();
       "table_blends": run_table_blends();
+      "table_refill": run_table_refill();
       "release_axi_reset": run_release_axi_reset();
       "loop_distributor": run_loop_distributor();
       "loop_port_beats": run_loop_port_beats();
