@@ -3171,6 +3171,66 @@ module rop_tb;
     wait_cycles(50);
   endtask
 
+  // Core reset while STOREs wait in the ports' STORE queues. Six FETCHes per port to slice 6 are answered first,
+  // and then their STOREs are let go together, so that four ports send a STORE each cycle to a slice that takes
+  // one. The reset falls once port 3 and two other ports hold their readies low with a STORE presented, so each of
+  // them has a STORE queued. No STORE taken before the reset may write or be dropped after it, so
+  // STATUS.store_dropped, cleared beforehand, must still read 0.
+  task automatic run_reset_queued_stores();
+    int fetches [$];
+    int stores [$];
+    int index;
+    int taken [4];
+    bit backed_up;
+    longint start;
+
+    gap_percent = 0;
+    store_delay_max = 0;
+    axi_write(ADDR_STATUS, 32'h1, 4'h1);
+    check_dropped(1'b0, "before the STOREs queue");
+
+    phase_clear();
+    model_reset(1'b0);
+    for (int i = 0; i < 24; i++) fetches.push_back(gen_op(2'(i % 4), OP_FETCH, slice_x(6, 80 + i), slice_y(6, 80 + i),
+                                                          4'h1, 64'h0));
+    foreach (fetches[i]) begin
+      index = gen_store_of(op_port[fetches[i]], fetches[i], 4'h1, test_color(11300 + i));
+      store_anchor[index] = fetches[i];
+      store_anchor_delay[index] = HELD;
+      stores.push_back(index);
+    end
+    start_phase();
+    wait_answered(fetches.size());
+    foreach (stores[i]) store_anchor_delay[stores[i]] = 0;
+
+    // The slice grants one port per cycle, whose ready rises again, so at most three readies are low together.
+    start = cycle;
+    backed_up = 1'b0;
+    while (!backed_up && cycle - start < 40) begin
+      int held;
+      @(negedge clk);
+      held = 0;
+      for (int p = 0; p < 4; p++) if (!frag_ready[p] && presenting_kind[p] == 2) held++;
+      backed_up = held == 3 && !frag_ready[3] && presenting_kind[3] == 2;
+    end
+    if (!backed_up) fail("bench: the STORE queues did not back up before the core reset");
+    for (int p = 0; p < 4; p++) taken[p] = 0;
+    foreach (stores[i]) if (store_state[stores[i]] == 2) taken[store_port[stores[i]]]++;
+    $display("cycle %0d: core reset with readies %0b%0b%0b%0b (sc3 to sc0) and STOREs to slice 6 taken %0d %0d %0d %0d",
+             cycle, frag_ready[3], frag_ready[2], frag_ready[1], frag_ready[0], taken[3], taken[2], taken[1], taken[0]);
+    core_reset(RESET_CYCLES);
+
+    phase_clear();
+    gen_after_reset(6);
+    start_phase();
+    wait_phase("phase after the core reset with queued STOREs");
+    if (first_accept_after_reset != first_ready_cycle)
+      fail($sformatf("first fragment after the core reset accepted at cycle %0d, ready first seen at cycle %0d",
+                     first_accept_after_reset, first_ready_cycle));
+    wait_cycles(50);
+    check_dropped(1'b0, "after the core reset with queued STOREs");
+  endtask
+
   // Left without an initial value, so that it shows the start state that the simulator gave every variable.
   logic [63:0] start_probe;
 
@@ -4272,7 +4332,9 @@ module rop_tb;
         run_reset_core();
         run_reset_queued_requests();
         run_reset_full_buffers();
+        run_reset_queued_stores();
       end
+      "reset_queued_stores": run_reset_queued_stores();
       "reset_axi": run_reset_axi();
       "reset_both": run_reset_both();
       "axi": begin
