@@ -74,6 +74,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - 0
      - 0
      - 58,789 cells, 54%
+   * - `slice-route-3`_
+     - 91d441f
+     - detailed route and ECO stage; the ECO's route was running and no final database, GDS or sign-off existed when this row was written
+     - +5.6 (ECO stage, extracted wires; +2.4 before it, -7.3 at global route)
+     - 0.0
+     - +8.0 (ECO stage)
+     - 0
+     - 0 (router)
+     - 50,956 logic cells synthesized, 54% at the global route
    * - `top-place-1`_
      - uncommitted, after eb1ac56
      - placement
@@ -274,6 +283,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - none
      - 21 (router), 11 of them at the bottom row's pin row
      - 104,752 cells, SLVT 20.4% after the ECO
+   * - `top-route-13`_
+     - 91d441f
+     - synthesis; the later stages wait for slice-route-3's views
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
    * - `kit-slice-1`_
      - 83cea82
      - kit update on the signed-off slice: ECO and two passes of its detailed route, on the updated kit
@@ -315,6 +333,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _top-route-10: top-route-10.rst
 .. _top-route-11: top-route-11.rst
 .. _top-route-12: top-route-12.rst
+.. _top-route-13: top-route-13.rst
 .. _kit-slice-1: kit-slice-1.rst
 .. _kit-top-1: kit-top-1.rst
 .. _top-probe-3: top-probe-3.rst
@@ -329,15 +348,17 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _slice-place-4: slice-place-4.rst
 .. _slice-route-1: slice-route-1.rst
 .. _slice-route-2: slice-route-2.rst
+.. _slice-route-3: slice-route-3.rst
 .. _top-place-1: top-place-1.rst
 .. _top-place-2: top-place-2.rst
 
 The choice of ``BLEND_LANES`` is recorded in `blend-lanes`_.
 
 The bench, coverage and mutant runs of the RTL repairs after freeze are
-recorded in `bench-rtl10`_, and those of the resolve's first-stage enable
-(bench-rtl11, fn-rtl11-top) in `top-route-12`_.
+recorded in `bench-rtl10`_ and `bench-rtl12`_, and those of the resolve's
+first-stage enable (bench-rtl11, fn-rtl11-top) in `top-route-12`_.
 
 .. _bench-rtl10: bench-rtl10.rst
+.. _bench-rtl12: bench-rtl12.rst
 
 .. _blend-lanes: blend-lanes.rst

@@ -307,11 +307,36 @@ after 115, 120 and 60 minutes when this record was written, with no report,
 so this pass has no sign-off figure for clock slew, port skew or the
 routing check.
 
+The remaining groups
+--------------------
+
+The routing group, started beside the others from the checkout of 5a41261,
+ended after its record was first written (top-route-12e-routing, 4,227 s).
+The clocks group and a group of sdc, constrained and exceptions ran again
+on the same databases from the checkout of 69f04b0, one pinned core each
+(top-route-12e-clocks and top-route-12e-sdc)::
+
+    OPEN  routing      4 of 10 items passed, 4227 s
+        inside: 0 signal nets have a wire or pin wholly outside the die
+        opens: 0 of 104634 signal nets open
+        shorts: 12 shorts: VDD to state_clear[63] on V6 at 360.336 168.208 um, ...
+    OPEN  clocks       14 of 16 items passed, 11152 s
+        fail slew/func/TT: 90.115 ps (at most 60), g_port[3].u_input/input_data[38]$_DFF_P_/CLK; 5 of 21855 pins over
+        port_skew/func/SS/clk pass 0.035053 ns (at most 0.04545); 0 of 850 port registers over
+    PASS  exceptions   3 of 3 items passed, 11329 s
+    PASS  constrained  19 of 19 items passed, 11330 s
+    PASS  sdc          20 of 20 items passed, 11332 s
+
+The routing check finds the detailed route's 21 markers in six rules (one
+V6 cut spacing, one M6 end-of-line and one M6 spacing, four M3 spacing, four
+M6 and ten M7 shorts) and no open. Port skew passes at every corner in both
+modes. The clock slew at TT misses at five pins, where top-route-10r missed
+at one (88.7 ps).
+
 Not run
 -------
 
-The drc and gatesim groups, the end of the clocks, routing, sdc,
-constrained and exceptions groups (above), and the function groups (bench, coverage and
+The drc and gatesim groups, and the function groups (bench, coverage and
 mutants, which ran on this RTL as bench-rtl11 and fn-rtl11-top). The own
 checks other than the SLVT share (flat timing, scan shift) did not run on
 this pass's netlists.

@@ -1,0 +1,81 @@
+slice-route-3
+=============
+
+The slice laid out again on the RTL of commit 91d441f, whose read sequencer
+moves each answered BLEND into a two-entry read queue (record
+bench-rtl12). The flow is that of slice-route-2, unchanged, and every stage
+reran from synthesis because the RTL changed. The run was ``make gds-slice
+handoff-slice NUM_CORES=8 ROUTE_CORES=12`` in a worktree at that RTL, on
+CPUs 4 to 11 and the detailed route on CPUs 0 to 11, beside the sign-off
+groups of top-route-12e and the function runs on CPUs 12 to 14.
+
+Run times::
+
+    build/rop_slice/synth.v took 299 s
+    build/rop_slice/floorplan.odb took 23 s
+    build/rop_slice/scan.odb took 21 s
+    build/rop_slice/grid.odb took 28 s
+    build/rop_slice/place.odb took 857 s
+    build/rop_slice/stitch.odb took 74 s
+    build/rop_slice/cts.odb took 548 s
+    build/rop_slice/groute.odb took 294 s
+    build/rop_slice/route.odb took 8542 s
+    build/rop_slice/route_extracted.spef took 51 s
+    build/rop_slice/eco.odb took 129 s
+
+Synthesis and placement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slice-route-2 (RTL 83cea82)
+     - slice-route-3 (RTL 91d441f)
+   * - logic cells after synthesis, buffers, inverters and ties aside
+     - 50,000
+     - 50,956
+   * - cell area after synthesis
+     - 8,332.2 um2
+     - 8,483.7 um2
+   * - SLVT share after synthesis
+     - 33.6%
+     - 33.8%
+   * - utilization at the global route
+     - 54% (12,698 um2)
+     - 54% (12,892 um2)
+   * - setup and hold at the global route (estimates)
+     - -2.8 ps (TNS -3.6 ps), +5.3 ps
+     - -7.3 ps (TNS -16.1 ps), +5.1 ps
+
+The read queue adds two entries of pixel, mask and color, and takes the
+BLEND reads out of the table's age-ordered select, so the slice grew by 956
+logic cells. At the global route the worst setup endpoints are the request
+buffer's clock-gate enables behind ``req_valid`` (-7.3 ps at entry 3, and
+-6.2 and -2.6 ps at entries 7 and 5). Entry 3's enable also led
+slice-route-2's list, at -2.9 ps. The interlock's answer flops have +4.9 ps.
+
+Detailed route and ECO
+----------------------
+
+The detailed route ended clean after nine passes (24,303, 3,929, 3,535, 111,
+30, 21, 19, 19 and 0 violations), in 8,542 s, against 4,600 s recorded for
+slice-route-2's route on another machine. From the ECO stage's
+log, on the extracted wires of the routed database::
+
+    before the ECO
+    worst slack max 2.4
+    tns max 0.0
+    worst slack min 4.7
+    tns min 0.0
+    [INFO RSZ-0032] Inserted 73 hold buffers.
+    after repair
+    worst slack max 5.6
+    worst slack min 8.0
+    318 nets to reroute
+
+The ECO's route of those nets was in its third pass, after 386 and 261
+violations, 40 minutes in, when this record was written. The final
+database, GDS, hand-off views and the slice's sign-off had not run, so this
+layout has no sign-off figure yet.

@@ -18,21 +18,33 @@ over the bottom row.
 
 ## Status
 
-The slice `rop_slice` is signed off: the full run of the `signoff` command on
-it ended in SIGNOFF PASS (run slice-route-2, RTL of commit 83cea82, flow of
-commit d89d428). The slice's RTL and stage scripts are unchanged since, so
-its stages are up to date, and the command passed again on the same
-databases from the checkout of commit 5a41261 (run slice-s16b, whose figures
-are those of `runs/signoff.csv`; record slice-route-2). The slice is also
-signed off on the updated kit of the kit update (run kit-slice-s11, record
-kit-slice-1, configuration `signoff/rop_slice_kit.toml`).
+The RTL took two more repairs after freeze, at commits d9c7bc7 and 91d441f
+(record bench-rtl12), and neither level has been laid out and signed off on
+it yet. The layouts and sign-off figures below are of the RTL before them,
+except where a row names bench-rtl12, fn-rtl12 or slice-route-3.
 
-The top `rop` is not signed off. Its current layout is top-route-12 (record
+The slice `rop_slice` of RTL 83cea82 is signed off: the full run of the
+`signoff` command on it ended in SIGNOFF PASS (run slice-route-2, flow of
+commit d89d428), and passed again on the same databases from the checkout
+of commit 5a41261 (run slice-s16b, whose figures are those of
+`runs/signoff.csv`; record slice-route-2). It is also signed off on the
+updated kit of the kit update (run kit-slice-s11, record kit-slice-1,
+configuration `signoff/rop_slice_kit.toml`). The slice's RTL changed at
+91d441f (the read queue), so those runs do not cover the current RTL. The
+current slice is laid out as slice-route-3 (record slice-route-3), which
+routed with no violation in nine passes; on its extracted wires the ECO
+took setup at SS from +2.4 to +5.6 ps and hold at FF from +4.7 to +8.0 ps
+with 73 hold buffers. The ECO's route of the 318 changed nets, the final
+database, GDS and hand-off views, and the slice's sign-off had not ended
+when this was written.
+
+The top `rop` is not signed off. Its latest layout is top-route-12 (record
 top-route-12): RTL of commit da1c323, the flow of commit 9068329 from
 synthesis through the detailed route, and the ECO of commit 5a41261, which
 swaps threshold-voltage flavours on the routed database and so needs no
 route (`make gds-top` builds it all). The `signoff` command ran on it in
-groups from the checkout of 5a41261 (folders top-route-12e-*):
+groups from the checkout of 5a41261, and the clocks and sdc groups again
+from that of 69f04b0 (folders top-route-12e-*):
 
 * setup at SS misses by 92.8 ps on 221 of 45,918 endpoints (TNS -4.35 ns),
   at the response crossbar's port-3 read register, whose path has SLVT
@@ -47,9 +59,13 @@ groups from the checkout of 5a41261 (folders top-route-12e-*):
 * the detailed route ends at 21 violations (10 M7 shorts at the bottom
   row's pin row, 6 M6 markers at the edges of slices 1 and 2, 4 M3 markers
   in the distributor, one V6), which LVS finds as shorts;
-* the clocks and routing groups, and sdc, constrained and exceptions, had
-  not ended when these figures were written, so the top's clock slew, port
-  skew and sign-off's own routing check have no figure on this pass;
+* sign-off's routing check finds the same 21 markers in six rules, 12 of
+  them shorts, and no open of 104,634 signal nets (top-route-12e-routing);
+* the clocks group passes port skew (35.1 ps at SS on `clk`, 0 of 850 port
+  registers over) and fails the clock slew at TT: 90.1 ps at 5 of 21,855
+  pins against 60 ps, the worst at port 3's input register
+  (top-route-12e-clocks, 11,152 s);
+* sdc, constrained and exceptions pass (top-route-12e-sdc);
 * the size check fails as before: 64,303 cells against 48,000.
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
@@ -59,9 +75,14 @@ stage repairs after the global route, its kit update, which has not been
 routed at the top, and its size. The drc group has not run on the top since
 its third full pass (top-route-7), as the deck took 7,741 s there.
 
-RTL freeze is declared at commit cc6bc06. After it the top's RTL took four
-repairs, each with the test that failed before it (record bench-rtl10), and
-one change for timing with its reason (record top-route-12):
+The top on the current RTL, top-route-13 (record top-route-13), has its
+synthesis, and the stages after it wait for slice-route-3's hand-off
+views, so it has no layout figure yet.
+
+RTL freeze is declared at commit cc6bc06. After it the RTL took six
+repairs, each with the test that failed before it (records bench-rtl10 and
+bench-rtl12), and one change for timing with its reason (record
+top-route-12):
 
 * STATUS.store_dropped is a flop of the register block, so it keeps its
   state through a core reset alone and an AXI reset clears it
@@ -77,6 +98,13 @@ one change for timing with its reason (record top-route-12):
 * a rule of the interface for the shader clusters counts an answered FETCH
   until 16 cycles after its STORE, so a full fragment table no longer takes
   the loop to 21 cycles (`table_full`);
+* a dropped STORE is held in the core domain until the register block has
+  been out of its reset for six cycles, so a drop taken while an AXI reset
+  holds the register block is still flagged (`drop_in_axi_reset`);
+* a released BLEND's answer moves it from the fragment table into a
+  two-entry read queue in the slice, and only FETCHes read from the table,
+  ahead of the queue, so BLENDs that fill a slice no longer take the next
+  FETCH's loop to a count of up to 192 (`table_blends`, commit 91d441f);
 * the clock gates of the resolve's averaging units open on `pair_expected`,
   from registers alone, since their enable had waited for a slice's sample
   valid from the row and missed setup by 161.8 ps at top-route-11's tree
@@ -87,11 +115,12 @@ colliding at the distributor, of another port's beats and of another port's
 stall count 17, 20 and 139 against 14, and the design excludes none of them.
 
 The figures below come from the runs named in each row: top-route-12 and its
-sign-off in groups (top-route-12e-*) for the top's layout, slice-route-2 and
-slice-s16b for the slice, bench-rtl11 and fn-rtl11-top (bench, coverage and
-mutants at the top, RTL of da1c323 and testbench of 427459f) and
-bench-rtl10 and fn-rtl10b-slice (the slice, whose RTL da1c323 does not
-change), and older top passes where a check has not run since.
+sign-off in groups (top-route-12e-*) for the top's layout (RTL of da1c323),
+slice-route-2 and slice-s16b for the signed-off slice (RTL of 83cea82),
+bench-rtl12, fn-rtl12-top and fn-rtl12b-slice (bench, coverage and
+mutants at both levels, RTL of 91d441f, testbench of efb2d8d at the top and
+of 4c85de0 at the slice) for the function,
+and older top passes where a check has not run since.
 [runs/README.rst](runs/README.rst) lists every run.
 
 | target | specification | measured | run |
@@ -99,7 +128,7 @@ change), and older top passes where a check has not run since.
 | core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
 | core clock at SS, top | 909 ps | setup -92.8 ps (TNS -4.35 ns, 221 of 45,918 endpoints), hold -8.5 ps at FF (5 endpoints) and -4.2 ps at SS (2), port budgets met (open); top-route-10r: -142.3 ps (1,996 endpoints) and -25.8 ps (290) | top-route-12e sign-off, top-route-10r sign-off |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
-| shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-2, top-route-7r sign-off |
+| shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-2, top-route-12e sign-off |
 | SLVT share | at most 35% | slice 30.1%, top 20.4% after the ECO (19.7% at the global route) | slice-place-4, own check on top-route-12 |
 | slice utilization | 54% | 48.6% placed, 54.3% with the planned 15% growth, 54% routed | slice-place-4, slice-route-2 |
 | channels between slices | at most 12 um | 9.966 to 10.030 um | own floorplan check on the top placed at commit 81ac9e3 |
@@ -112,13 +141,13 @@ change), and older top passes where a check has not run since.
 | clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | not measured on top-route-12 (the clocks group had not ended); sixth pass: skew on clk 27.8 ps at SS, 0 of 850 port registers over; clock slew 88.7 ps at TT at 1 of 21,847 pins, u_divider_sync/data_out (open); fifth pass: 32.0 ps and 134.7 ps at 14 pins; fourth pass: 36.4 ps and 55.1 ps, both pass | top-route-10r, top-route-9r and top-route-8r sign-off |
 | gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
-| sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl11 |
+| sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl12 |
 | programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 20 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in `table_full` and `table_blends` and in the ordinary runs | bench `test=loop`, bench-rtl12 |
-| coverage | 90% of lines and branches | 97.8% lines, 97.7% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl10b-slice, fn-rtl11-top |
+| coverage | 90% of lines and branches | 97.9% lines, 97.8% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl12b-slice, fn-rtl12-top |
 | slice size | 54,000 cells planned, 1.5x ceiling | 58,789 cells, buffers and ties aside | slice-route-2 sign-off |
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 64,303 cells, buffers and ties aside (open) | top-route-12e sign-off (synthesis of da1c323) |
-| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 (survivors 5 and 92, described below) | fn-rtl11-top |
-| mutants, slice | as at the top | 29 of 30, 19 of 20 (survivors 8 and 100) | fn-rtl10b-slice |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 (survivors 6, 91 and 109, described below) | fn-rtl12-top |
+| mutants, slice | as at the top | 29 of 30, 19 of 20 (survivors 7 and 99, described below) | fn-rtl12b-slice |
 | kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; top: stages run to the global route on a top that is not signed off, no banned instance left, outline, pins and slices kept, not routed (open) | kit-slice-s11 sign-off, kit-top-1 |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
@@ -129,37 +158,56 @@ reductions (the aligned resolve sum, the bottom row's requests
 fed straight from the band, and the tile state taken off the request
 repeaters).
 
-Mutants that the bars allow but no test catches yet: at the top, numbers 92
-and 5 of fn-rtl11-top (and of fn-rtl10b-top), the same two changes as 92 and 4 of mutants-4. Number
-92 leaves slice 4's request-buffer count out of the core reset. A core reset of the minimum length empties the buffer anyway, with two
-cycles to spare, from every state reached after an earlier reset, as the
-specification shows with its cycle counts (Verification, request buffer count
-after a core reset). The testbench now resets the unit with the buffers at
-their fullest (`test=reset_core`), and a mutated copy passes it as the design
-does. Only a start value at power-up that a first reset of the minimum length
-cannot drain tells the two apart. The run `test=powerup_random` starts from
-random values (seed 7) with both resets at their minimum length, and it
-catches the mutant on a mutated copy of the RTL, where seed 7 starts slice 4's
-count at 13 or more (6 of 32 seeds do). The mutant run simulates a netlist
-whose flops are numbered differently, so seed 7 gives another start value
-there, and the mutant survives. Number 5 holds bit 1 of the exponent test
-in slice 0's one-minus-source-alpha unit at 1, so the hidden bit of the unit's
-input is always set. It is equivalent. `make one-minus-mutant` runs all 65,536
-inputs of the unit and of a mutated copy in Icarus, and the sum that the
-blender's next stage takes from the unit (truncated plus round_up) is the same
-for every input. The unit's own outputs differ only for +0 (0x3BFF rounded up,
-against 0x3C00). At the slice, 101 and 102 are caught by loops that meet a
-SWEEP in `test=loop`, which fill the table with up to 25 held FETCHes spread
-over the ports as the interface's rule of eight outstanding operations
-allows. Only the fill of 25 catches them, so that catch is fragile.
-The slice's coverage fell from 99.7% to 97.8% of lines with the SWEEP
-pacing: every request now finds the slice's head register free, so its
-request buffer (`rop_slice_request`) is never written in a legal run, and
-at the top only `test=powerup_random` reaches it from a random start.
-Survivor 100 is argued equivalent (an entry's urgent bit is read only
-while the entry is busy and released, and allocation clears it), and 8 (the
-resolve data left out of reset) changes only the slice's resolve data pin while
-its valid is low, which the top never loads. Neither argument is a proof.
+Mutants that the bars allow but no test catches yet, in the draws of
+fn-rtl12-top and fn-rtl12b-slice (RTL of 91d441f):
+
+* At the top, number 91 leaves slice 4's request-buffer count out of the
+  core reset, the change that fn-rtl11-top drew as 92. A core reset of the
+  minimum length empties the buffer anyway, with two cycles to spare, from
+  every state reached after an earlier reset, as the specification shows
+  with its cycle counts (Verification, request buffer count after a core
+  reset). The testbench resets the unit with the buffers at their fullest
+  (`test=reset_core`), and a mutated copy passes it as the design does.
+  Only a start value at power-up that a first reset of the minimum length
+  cannot drain tells the two apart. The run `test=powerup_random` starts
+  from random values (seed 7) with both resets at their minimum length, and
+  it catches the mutant on a mutated copy of the RTL, where seed 7 starts
+  slice 4's count at 13 or more (6 of 32 seeds do). The mutant run
+  simulates a netlist whose flops are numbered differently, so seed 7 gives
+  another start value there, and the mutant survives.
+* At the top, number 6 holds bit 1 of the exponent test in slice 0's
+  one-minus-source-alpha unit at 1, so the hidden bit of the unit's input is
+  always set, the change that fn-rtl11-top drew as 5. It is equivalent.
+  `make one-minus-mutant` runs all 65,536 inputs of the unit and of a
+  mutated copy in Icarus, and the sum that the blender's next stage takes
+  from the unit (truncated plus round_up) is the same for every input. The
+  unit's own outputs differ only for +0 (0x3BFF rounded up, against
+  0x3C00).
+* At the top, number 109 leaves the count of port 3's STORE queue out of
+  the core reset. While the reset is held, the distributor's request
+  credits are full and its STORE grant depends on them alone, so the queue
+  is popped at every edge and is empty by the third, and the synchronized
+  reset lasts at least three edges. `reset_queued_stores` (commit 8e9a84d,
+  in `test=reset_core`) asserts the reset with STOREs queued at port 3 and
+  two other ports, and passes on the RTL and on a mutated copy, where a
+  monitor read the count 2 when the reset fell and 0 when it rose. It fails
+  on a copy whose queue keeps its STOREs through the reset. The argument is
+  that of number 91 and is not a proof.
+* At the slice, number 105 of fn-rtl12-slice inverted the STORE's end test
+  of table entry 18 where it frees the entry. `table_refill` (commit
+  4c85de0), which fills every slice's table twice with FETCHes retired by
+  two partial STOREs each, catches it in the run fn-rtl12b-slice, and fails
+  on copies of the RTL with that change in any one slice.
+* At the slice, number 99 (an urgent bit's reset value) is argued
+  equivalent, since the bit is read only while its entry is busy and
+  released and allocation clears it, and number 7 (the resolve data left
+  out of reset) changes only the slice's resolve data pin while its valid
+  is low, which the top never loads. Neither argument is a proof.
+
+The slice's coverage stays below its earlier 99.7% of lines because every
+request finds the slice's head register free, so its request buffer
+(`rop_slice_request`) is never written in a legal run, and at the top only
+`test=powerup_random` reaches it from a random start.
 
 The own checks give, on the routed slice of slice-route-1 (the same RTL and
 placement): flat timing passes in every mode and corner (func SS setup
@@ -208,6 +256,10 @@ and the top's tree is known only to within about 40 ps, because the measured
 mean of the top's registers moved between readings with no change to its tree
 (top-probe-2). The top's func SDC leaves the setup of the scan ports to shift,
 with the chain trace as its evidence that scan_in reaches only SI pins. The
+bench's reset cases rebuild their tiles after a reset with
+`gen_after_reset`, which holds only for its variants 0 to 4: from variant 5
+on, a BLEND lands on a FETCH's pixel and the bench's model of the tile
+disagrees with the design, which nothing in the bench flags. The
 testbench covers one random power-up state, that of seed 7 in
 `test=powerup_random`, because the bench cannot give the design's flops new
 start values within a run. The flow repairs hold in func only. Since the
