@@ -37,8 +37,10 @@ eco-slice: route-extract-slice
 	  LD_PRELOAD=$(JEMALLOC) $(SLICE_ENV) STAGE_IN=route STAGE_OUT=eco $(OPENROAD_RUN) -log build/rop_slice/eco.log flow/stages/eco.tcl)
 
 eco-route-slice: eco-slice
-	$(call stage,build/rop_slice/eco_route.odb,build/rop_slice/eco.odb.hash $(STAGES) flow/stages/detail_route.tcl,\
-	  LD_PRELOAD=$(JEMALLOC) $(SLICE_ENV) STAGE_IN=eco STAGE_OUT=eco_route $(OPENROAD_RUN) -log build/rop_slice/eco_route.log flow/stages/detail_route.tcl)
+	$(call stage,build/rop_slice/eco_route.odb,build/rop_slice/eco.odb.hash $(STAGES) flow/rop_slice/eco_route.tcl flow/stages/route_attempts.sh,\
+	  flow/stages/route_attempts.sh 6 build/rop_slice/eco_route_access.txt build/rop_slice/eco_route.log \
+	    env LD_PRELOAD=$(JEMALLOC) $(SLICE_ENV) STAGE_IN=eco STAGE_OUT=eco_route ACCESS_CELLS=build/rop_slice/eco_route_access.txt \
+	    $(OPENROAD_RUN) flow/rop_slice/eco_route.tcl)
 
 final-slice: eco-route-slice
 	$(call stage,build/rop_slice/final.odb,build/rop_slice/eco_route.odb.hash $(TREE_STAGES) flow/stages/final.tcl,\

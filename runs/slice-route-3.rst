@@ -75,7 +75,17 @@ log, on the extracted wires of the routed database::
     worst slack min 8.0
     318 nets to reroute
 
-The ECO's route of those nets was in its third pass, after 386 and 261
-violations, 40 minutes in, when this record was written. The final
-database, GDS, hand-off views and the slice's sign-off had not run, so this
-layout has no sign-off figure yet.
+The ECO's route of those nets stopped in its second pass, after 386 and
+257 violations, 33 minutes in::
+
+    [ERROR DRT-1231] Pin u_interlock/entry_credit\[1\]$_SDFF_PN0_/D does not have access point
+    Error: detail_route.tcl, 25 DRT-1231
+
+The ECO left that cell alone, as in the stops of top-route-7's ECO route and
+of the slice's kit ECO route. The slice's ECO route now has its own script,
+``flow/rop_slice/eco_route.tcl``, run through
+``flow/stages/route_attempts.sh``: after such a stop the cell is listed and
+the wires of its nets are destroyed before the next attempt, up to six. The
+stage was running again when this record was written. The final database,
+GDS, hand-off views and the slice's sign-off had not run, so this layout
+has no sign-off figure yet.

@@ -14,4 +14,5 @@ starts when the slice's hand-off views exist, since the top's synthesis
 report, floorplan and every later stage read them.
 
 When this record was written only the synthesis had run, and the slice's
-ECO route was still running, so this pass has no layout figure yet.
+ECO route was running again after its stop (record slice-route-3), so this
+pass has no layout figure yet.

@@ -34,9 +34,11 @@ configuration `signoff/rop_slice_kit.toml`). The slice's RTL changed at
 current slice is laid out as slice-route-3 (record slice-route-3), which
 routed with no violation in nine passes; on its extracted wires the ECO
 took setup at SS from +2.4 to +5.6 ps and hold at FF from +4.7 to +8.0 ps
-with 73 hold buffers. The ECO's route of the 318 changed nets, the final
-database, GDS and hand-off views, and the slice's sign-off had not ended
-when this was written.
+with 73 hold buffers. The ECO's route of the 318 changed nets stopped with
+DRT-1231 (a pin without an access point) in its second pass, and now runs
+through the retries of `flow/stages/route_attempts.sh`, as the kit ECO's
+route does. It was running again, with the final database, GDS, hand-off
+views and the slice's sign-off still to come, when this was written.
 
 The top `rop` is not signed off. Its latest layout is top-route-12 (record
 top-route-12): RTL of commit da1c323, the flow of commit 9068329 from
