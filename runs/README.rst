@@ -76,7 +76,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - 58,789 cells, 54%
    * - `slice-route-3`_
      - 91d441f
-     - detailed route and ECO stage; the ECO's route stopped with DRT-1231 and was running again with retries, and no final database, GDS or sign-off existed when this row was written
+     - ECO route, clean in its second attempt after a stop on DRT-1231; no final database, GDS or sign-off existed when this row was written
      - +5.6 (ECO stage, extracted wires; +2.4 before it, -7.3 at global route)
      - 0.0
      - +8.0 (ECO stage)

@@ -86,6 +86,14 @@ of the slice's kit ECO route. The slice's ECO route now has its own script,
 ``flow/rop_slice/eco_route.tcl``, run through
 ``flow/stages/route_attempts.sh``: after such a stop the cell is listed and
 the wires of its nets are destroyed before the next attempt, up to six. The
-stage was running again when this record was written. The final database,
-GDS, hand-off views and the slice's sign-off had not run, so this layout
-has no sign-off figure yet.
+stage ran again: its first attempt stopped on the same cell, and the second,
+with that cell's five nets stripped of their wires, ended clean after five
+passes (392, 261, 256, 2 and 0 violations)::
+
+    route attempt 1: error on cell u_interlock/entry_credit\[1\]$_SDFF_PN0_, listed for attempt 2
+    1 cells and 0 nets of earlier errors, wires of 5 nets destroyed
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final database, GDS, hand-off views and the slice's sign-off were
+running or still to come when this record was written, so this layout has
+no sign-off figure yet.

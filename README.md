@@ -37,8 +37,9 @@ took setup at SS from +2.4 to +5.6 ps and hold at FF from +4.7 to +8.0 ps
 with 73 hold buffers. The ECO's route of the 318 changed nets stopped with
 DRT-1231 (a pin without an access point) in its second pass, and now runs
 through the retries of `flow/stages/route_attempts.sh`, as the kit ECO's
-route does. It was running again, with the final database, GDS, hand-off
-views and the slice's sign-off still to come, when this was written.
+route does. Its second attempt ended with no violation, and the final
+database, GDS, hand-off views and the slice's sign-off were still to come
+when this was written.
 
 The top `rop` is not signed off. Its latest layout is top-route-12 (record
 top-route-12): RTL of commit da1c323, the flow of commit 9068329 from
