@@ -50,8 +50,10 @@ package rop_pkg;
   localparam int TAG_BITS = 16;
   localparam int COLOR_BITS = 64;
   localparam int TABLE_ENTRIES = 32;
-  // Answered BLENDs wait for their reads here, out of the fragment table.
-  localparam int READ_QUEUE_DEPTH = 2;
+  // Answered BLENDs wait for their reads here, out of the fragment table. A
+  // scanline row puts eight BLENDs and a column sixteen into one slice, and a
+  // shallower queue leaves them holding the clusters' credits.
+  localparam int READ_QUEUE_DEPTH = 16;
   localparam int PORT_FIFO_DEPTH = 8;
 
   // channel buffer depths between top and slice

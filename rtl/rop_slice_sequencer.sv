@@ -314,11 +314,21 @@ module rop_slice_sequencer
   end
 
   // A push never meets the head's slot, since the count keeps one of them
-  // empty or full.
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      slot_pixel[push_slot] <= push_pixel;
-      slot_color[push_slot] <= push_color;
+  // empty or full. Only a push writes a slot's pixel and color, so each slot
+  // has a clock gate in place of 71 hold muxes.
+  for (genvar k = 0; k < READ_QUEUE_DEPTH; k++) begin : g_slot
+    logic slot_clock;
+
+    rop_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(push_valid && push_slot == QUEUE_BITS'(k)),
+      .test_enable(scan_en),
+      .gated_clk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_pixel[k] <= push_pixel;
+      slot_color[k] <= push_color;
     end
   end
 
