@@ -86,7 +86,7 @@
       "+test=formats",
       "+test=order",
       "+test=random +seed=1",
-      "+test=tiles,sweep_pace",
+      "+test=tiles,sweep_pace,order_rate_scanline",
       "+test=loop",
       "+test=wbstall,sweep_stall",
       "+test=reset_core",

@@ -78,7 +78,7 @@
       "+test=formats",
       "+test=order",
       "+test=random +seed=1",
-      "+test=tiles",
+      "+test=tiles,order_rate_scanline",
       "+test=loop",
       "+test=wbstall",
       "+test=reset_core",

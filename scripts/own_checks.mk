@@ -12,7 +12,7 @@ CHECK_CPUS ?= $(FLOW_CPUS)
 CHECK_THREADS ?= 2
 CHECK_PINNED = taskset -c $(CHECK_CPUS)
 
-.PHONY: flat-timing scan-shift x-check one-minus-mutant
+.PHONY: flat-timing scan-shift x-check one-minus-mutant order-rates
 
 # Level checked and its routed results
 # In a SPEF name, % stands for the corner.
@@ -175,3 +175,25 @@ x-check: $(CELL_MODELS)
 # All inputs of the one-minus unit against its surviving mutant
 one-minus-mutant:
 	@IVERILOG=$(IVERILOG) VVP=$(VVP) $(CHECK_PINNED) scripts/one_minus_mutant.sh
+
+# Sustained rate with each layer's pixels in scanline, column and Morton order
+# Sign-off runs the scanline test with the bench. The column and Morton tests
+# fail on the current design and run only here.
+ORDER_DIR = build/rop/order_rates
+ORDER_TESTS ?= order_rate_scanline order_rate_columns order_rate_morton
+BENCH_SOURCES = $(TOP_RTL) tb/rop_tb_pkg.sv tb/rop_tb.sv
+
+order-rates: $(CELL_MODELS)
+	@mkdir -p $(ORDER_DIR)
+	@$(CHECK_PINNED) $(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	  --top-module rop_tb -Itb -Irtl --Mdir $(ORDER_DIR)/verilator -o bench $(SIM_MODELS) $(BENCH_SOURCES) \
+	  > $(ORDER_DIR)/build.log 2>&1 || { tail -20 $(ORDER_DIR)/build.log; echo "FAIL order_rates no simulation built"; exit 1; }
+	@failed=0; \
+	for test in $(ORDER_TESTS); do \
+	  log=$(ORDER_DIR)/$$test.log; \
+	  $(CHECK_PINNED) $(ORDER_DIR)/verilator/bench +verilator+seed+1 +test=$$test +period_ns=0.909 > $$log 2>&1; \
+	  grep -E '^(order_rate|ERROR)' $$log; \
+	  grep -q '^BENCH PASS' $$log && echo "PASS $$test" || { echo "FAIL $$test, see $$log"; failed=1; }; \
+	done; \
+	test $$failed -eq 0

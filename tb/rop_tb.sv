@@ -4263,6 +4263,96 @@ module rop_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // sustained rate with each layer's pixels in another order
+
+  localparam real RATE_MINIMUM = 7.0;
+
+  // pixel n of a layer: rows, columns, or Morton order with x in the even bits of n
+  function automatic void layer_pixel(input string order, input int n, output logic [4:0] x, output logic [4:0] y);
+    logic [9:0] code;
+    code = 10'(n);
+    case (order)
+      "scanline": begin
+        x = code[4:0];
+        y = code[9:5];
+      end
+      "columns": begin
+        x = code[9:5];
+        y = code[4:0];
+      end
+      default: begin
+        for (int b = 0; b < 5; b++) begin
+          x[b] = code[2 * b];
+          y[b] = code[2 * b + 1];
+        end
+      end
+    endcase
+  endfunction
+
+  // FP16 color in [0, 1] with alpha of at least 1/4
+  function automatic logic [63:0] opaque_color(input int number);
+    logic [63:0] color;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] value;
+      value = (32'(number) * 32'd4 + 32'(lane) + 32'd1) * 32'h9e3779b1;
+      value = value ^ (value >> 15);
+      if (lane == 3) color[lane*16 +: 16] = 16'(32'h3400 + value % 32'h0801);
+      else color[lane*16 +: 16] = 16'(32'h2000 + value % 32'h1c01);
+    end
+    return color;
+  endfunction
+
+  // The workload's four RGBA16F tiles of four full-coverage BLEND layers, alpha over, with every layer's pixels in
+  // the given order and the n-th BLEND on port n mod 4. As in the workload, an opening TILE_END loads the state
+  // and its tile is written back before the first BLEND goes out.
+  task automatic run_order_rate(input string order);
+    int blends;
+    int samples;
+    longint first;
+    longint last;
+    real rate;
+    logic [4:0] x;
+    logic [4:0] y;
+    check_blend_model();
+    phase_clear();
+    gen_blend_state(blend_code(3'd2, 3'd3, 3'd1, 3'd3, 2'd0), 64'h0, 64'h3c00_3000_3000_3000);
+    gen_blend_tile_end(2'd0);
+    blends = 0;
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        for (int n = 0; n < 1024; n++) begin
+          layer_pixel(order, n, x, y);
+          void'(gen_fp16_blend(2'(blends % 4), x, y, 4'hf, opaque_color(31000 + blends)));
+          blends++;
+        end
+      end
+      gen_blend_tile_end(2'(tile + 1));
+    end
+    opening_beats = tile_beat_count[0];
+    start_phase();
+    wait_phase($sformatf("four tiles of four BLEND layers in %s order", order));
+
+    // window from the first measured BLEND taken to the last tile's last beat
+    first = -1;
+    samples = 0;
+    for (int k = 0; k < op_kind.size(); k++) begin
+      if (op_kind[k] != OP_BLEND) continue;
+      samples += $countones(op_mask[k]);
+      if (first < 0 || op_accept[k] < first) first = op_accept[k];
+    end
+    if (tile_last_beat.size() != 5 || first < 0 || tile_last_beat[4] <= first) begin
+      fail($sformatf("order_rate %s: no measured window", order));
+      return;
+    end
+    last = tile_last_beat[4];
+    rate = real'(samples) / real'(last - first + 1);
+    $display("order_rate %s: %0d blend samples from cycle %0d to cycle %0d, %0.2f samples per cycle", order, samples,
+             first, last, rate);
+    if (rate < RATE_MINIMUM)
+      fail($sformatf("order_rate %s: %0.2f samples per cycle, less than %0.1f", order, rate, RATE_MINIMUM));
+  endtask
+
   // stimulus settings of a run as it starts
   task automatic restore_settings();
     gap_percent = 0;
@@ -4367,6 +4457,9 @@ module rop_tb;
       "loop_port_stall": run_loop_port_stall();
       "loop_sweep_pairs": run_loop_sweep_pairs();
       "loop_during_sweep": run_loop_during_sweep();
+      "order_rate_scanline": run_order_rate("scanline");
+      "order_rate_columns": run_order_rate("columns");
+      "order_rate_morton": run_order_rate("morton");
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
