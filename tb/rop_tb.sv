@@ -4369,8 +4369,10 @@ module rop_tb;
   task automatic run_test(input string name);
     case (name)
       "workload": begin
+        string scenario_file;
+        if (!$value$plusargs("scenario=%s", scenario_file)) scenario_file = "tests/cases/scenario_workload.txt";
         workload_figure = 1'b1;
-        run_file("tests/cases/scenario_workload.txt");
+        run_file(scenario_file);
       end
       "formats": begin
         run_file("tests/cases/scenario_formats.txt");
