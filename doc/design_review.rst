@@ -4,11 +4,11 @@ Design review
 The plan was given with the requirements for review before any design work,
 and every finding below was worked through a concrete case and fixed in the
 plan. Rows 1 to 11 are the findings on the first plan, rows 12 to 17 the
-findings on the fixed plan, and row 18 a case found at the ports after RTL
-freeze, whose fix changed the slice's read sequencer. The bench runs are named by their ``test=``
+findings on the fixed plan, and rows 18 and 19 cases found at the ports after
+RTL freeze, whose fixes changed the slice's read sequencer and its read queue. The bench runs are named by their ``test=``
 argument, and ``make model`` runs the Murphi models. A status of passes means
 that the covering runs passed, the bench with all twelve runs under ``signoff
-run --only bench`` in run bench-rtl12 and the models under ``make model``
+run --only bench`` in run fn-rtl14-top and the models under ``make model``
 (3 min 30 s, with the message model cut to one credit per cluster). Open means
 that a run has shown the case unresolved, and planned that the covering run
 has not yet run.
@@ -202,9 +202,24 @@ has not yet run.
        FETCH at a pixel of that slice waits in the top behind them and then
        in the slice behind their reads, and its loop counts up to 192.
      - high
-     - A BLEND's answer moves it from the table into a two-entry read queue
+     - A BLEND's answer moves it from the table into the slice's read queue
        and frees its entry, so every entry belongs to an operation that its
        cluster counts. The queue reads only when no FETCH read takes the
        memory.
      - ``test=loop`` with ``table_blends``
+     - passes
+   * - 19
+     - The workload's four tiles are sent with each layer in scanline order.
+       A row of 32 pixels falls into four slices, eight BLENDs in each, and
+       each slice answers a released BLEND only while its two-entry read
+       queue has room. The four slices of one row hold most of the clusters'
+       32 credits unanswered, the slices of the next row run dry, and the
+       rate falls to 6.44 samples per cycle.
+     - high
+     - The read queue holds sixteen BLENDs, so a row's BLENDs are answered
+       and return their credits. Scanline order gives 7.05, and no other
+       order measured falls below the design that answered at release by
+       more than 0.01. Column, Morton, 8x8-tile and random orders stay
+       under 7.0, as they were before the read queue, and stand open.
+     - ``test=order_rate_scanline``
      - passes

@@ -106,7 +106,7 @@ does not wait for the BLEND's reads.
 A released BLEND reads each covered sample, blends it with its color (or takes
 its color unchanged when blending is disabled) and writes it back with the
 channel write mask. Its answer moves it from its table entry, which is then
-freed, into the slice's two-entry read queue, where it waits for its reads,
+freed, into the slice's read queue, where it waits for its reads,
 and it retires when its last sample is written. A BLEND with an empty mask is
 answered like any other. It then takes one step through the read
 sequencer and the blend pipeline as a token that reads and writes nothing, and
@@ -160,14 +160,83 @@ frees, a loop of 21 cycles. A BLEND's entry credit leaves with its answer and
 reaches the distributor before any operation that the cluster sends on that
 answer.
 
-The read queue holds two answered BLENDs. While it is full, a released BLEND
-keeps its entry and its answer waits, so its cluster still counts it. The
-queue's reads go in order, one sample per cycle, whenever no FETCH read takes
-the memory, so a FETCH never waits behind the reads of released BLENDs. Two
-entries keep the workload's sustained rate at 7.11 samples per cycle, as
-four did. Answering a BLEND only after its last read would need no queue, but
-the clusters would then hold their credits through the reads, and the rate
-fell to 6.50 in that trial (record bench-rtl12).
+The read queue holds sixteen answered BLENDs. While it is full, a released
+BLEND keeps its entry and its answer waits, so its cluster still counts it.
+The queue's reads go in order, one sample per cycle, whenever no FETCH read
+takes the memory, so a FETCH never waits behind the reads of released BLENDs.
+Answering a BLEND only after its last read would need no queue, but the
+clusters would then hold their credits through the reads, and the rate fell to
+6.50 in that trial (record bench-rtl12).
+
+The depth comes from the order in which a layer's pixels arrive. A row of 32
+pixels in scanline order falls into four slices, eight BLENDs in each, and a
+column falls into two, sixteen in each. Each of those BLENDs keeps its
+cluster's credit until the queue takes it, so with a shallow queue the four
+slices of one row hold most of the 32 credits while the slices of the next
+row run dry. The workload's four tiles gave these rates with each layer sent
+in the order named (record bench-rtl14), against the design before the read
+queue, which answered a BLEND at its release and kept it in the table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 24
+
+   * - order of a layer's pixels
+     - queue of 2
+     - queue of 8
+     - queue of 16
+     - queue of 32
+     - answer at release
+   * - 4x2 blocks (the workload)
+     - 7.11
+     - 7.11
+     - 7.11
+     - 7.11
+     - 7.11
+   * - 2x2 quads
+     - 7.11
+     - 7.11
+     - 7.11
+     - 7.11
+     - 7.11
+   * - scanline
+     - 6.44
+     - 7.05
+     - 7.05
+     - 7.05
+     - 7.06
+   * - columns
+     - 3.98
+     - 5.73
+     - 6.14
+     - 6.14
+     - 6.00
+   * - Morton
+     - 6.92
+     - 6.92
+     - 6.92
+     - 6.92
+     - 6.92
+   * - 8x8 tiles, each in scanline order
+     - 6.99
+     - 6.99
+     - 6.99
+     - 6.99
+     - 7.00
+   * - random
+     - 5.26
+     - 5.86
+     - 5.97
+     - 5.98
+     - 5.98
+
+Sixteen entries are the fewest with which no order falls below the design
+that answered at release by more than 0.01, and 32 gave the same figures.
+The orders that stay under 7.0 do so with any depth. The first layer of the
+next tile meets pixels that the sweep has not yet cleared, and its BLENDs
+wait there unanswered, each holding a credit, as the interface requires. With
+the first layer of each tile sent in sweep order and the others as named,
+Morton order reached 7.11 and column order 6.84.
 
 The top keeps a count of free entries for each slice, restored by
 ``entry_credit``, and sends a BLEND or FETCH only when the slice has a free
@@ -685,7 +754,7 @@ Slice units and pipeline
        one retirement per cycle
    * - read sequencer
      - one sample read per cycle for released FETCHes and, from the
-       two-entry read queue, answered BLENDs, four in one cycle for a SWEEP
+       sixteen-entry read queue, answered BLENDs, four in one cycle for a SWEEP
    * - unpack
      - stored format to four 16-bit lanes
    * - blender
@@ -1014,8 +1083,8 @@ timed for setup in ``shift`` only, and for hold in both modes.
 Clock gates are ICG cells of LVT or RVT behind the ``rop_clock_gate`` wrapper
 (``ICGx1_ASAP7_75t_R``), with the test enable SE tied to ``scan_en`` so that
 the gated flops shift. We use them on large register banks with a common
-enable, such as the fragment table, the response and resolve buffers and the
-stages of the blender and the resolve.
+enable, such as the fragment table, the slots of the read queue, the
+response and resolve buffers and the stages of the blender and the resolve.
 
 A clock gate's enable must settle about a gate's lead before its registers'
 edge, so an enable never waits for a pop that an arbiter far away decides

@@ -366,10 +366,12 @@ on the estimated views of ``rop_sram_128x64_2p``.
 The choice of ``BLEND_LANES`` is recorded in `blend-lanes`_.
 
 The bench, coverage and mutant runs of the RTL repairs after freeze are
-recorded in `bench-rtl10`_ and `bench-rtl12`_, and those of the resolve's
-first-stage enable (bench-rtl11, fn-rtl11-top) in `top-route-12`_.
+recorded in `bench-rtl10`_, `bench-rtl12`_ and `bench-rtl14`_, and those of
+the resolve's first-stage enable (bench-rtl11, fn-rtl11-top) in
+`top-route-12`_.
 
 .. _bench-rtl10: bench-rtl10.rst
 .. _bench-rtl12: bench-rtl12.rst
+.. _bench-rtl14: bench-rtl14.rst
 
 .. _blend-lanes: blend-lanes.rst

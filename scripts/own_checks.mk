@@ -187,6 +187,7 @@ order-rates: $(CELL_MODELS)
 	@mkdir -p $(ORDER_DIR)
 	@$(CHECK_PINNED) $(VERILATOR) --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	  --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	  --top-module rop_tb -Itb -Irtl --Mdir $(ORDER_DIR)/verilator -o bench $(SIM_MODELS) $(BENCH_SOURCES) \
 	  > $(ORDER_DIR)/build.log 2>&1 || { tail -20 $(ORDER_DIR)/build.log; echo "FAIL order_rates no simulation built"; exit 1; }
 	@failed=0; \

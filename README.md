@@ -95,9 +95,9 @@ The top on the current RTL, top-route-13 (record top-route-13), has its
 synthesis, and the stages after it wait for slice-route-3's hand-off
 views, so it has no layout figure yet.
 
-RTL freeze is declared at commit cc6bc06. After it the RTL took six
-repairs, each with the test that failed before it (records bench-rtl10 and
-bench-rtl12), and one change for timing with its reason (record
+RTL freeze is declared at commit cc6bc06. After it the RTL took seven
+repairs, each with the test that failed before it (records bench-rtl10,
+bench-rtl12 and bench-rtl14), and one change for timing with its reason (record
 top-route-12):
 
 * STATUS.store_dropped is a flop of the register block, so it keeps its
@@ -117,10 +117,15 @@ top-route-12):
 * a dropped STORE is held in the core domain until the register block has
   been out of its reset for six cycles, so a drop taken while an AXI reset
   holds the register block is still flagged (`drop_in_axi_reset`);
-* a released BLEND's answer moves it from the fragment table into a
-  two-entry read queue in the slice, and only FETCHes read from the table,
-  ahead of the queue, so BLENDs that fill a slice no longer take the next
-  FETCH's loop to a count of up to 192 (`table_blends`, commit 91d441f);
+* a released BLEND's answer moves it from the fragment table into a read
+  queue in the slice, and only FETCHes read from the table, ahead of the
+  queue, so BLENDs that fill a slice no longer take the next FETCH's loop
+  to a count of up to 192 (`table_blends`, commit 91d441f);
+* the read queue holds sixteen BLENDs in place of two, so a layer sent in
+  scanline order runs at 7.05 samples per cycle in place of 6.44
+  (`order_rate_scanline`, commit cd4f66f); column, Morton, 8x8-tile and
+  random orders stay under 7.0, as they did before the read queue
+  (`rate_pixel_order` in the pending list, `make order-rates`);
 * the clock gates of the resolve's averaging units open on `pair_expected`,
   from registers alone, since their enable had waited for a slice's sample
   valid from the row and missed setup by 161.8 ps at top-route-11's tree
@@ -133,9 +138,9 @@ stall count 17, 20 and 139 against 14, and the design excludes none of them.
 The figures below come from the runs named in each row: top-route-12 and its
 sign-off in groups (top-route-12e-*) for the top's layout (RTL of da1c323),
 slice-route-2 and slice-s16b for the signed-off slice (RTL of 83cea82),
-bench-rtl12, fn-rtl13-top and fn-rtl12b-slice (bench, coverage and
-mutants at both levels, RTL of 91d441f, testbench of 8e9a84d at the top and
-of 4c85de0 at the slice) for the function,
+bench-rtl14, fn-rtl14-top and fn-rtl14-slice (bench, coverage and
+mutants at both levels, RTL and testbench of commit 8ae0f8b) for the
+function,
 and older top passes where a check has not run since.
 [runs/README.rst](runs/README.rst) lists every run.
 
@@ -157,13 +162,13 @@ and older top passes where a check has not run since.
 | clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | not measured on top-route-12 (the clocks group had not ended); sixth pass: skew on clk 27.8 ps at SS, 0 of 850 port registers over; clock slew 88.7 ps at TT at 1 of 21,847 pins, u_divider_sync/data_out (open); fifth pass: 32.0 ps and 134.7 ps at 14 pins; fourth pass: 36.4 ps and 55.1 ps, both pass | top-route-10r, top-route-9r and top-route-8r sign-off |
 | gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
-| sustained blend rate | at least 7.0 samples per cycle | 7.11 | bench `test=workload`, bench-rtl12 |
-| programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 20 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in `table_full` and `table_blends` and in the ordinary runs | bench `test=loop`, bench-rtl12 |
-| coverage | 90% of lines and branches | 97.9% lines, 97.8% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl12b-slice and slice-route-3 sign-off, fn-rtl13-top |
+| sustained blend rate | at least 7.0 samples per cycle | 7.11 on the workload (4x2 blocks), 7.05 in scanline order; in column, Morton, 8x8-tile and random order 6.14, 6.92, 6.99 and 5.97 (open) | bench `test=workload` and `order_rate_scanline`, fn-rtl14-top; bench-rtl14 |
+| programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 20 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in `table_full` and `table_blends` and in the ordinary runs | bench `test=loop`, fn-rtl14-top |
+| coverage | 90% of lines and branches | 97.9% lines, 97.8% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl14-slice, fn-rtl14-top |
 | slice size | 54,000 cells planned, 1.5x ceiling | 58,789 cells, buffers and ties aside | slice-route-2 sign-off |
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 64,303 cells, buffers and ties aside (open) | top-route-12e sign-off (synthesis of da1c323) |
-| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 (survivors 6, 91 and 109, described below) | fn-rtl13-top |
-| mutants, slice | as at the top | 29 of 30, 19 of 20 (survivors 7 and 99, described below) | fn-rtl12b-slice |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 (survivors 6, 91 and 109, described below) | fn-rtl14-top |
+| mutants, slice | as at the top | 29 of 30, 19 of 20 (survivors 7 and 100, described below) | fn-rtl14-slice |
 | kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; top: stages run to the global route on a top that is not signed off, no banned instance left, outline, pins and slices kept, not routed (open) | kit-slice-s11 sign-off, kit-top-1 |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
@@ -175,7 +180,8 @@ fed straight from the band, and the tile state taken off the request
 repeaters).
 
 Mutants that the bars allow but no test catches yet, in the draws of
-fn-rtl12-top, fn-rtl13-top and fn-rtl12b-slice (RTL of 91d441f):
+fn-rtl12-top, fn-rtl13-top and fn-rtl12b-slice (RTL of 91d441f) and of
+fn-rtl14-top and fn-rtl14-slice (RTL of 8ae0f8b):
 
 * At the top, number 91 leaves slice 4's request-buffer count out of the
   core reset, the change that fn-rtl11-top drew as 92. A core reset of the
@@ -215,7 +221,8 @@ fn-rtl12-top, fn-rtl13-top and fn-rtl12b-slice (RTL of 91d441f):
   4c85de0), which fills every slice's table twice with FETCHes retired by
   two partial STOREs each, catches it in the run fn-rtl12b-slice, and fails
   on copies of the RTL with that change in any one slice.
-* At the slice, number 99 (an urgent bit's reset value) is argued
+* At the slice, number 100 (an urgent bit's reset value, drawn as 99 by
+  fn-rtl12b-slice) is argued
   equivalent, since the bit is read only while its entry is busy and
   released and allocation clears it, and number 7 (the resolve data left
   out of reset) changes only the slice's resolve data pin while its valid
@@ -385,6 +392,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `join-spef-case` | the join and the annotation on the small two-level case in `tests/cases/checks/join_spef` | a slice SPEF without a port's net, a SPEF of another design, a top pin on no slice port, a top SPEF without a boundary net, the SPEF read without the join |
 | `scan-shift` | every chain traced from scan_in to scan_out in the final netlist, no scan_in reaching any pin but SI, then shifted in Icarus (four-state) at the slice and in Verilator (two-state, random start values) at the top | an SI tied low, an SE tied low, `tests/cases/checks/scan_in_to_d.v` |
 | `x-check` | Icarus run of the RTL in which no control output of `rop` is unknown after both resets at their minimum length, or after each alone | a writeback FIFO without its reset |
+| `order-rates` | the bench's tests `order_rate_scanline`, `order_rate_columns` and `order_rate_morton` in Verilator, each of which fails below 7.0 samples per cycle; it fails on the current design in column and Morton order (listed in `signoff/pending`) | the read queue of two entries (scanline 6.44, bench-before14) |
 | `one-minus-mutant` | all 65,536 inputs of `rop_fp16_one_minus` against mutant 4 of mutants-4, made in a temporary folder, compared on the sum that the blender takes | bit 4 of the same exponent test stuck at 0 (1,536 inputs differ), run every time |
 
 Other targets: `make place-slice`, `make place-top` (with every stage before
