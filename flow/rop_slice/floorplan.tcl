@@ -76,17 +76,57 @@ source $platform/openRoad/make_tracks.tcl
 # SRAM row
 # Sample 0 to 3 from west to east along the north edge, unmirrored, so that
 # their pin edges face south toward the logic, spread evenly across the width.
+# Each stretch of row beside the macros must hold a whole pair of the grid's M5
+# straps, because a strap that overhangs the end of a short rail gets no via and
+# leaves that stretch's rails off the grid. A macro is moved by up to half a
+# strap pitch from its even place to find one.
 set core_top [expr {$margin_y + $core_height}]
 set sram_y [snap [expr {$core_top - $sram_height}] 0.048]
 set spread [expr {($core_width - 4 * $sram_width) / 5}]
-set sram_x [snap [expr {$margin_x + $spread}] $macro_pitch_x]
+set first_x [snap [expr {$margin_x + $spread}] $macro_pitch_x]
 set step [expr {floor(($sram_width + $spread) / $macro_pitch_x) * $macro_pitch_x}]
+
+set row_halo 2.0
+set strap_pitch 5.4
+set strap_offset 0.3
+set strap_width 0.12
+set strap_spacing 0.072
+set via_margin 0.1
+proc stretch_holds_straps {west east} {
+  global margin_x site_width strap_pitch strap_offset strap_width strap_spacing via_margin
+  set row_west [expr {$margin_x + ceil(($west - $margin_x) / $site_width - 1e-6) * $site_width}]
+  set row_east [expr {$margin_x + floor(($east - $margin_x) / $site_width + 1e-6) * $site_width}]
+  set first [expr {$row_west + $via_margin + $strap_width / 2}]
+  set index [expr {ceil(($first - $margin_x - $strap_offset) / $strap_pitch - 1e-6)}]
+  set centre [expr {$margin_x + $strap_offset + $index * $strap_pitch}]
+  set pair_east [expr {$centre + $strap_width * 1.5 + $strap_spacing}]
+  return [expr {$pair_east + $via_margin <= $row_east}]
+}
+
+set stretch_west $margin_x
+set index 0
 foreach inst $srams {
+  set even_x [expr {$first_x + $index * $step}]
+  set sram_x ""
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set x [expr {$even_x + $shift * $macro_pitch_x}]
+    if {[stretch_holds_straps $stretch_west [expr {$x - $row_halo}]]} {
+      set sram_x $x
+      break
+    }
+  }
+  if {$sram_x eq ""} {
+    error "no place for [$inst getName] leaves a whole strap pair west of it"
+  }
   $inst setOrient R0
   $inst setLocation [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu $sram_y]
   $inst setPlacementStatus FIRM
   puts [format "%s at %.3f %.3f" [$inst getName] $sram_x $sram_y]
-  set sram_x [expr {$sram_x + $step}]
+  set stretch_west [expr {$sram_x + $sram_width + $row_halo}]
+  incr index
+}
+if {![stretch_holds_straps $stretch_west [expr {$margin_x + $core_width}]]} {
+  error "the row east of the last SRAM holds no whole strap pair"
 }
 
 # Pins on the south edge

@@ -125,7 +125,10 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # time is about 15 ps shorter. If that is not enough, it gets one buffer
 # ahead of its clock pin, when its registers' outputs have the slack for it.
 # One buffer only, because those registers take the input pins and must stay
-# within 30 ps of the tree's mean arrival.
+# within 30 ps of the tree's mean arrival. A gate counts as late below a
+# 15 ps margin, because routed wires cost those enables up to 10 ps against
+# the placement estimates here (slice-route-4).
+set gate_margin 15
 proc enable_slack {gate} {
   return [get_property [sta::find_pin "[$gate getName]/ENA"] slack_max]
 }
@@ -133,7 +136,7 @@ proc enable_slack {gate} {
 set late_gates {}
 foreach gate [$block getInsts] {
   set name [[$gate getMaster] getName]
-  if {[string match ICG* $name] && [enable_slack $gate] < 0} {
+  if {[string match ICG* $name] && [enable_slack $gate] < $gate_margin} {
     puts [format "%s: enable slack %.1f ps" [$gate getName] [enable_slack $gate]]
     lappend late_gates $gate
     if {[string match *_R $name]} {
@@ -179,7 +182,7 @@ set output_reserve 100
 set delays 0
 foreach gate $late_gates {
   set slack [enable_slack $gate]
-  if {$slack >= 0 || [output_slack [gated_registers [[$gate findITerm GCLK] getNet]]] < $output_reserve} {
+  if {$slack >= $gate_margin || [output_slack [gated_registers [[$gate findITerm GCLK] getNet]]] < $output_reserve} {
     continue
   }
   puts [format "%s: enable slack %.1f ps in LVT" [$gate getName] $slack]
