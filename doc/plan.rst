@@ -1277,7 +1277,10 @@ Power grid
 
 The slice grid uses M1 and M2 rails with M5 and M6 straps and has its power
 pins on M6. Each SRAM has its supply on M4 stripes above its pin band, which
-the slice's M5 straps join, while the M6 straps pass over it. The band and the
+the slice's M5 straps join, while the M6 straps pass over it. The rows between
+two SRAMs are short, about 5.4 um, and a strap that overhangs a rail's end gets
+no via to it, so each SRAM is moved by up to half a strap pitch from its even
+place until the stretch of row beside it holds a whole strap pair. The band and the
 north strip use the same rails and straps as the slice. The top adds M7 straps
 that join the slices' M6, and an M8 and M9 mesh. Both mesh layers repeat at
 21.6 um, and each pitch holds a VSS and a VDD strap, 1.6 um wide with their

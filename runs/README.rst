@@ -83,6 +83,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - 0
      - 0 (router)
      - 50,956 logic cells synthesized, 59,794 in the size check
+   * - `slice-route-4`_
+     - cd4f66f
+     - GDS, views and sign-off of every group but the function groups: SIGNOFF FAIL on the supply grid (24 VSS rails between SRAMs 0 and 1 off the M5 straps; grid, ir, lvs, faults) and on slice-route-3b's pending rows
+     - +5.6 (sign-off; -6.3 in the final stage's report, -14.3 at global route)
+     - 0.0 (sign-off)
+     - +6.0 (sign-off)
+     - none
+     - 0 (router), drc passes
+     - 53,726 logic cells synthesized, 68,795 in the size check
    * - `top-place-1`_
      - uncommitted, after eb1ac56
      - placement
@@ -175,6 +184,16 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - not measured
      - not run
      - as top-route-12
+
+   * - `top-probe-5`_
+     - 91d441f
+     - clock arrivals and the 300 worst setup paths on top-route-13's global route, by hand
+     - -94.1 (global route, unchanged; 260 of the 300 worst endpoints pass with launch and capture clocks equal)
+     - -52,047 (same)
+     - not measured
+     - none
+     - not run
+     - as top-route-13
 
    * - `top-route-1`_
      - 6033ead
@@ -348,6 +367,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _kit-top-1: kit-top-1.rst
 .. _top-probe-3: top-probe-3.rst
 .. _top-probe-4: top-probe-4.rst
+.. _top-probe-5: top-probe-5.rst
 .. _top-probe-2: top-probe-2.rst
 .. _top-place-3: top-place-3.rst
 .. _top-place-4: top-place-4.rst
@@ -360,6 +380,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _slice-route-1: slice-route-1.rst
 .. _slice-route-2: slice-route-2.rst
 .. _slice-route-3: slice-route-3.rst
+.. _slice-route-4: slice-route-4.rst
 .. _top-place-1: top-place-1.rst
 .. _top-place-2: top-place-2.rst
 

@@ -18,10 +18,12 @@ over the bottom row.
 
 ## Status
 
-The RTL took two more repairs after freeze, at commits d9c7bc7 and 91d441f
-(record bench-rtl12). Neither level is signed off on it yet. The layouts and
-sign-off figures below are of the RTL before them, except where a row names
-bench-rtl12, fn-rtl12, fn-rtl13, slice-route-3 or top-route-13.
+The RTL took three more repairs after freeze, at commits d9c7bc7, 91d441f
+and cd4f66f (records bench-rtl12 and bench-rtl14). Neither level is signed
+off on it yet. The layouts and sign-off figures below are of the RTL before
+them, except where a row names bench-rtl12, bench-rtl14, fn-rtl14, slice-route-4
+or top-route-13. The last repair, the slice's sixteen-entry read queue,
+changes the slice alone, so the top's own netlist is that of 91d441f.
 
 The slice `rop_slice` of RTL 83cea82 is signed off: the full run of the
 `signoff` command on it ended in SIGNOFF PASS (run slice-route-2, flow of
@@ -30,22 +32,22 @@ of commit 5a41261 (run slice-s16b, whose figures are those of
 `runs/signoff.csv`; record slice-route-2). It is also signed off on the
 updated kit of the kit update (run kit-slice-s11, record kit-slice-1,
 configuration `signoff/rop_slice_kit.toml`). Those runs do not cover the
-current RTL. The current slice is laid out as slice-route-3 (record
-slice-route-3). The full `signoff` run on it (run slice-route-3, checkout
-of a0215fb) passed 28 groups and failed one item, `port_buffers`, because
-the input `req_op[1]` met an AO21 with no buffer between. Setup at SS is
-+5.5 ps and hold +5.7 ps, no pin breaks the slew or capacitance limits,
-and drc, lvs, gatesim, coverage and mutants pass. The slice's ECO stage now
-buffers such a port (commit 1f0e274), and the slice's stages from the ECO
-on ran again with it. The sign-off of that layout (run slice-route-3b)
-found the port's own net open: lvs, routing and parasitics fail on
-`req_op[1]`, because the buffer went in before the ECO's incremental global
-route started, so the net got no route guide and the detailed route left it
-unrouted without a message. The stage now inserts the buffers inside the
-incremental route and stops on any rerouted net without a guide (commit
-fdfe78d). With it the ECO stage finds a guide on every rerouted net, but its
-ECO route, final database and sign-off have not run, so the slice is not
-signed off on the current RTL.
+current RTL. On the RTL of 91d441f the slice was laid out as slice-route-3
+(record slice-route-3), whose sign-off failed on an input with no buffer
+and then, after the ECO that buffers it, on that input's unrouted net. The
+ECO stage of commit fdfe78d mends both. The current RTL is laid out with
+that stage as slice-route-4 (record slice-route-4). Its route is clean and
+the input is buffered and routed, and the `signoff` command (run
+slice-route-4, every group but the function groups, checkout of cd45a48)
+passes timing at SS and FF (+5.6 ps and +6.0 ps), drc, gatesim and power,
+but fails the supply grid: 24 VSS rails between SRAM 0 and SRAM 1 have no
+via to the M5 straps, which the grid, ir and lvs groups and the slice's own
+supply check find.
+The cause was the floorplan, which had left a short stretch of row between
+two SRAMs with no whole M5 strap pair over it. The floorplan now moves each
+SRAM until that stretch holds one (commit cd45a48), and the slice is laid
+out again from its floorplan as slice-route-5. Until that run is signed off
+the slice is not signed off on the current RTL.
 
 The top `rop` is not signed off. On the current RTL it has been laid out
 to its global route as top-route-13 (record top-route-13): the clock tree
@@ -53,7 +55,12 @@ stage ended at -63.5 ps of setup, and the global route, run by hand with
 the stage script of commit c0659b6, ends at -94.1 ps (TNS -52.0 ns) with no
 overflow, against -84.6 ps (TNS -11.2 ns) on top-route-12. A wider setup
 repair in that stage, which had gained on top-route-12's database
-(record top-probe-4), did not converge there and was taken out again. The
+(record top-probe-4), did not converge there and was taken out again. Most
+of that miss is clock skew: the three worst paths launch from the port
+inputs' ordered queues, and port 1's queue is clocked on average 95 ps
+after the median of the top's registers, and 260 of the 300 worst endpoints would pass with
+their launch and capture clocks equal. The resolve's second stage misses by
+44 ps even then (record top-probe-5). The
 top has not been routed on this RTL. Its latest routed layout is
 top-route-12 (record top-route-12): RTL of commit da1c323, the flow of commit 9068329 from
 synthesis through the detailed route, and the ECO of commit 5a41261, which
@@ -90,10 +97,6 @@ its detailed route at the slices' pins and edges, its slew limits, which no
 stage repairs after the global route, its kit update, which has not been
 routed at the top, and its size. The drc group has not run on the top since
 its third full pass (top-route-7), as the deck took 7,741 s there.
-
-The top on the current RTL, top-route-13 (record top-route-13), has its
-synthesis, and the stages after it wait for slice-route-3's hand-off
-views, so it has no layout figure yet.
 
 RTL freeze is declared at commit cc6bc06. After it the RTL took seven
 repairs, each with the test that failed before it (records bench-rtl10,
