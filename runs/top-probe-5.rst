@@ -65,11 +65,43 @@ ps of wire over about 412 um. The resolve's second stage misses by 44.3 ps
 even with no skew, so it needs work in its logic or its placement, and a
 better tree will not mend it.
 
+Arrivals after the top tree
+---------------------------
+
+To see where the spread comes from, the top tree's own database of
+top-route-13 (``top_tree.odb``, before the slices' tree and repair) was
+timed again with placement estimates and after a plain global route with
+the stage's layers and adjustments. Late arrivals at SS, in ps:
+
+============================  ===================  ============
+registers                     placement estimates  global route
+============================  ===================  ============
+10th percentile               698.2                698.7
+median                        722.1                727.8
+90th percentile               748.2                784.5
+port 1 ordered queue, mean    774                  788
+port 0 input registers, mean  758                  785
+distributor, mean             726                  795
+============================  ===================  ============
+
+The tree builder balances the tree on the placement estimates, and the
+routed wires then widen the middle 80% of the arrivals from 50 to 86 ps.
+Several of the tree's upper nets span 110 to 165 um (``clknet_3_0_1_clk``
+133 um), and on path A's branch the wire from ``clkbuf_3_0_1_clk`` and the
+repair buffer ``wire36533`` at its end take 78.3 ps on the global route,
+where the placement estimates gave 61.0 ps.
+Below it, four delay buffers of the tree builder's latency balance
+(``delaybuf_120`` to ``delaybuf_123``, 124 ps) bring entry 3's clock gate
+to 669.5 ps, and the gate and the two buffer levels of its gated tree add
+another 121 ps, so its registers arrive 53 ps (estimates) to 63 ps (global
+route) after the median already on the tree's own database. The latency balance thus undercounts the gated
+trees of the ordered queues, and the routed wires add to it.
+
 Outcome
 -------
 
 Most of the top's setup miss at its global route is the late branch of the
 port inputs' gated clocks against the distributor. The next top run is to
-cut the delay buffers on those branches and balance the gated subtrees of
-the port inputs to the tree's median. This was not run in this probe, and
-no figure here comes from a changed tree.
+balance the gated trees of the port inputs to the median on routed
+estimates, and to cut the delay buffers on those branches. This was not run
+in this probe, and no figure here comes from a changed tree.
