@@ -95,7 +95,10 @@ Below it, four delay buffers of the tree builder's latency balance
 to 669.5 ps, and the gate and the two buffer levels of its gated tree add
 another 121 ps, so its registers arrive 53 ps (estimates) to 63 ps (global
 route) after the median already on the tree's own database. The latency balance thus undercounts the gated
-trees of the ordered queues, and the routed wires add to it.
+trees of the ordered queues, and the routed wires add to it. A top tree
+built again from the same scan-stitched database with the tree builder's
+``-delay_buffer_derate 0.5`` came out the same, with the same 148 delay
+buffers and the same arrivals, so that option does not reach them.
 
 Outcome
 -------
