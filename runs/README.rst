@@ -92,6 +92,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - none
      - 0 (router), drc passes
      - 53,726 logic cells synthesized, 68,795 in the size check
+   * - `slice-route-5`_
+     - cd4f66f
+     - floorplan with a whole strap pair beside every SRAM, clock gates late below 15 ps; GDS, views and full sign-off: SIGNOFF PASS
+     - +7.0 (sign-off; +7.1 at the ECO stage, -0.7 at global route)
+     - 0.0 (sign-off)
+     - +3.9 (sign-off)
+     - none
+     - 0 (router), drc and lvs pass
+     - 53,726 logic cells synthesized, 68,795 in the size check
    * - `top-place-1`_
      - uncommitted, after eb1ac56
      - placement
@@ -381,6 +390,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _slice-route-2: slice-route-2.rst
 .. _slice-route-3: slice-route-3.rst
 .. _slice-route-4: slice-route-4.rst
+.. _slice-route-5: slice-route-5.rst
 .. _top-place-1: top-place-1.rst
 .. _top-place-2: top-place-2.rst
 

@@ -1,19 +1,19 @@
 name,figure,value
 rop_slice,bench_blend_loop_max,11
-rop_slice,bench_cycles,10472
+rop_slice,bench_cycles,10476
 rop_slice,bench_samples_per_cycle,7.11
-rop_slice,cell_area_um2,9997.84
-rop_slice,core_area_um2,23499.4
-rop_slice,die_area_um2,24110.4
+rop_slice,cell_area_um2,10957.4
+rop_slice,core_area_um2,25108.6
+rop_slice,die_area_um2,25739.6
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
-rop_slice,hold_slack_ns,0.005613
+rop_slice,hold_slack_ns,0.003888
 rop_slice,period_ns,0.909
-rop_slice,power_mw,24.5744
-rop_slice,setup_slack_ns,0.006479
-rop_slice,synth_cells,64098
-rop_slice,timed_endpoints,38510
-rop_slice,wire_length_um,397683
+rop_slice,power_mw,25.6574
+rop_slice,setup_slack_ns,0.007002
+rop_slice,synth_cells,68795
+rop_slice,timed_endpoints,43674
+rop_slice,wire_length_um,437013
 rop_slice_kit,bench_blend_loop_max,12
 rop_slice_kit,bench_cycles,10474
 rop_slice_kit,bench_samples_per_cycle,7.11

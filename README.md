@@ -19,35 +19,25 @@ over the bottom row.
 ## Status
 
 The RTL took three more repairs after freeze, at commits d9c7bc7, 91d441f
-and cd4f66f (records bench-rtl12 and bench-rtl14). Neither level is signed
-off on it yet. The layouts and sign-off figures below are of the RTL before
-them, except where a row names bench-rtl12, bench-rtl14, fn-rtl14, slice-route-4
-or top-route-13. The last repair, the slice's sixteen-entry read queue,
+and cd4f66f (records bench-rtl12 and bench-rtl14). The slice is signed off
+on the current RTL and the top is not. The top's layout and sign-off figures
+below are of the RTL before them, except where a row names top-route-13. The last repair, the slice's sixteen-entry read queue,
 changes the slice alone, so the top's own netlist is that of 91d441f.
 
-The slice `rop_slice` of RTL 83cea82 is signed off: the full run of the
-`signoff` command on it ended in SIGNOFF PASS (run slice-route-2, flow of
-commit d89d428), and passed again on the same databases from the checkout
-of commit 5a41261 (run slice-s16b, whose figures are those of
-`runs/signoff.csv`; record slice-route-2). It is also signed off on the
-updated kit of the kit update (run kit-slice-s11, record kit-slice-1,
-configuration `signoff/rop_slice_kit.toml`). Those runs do not cover the
-current RTL. On the RTL of 91d441f the slice was laid out as slice-route-3
-(record slice-route-3), whose sign-off failed on an input with no buffer
-and then, after the ECO that buffers it, on that input's unrouted net. The
-ECO stage of commit fdfe78d mends both. The current RTL is laid out with
-that stage as slice-route-4 (record slice-route-4). Its route is clean and
-the input is buffered and routed, and the `signoff` command (run
-slice-route-4, every group but the function groups, checkout of cd45a48)
-passes timing at SS and FF (+5.6 ps and +6.0 ps), drc, gatesim and power,
-but fails the supply grid: 24 VSS rails between SRAM 0 and SRAM 1 have no
-via to the M5 straps, which the grid, ir and lvs groups and the slice's own
-supply check find.
-The cause was the floorplan, which had left a short stretch of row between
-two SRAMs with no whole M5 strap pair over it. The floorplan now moves each
-SRAM until that stretch holds one (commit cd45a48), and the slice is laid
-out again from its floorplan as slice-route-5. Until that run is signed off
-the slice is not signed off on the current RTL.
+The slice `rop_slice` is signed off on the current RTL: the full run of the
+`signoff` command on slice-route-5 (RTL of cd4f66f, flow of commit cd45a48,
+from the checkout of f4e5095) ended in SIGNOFF PASS, and its figures are
+those of `runs/signoff.csv` (record slice-route-5). Setup at SS is +7.0 ps
+and hold +3.9 ps at FF, the static drop is 0.25% on VDD and 0.24% on VSS,
+and drc, lvs, gatesim, coverage and mutants pass. The layout before it,
+slice-route-4, left 24 VSS rails between SRAM 0 and SRAM 1 with no via to
+the M5 straps, which CI's supply check found, so the floorplan now moves
+each SRAM until the stretch of row beside it holds a whole strap pair
+(record slice-route-4). The slice of RTL 83cea82 was signed off as
+slice-route-2 and slice-s16b, and on the updated kit of the kit update as
+kit-slice-s11 (record kit-slice-1, configuration
+`signoff/rop_slice_kit.toml`). The kit update has not been carried to the
+current slice.
 
 The top `rop` is not signed off. On the current RTL it has been laid out
 to its global route as top-route-13 (record top-route-13): the clock tree
@@ -140,7 +130,7 @@ stall count 17, 20 and 139 against 14, and the design excludes none of them.
 
 The figures below come from the runs named in each row: top-route-12 and its
 sign-off in groups (top-route-12e-*) for the top's layout (RTL of da1c323),
-slice-route-2 and slice-s16b for the signed-off slice (RTL of 83cea82),
+slice-route-5 for the signed-off slice (RTL of cd4f66f, checkout of f4e5095),
 bench-rtl14, fn-rtl14-top and fn-rtl14-slice (bench, coverage and
 mutants at both levels, RTL and testbench of commit 8ae0f8b) for the
 function,
@@ -149,15 +139,15 @@ and older top passes where a check has not run since.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, slice | 909 ps | setup +6.5 ps, hold +5.6 ps (FF), port skew 19.1 ps, clock slew 54.0 ps | slice-route-2 sign-off |
+| core clock at SS, slice | 909 ps | setup +7.0 ps, hold +3.9 ps (FF), port skew 33.7 ps, clock slew 53.8 ps | slice-route-5 sign-off |
 | core clock at SS, top | 909 ps | setup -92.8 ps (TNS -4.35 ns, 221 of 45,918 endpoints), hold -8.5 ps at FF (5 endpoints) and -4.2 ps at SS (2), port budgets met (open); top-route-10r: -142.3 ps (1,996 endpoints) and -25.8 ps (290) | top-route-12e sign-off, top-route-10r sign-off |
 | setup and hold uncertainty | 27 ps, 8 ps | in both levels' SDC | constraints/ |
-| shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-2, top-route-12e sign-off |
-| SLVT share | at most 35% | slice 30.1%, top 20.4% after the ECO (19.7% at the global route) | slice-place-4, own check on top-route-12 |
-| slice utilization | 54% | 48.6% placed, 54.3% with the planned 15% growth, 54% routed | slice-place-4, slice-route-2 |
+| shader, writeback, AXI4-Lite port budgets | 360, 450, 900 ps | in the SDC; sign-off sdc, constrained and exceptions pass at both levels | slice-route-5, top-route-12e sign-off |
+| SLVT share | at most 35% | slice 29.2% placed, top 20.4% after the ECO (19.7% at the global route) | own checks on slice-route-5 and top-route-12 |
+| slice utilization | 54% | 48.6% placed, 54.3% with the planned 15% growth, 54.5% routed | own floorplan check and sign-off on slice-route-5 |
 | channels between slices | at most 12 um | 9.966 to 10.030 um | own floorplan check on the top placed at commit 81ac9e3 |
-| slice DRC and LVS | no class beyond a stock block's | DRC and LVS pass | slice-route-2 sign-off |
-| static IR drop | 3% (1% slice, 2% top) | slice 0.31% (VSS), 0.25% (VDD); top 1.06% (VDD), 1.08% (VSS) fed at 136 bumps, with M8 at a 7.2 um pitch and M9 4.8 um wide | slice-route-2 sign-off, top-route-12e sign-off |
+| slice DRC and LVS | no class beyond a stock block's | DRC (54 of 270 windows) and LVS pass | slice-route-5 sign-off |
+| static IR drop | 3% (1% slice, 2% top) | slice 0.25% (VDD), 0.24% (VSS); top 1.06% (VDD), 1.08% (VSS) fed at 136 bumps, with M8 at a 7.2 um pitch and M9 4.8 um wide | slice-route-5 sign-off, top-route-12e sign-off |
 | top global route | no overflow | none, 17.9% of the resources used, 2,076 signal nets across the midline | top-route-12 |
 | top detailed route | no violation | 21 after thirteen passes (open): 10 M7 shorts and one V6 marker at the bottom row's pin row, 6 M6 markers at the edges of slices 1 and 2, 4 M3 markers in the distributor; 13 on top-route-10, 31 on top-route-11 | top-route-12, top-route-10, top-route-11 |
 | top DRC and LVS | no class beyond a stock block's | LVS: 12 shorts, those of the detailed route, no open of 104,636 nets (open); DRC on 548 of 2,738 windows of the third pass: one rule beyond a stock block's, M6.AUX.3 with 2 markers on the detailed route's M6 short over slice 0 (open), not run on later passes | top-route-12e and top-route-7r sign-off |
@@ -168,11 +158,11 @@ and older top passes where a check has not run since.
 | sustained blend rate | at least 7.0 samples per cycle | 7.11 on the workload (4x2 blocks), 7.05 in scanline order; in column, Morton, 8x8-tile and random order 6.14, 6.92, 6.99 and 5.97 (open) | bench `test=workload` and `order_rate_scanline`, fn-rtl14-top; bench-rtl14 |
 | programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 20 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in `table_full` and `table_blends` and in the ordinary runs | bench `test=loop`, fn-rtl14-top |
 | coverage | 90% of lines and branches | 97.9% lines, 97.8% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl14-slice, fn-rtl14-top |
-| slice size | 54,000 cells planned, 1.5x ceiling | 58,789 cells, buffers and ties aside | slice-route-2 sign-off |
+| slice size | 54,000 cells planned, 1.5x ceiling | 68,795 cells, buffers and ties aside | slice-route-5 sign-off |
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 64,303 cells, buffers and ties aside (open) | top-route-12e sign-off (synthesis of da1c323) |
 | mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 (survivors 6, 91 and 109, described below) | fn-rtl14-top |
 | mutants, slice | as at the top | 29 of 30, 19 of 20 (survivors 7 and 100, described below) | fn-rtl14-slice |
-| kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; top: stages run to the global route on a top that is not signed off, no banned instance left, outline, pins and slices kept, not routed (open) | kit-slice-s11 sign-off, kit-top-1 |
+| kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice of RTL 83cea82: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; not carried to the current slice (open); top: stages run to the global route on a top that is not signed off, no banned instance left, outline, pins and slices kept, not routed (open) | kit-slice-s11 sign-off, kit-top-1 |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
 and in the run records. The largest are the top's timing, its detailed route
