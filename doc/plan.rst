@@ -1328,8 +1328,8 @@ lies inside the die of the present floorplan (733.5 x 366.7 um, top-place-5).
 
 We chose a fine pitch of the kind used for micro-bumps because M9 is thin, so
 the top's drop grows quickly with the distance from a load to the nearest bump
-of its rail. The eight slices alone draw 197 mW in the workload at TT
-(slice-route-2, 24.59 mW each), which is about 2.9 mW for each bump of a rail.
+of its rail. The eight slices alone draw 205 mW in the workload at TT
+(slice-route-5, 25.66 mW each), which is about 3.0 mW for each bump of a rail.
 
 Sign-off feeds the top's grid at these sites. Each bump gives it eight source
 points on the centre line of its own net's M9 strap, 2 um apart along the part
