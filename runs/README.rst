@@ -330,6 +330,15 @@ on the estimated views of ``rop_sram_128x64_2p``.
      - none
      - not run
      - 106,817 cells after the global route, SLVT 17.3%
+   * - `top-route-14`_
+     - cd4f66f
+     - tenth full pass, on slice-route-5's views: placement and scan chains; the tree stage had not ended
+     - -1.3 (placement estimates)
+     - -1.3 (same)
+     - -15.6 (estimates)
+     - not run
+     - not run
+     - 79,645 cells placed, SLVT 20.9%
    * - `kit-slice-1`_
      - 83cea82
      - kit update on the signed-off slice: ECO and two passes of its detailed route, on the updated kit
@@ -372,6 +381,7 @@ on the estimated views of ``rop_sram_128x64_2p``.
 .. _top-route-11: top-route-11.rst
 .. _top-route-12: top-route-12.rst
 .. _top-route-13: top-route-13.rst
+.. _top-route-14: top-route-14.rst
 .. _kit-slice-1: kit-slice-1.rst
 .. _kit-top-1: kit-top-1.rst
 .. _top-probe-3: top-probe-3.rst

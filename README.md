@@ -50,7 +50,10 @@ of that miss is clock skew: the three worst paths launch from the port
 inputs' ordered queues, and port 1's queue is clocked on average 95 ps
 after the median of the top's registers, and 260 of the 300 worst endpoints would pass with
 their launch and capture clocks equal. The resolve's second stage misses by
-44 ps even then (record top-probe-5). The
+44 ps even then (record top-probe-5). On the views of the signed-off
+slice-route-5 the top has been placed again as top-route-14 (setup -1.3 ps
+and hold -15.6 ps on placement estimates), and its stages from the clock tree
+on have not ended (record top-route-14). The
 top has not been routed on this RTL. Its latest routed layout is
 top-route-12 (record top-route-12): RTL of commit da1c323, the flow of commit 9068329 from
 synthesis through the detailed route, and the ECO of commit 5a41261, which
