@@ -179,6 +179,9 @@ pipe-proof:
 include scripts/checks.mk
 include scripts/own_checks.mk
 
+# The slice's own testbench at both blend widths
+include scripts/slice_bench.mk
+
 # Sign-off of both levels from the RTL: the sign-off command on each level,
 # then the project's own checks
 .PHONY: signoff own-checks

@@ -1634,6 +1634,24 @@ four directed loop cases.
 The cases that the design review found, and the runs that cover them,
 are listed in the design review.
 
+The slice has a testbench of its own, ``rop_slice_tb``, written from the slice's
+ports in the interface specification. The top sends a SWEEP only when the slice
+will take it at once, so in the unit every request finds the head register
+free and the slice's request buffer is never written. The slice bench also
+sends resolving SWEEPs while it withholds the resolve credits. Four are taken,
+the fifth waits at the head, and BLENDs, FETCHes, STOREs and SWEEPs fill the
+buffer behind it until the credits return. The bench counts every request,
+entry, response and resolve credit, and checks each answer, fetch beat and
+resolve sample against a small model of the stored words. To keep that model
+exact, blending is either disabled or, in the UNORM formats, limited to the
+factors ZERO and ONE. Sign-off counts it as an extra bench of the slice in its
+coverage and mutant checks, and ``make slice-bench`` runs it with
+``BLEND_LANES`` at 4 and at 2. ``make slice-bench-mutant`` applies a planted
+fault to a copy of the RTL, a request buffer that keeps its count when a
+request leaves it, and passes only if the bench fails at both widths. The
+faults group of the slice's sign-off plants the same fault and runs ``make
+slice-bench``.
+
 Request buffer count after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

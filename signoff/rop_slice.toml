@@ -53,6 +53,31 @@ built = "build/macros/*.lef"
 committed = "macros/rop_sram_128x64_2p/*.lib"
 built = "build/macros/*.lib"
 
+# The slice's own testbench, which fills the request buffer behind a resolving
+# SWEEP that waits for resolve credits, as the top never does
+[[extra_bench]]
+top = "rop_slice_tb"
+files = ["tb/rop_slice_tb.sv"]
+plusargs = [
+  "+test=basic",
+  "+test=queue +seed=1",
+  "+test=queue +seed=2",
+  "+test=formats",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+  "+test=reset +seed=1",
+]
+
+# Planted RTL fault that the slice's own testbench must catch
+# The bench group runs the top's bench alone, so the fault is judged by the
+# slice bench's own target, at both blend widths.
+[[fault]]
+name = "request_occupancy_kept"
+patch = "tests/cases/faults/request_occupancy_kept.patch"
+command = "make slice-bench"
+says = "FAIL slice_bench"
+
 # Faults for the project's own checks of the placed slice
 [[fault]]
 name = "sram_mirrored"
