@@ -182,6 +182,9 @@ include scripts/own_checks.mk
 # The slice's own testbench at both blend widths
 include scripts/slice_bench.mk
 
+# Planted RTL faults that the top's testbench must catch
+include scripts/fault_cases.mk
+
 # Sign-off of both levels from the RTL: the sign-off command on each level,
 # then the project's own checks
 .PHONY: signoff own-checks

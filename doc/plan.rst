@@ -1652,6 +1652,15 @@ request leaves it, and passes only if the bench fails at both widths. The
 faults group of the slice's sign-off plants the same fault and runs ``make
 slice-bench``.
 
+The top's bench times the clear-only sweep after each core reset. No fragment
+input may be ready until 511 cycles after the first edge with ``rst_n`` high,
+which counts the reset synchronizer's two edges, SWEEPs 0 to 127 at most one
+every four cycles, and one edge after SWEEP 127, and leaves out every other
+stage. The design takes 525 cycles. A tile controller that counts its SWEEP
+spacing up sends a SWEEP every two cycles and readies the inputs after 271,
+which ``make sweep-spacing-fault`` and the faults group of the top's sign-off
+plant and see failing.
+
 Request buffer count after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

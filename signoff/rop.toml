@@ -79,3 +79,9 @@ reason = "every register is a 32-bit word, so the byte offset within a word sele
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the register block answers OKAY or SLVERR only, and bit 0 is 0 in both"
+
+# Planted RTL fault that the bench must catch
+[[fault]]
+name = "sweep_spacing_up"
+patch = "tests/cases/faults/sweep_spacing_up.patch"
+fails = "bench"

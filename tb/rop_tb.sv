@@ -13,6 +13,13 @@ module rop_tb;
   localparam int RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int CLEAR_SWEEP_CYCLES = 128;
+  localparam int SWEEP_INDICES = 128;
+  localparam int SWEEP_SPACING = 4;
+  localparam int RESET_SYNC_EDGES = 2;
+  // Edges from the first one with rst_n high to the first at which a fragment may be taken. The core logic leaves
+  // its reset two edges later, the clear-only sweep's SWEEPs 0 to 127 go at most one every four cycles, and the
+  // transfer comes at the earliest one edge after SWEEP 127. Every other pipeline stage is left out.
+  localparam int CLEAR_SWEEP_MIN_CYCLES = RESET_SYNC_EDGES + SWEEP_SPACING * (SWEEP_INDICES - 1) + 1;
   localparam int SWEEP_FILL_CYCLES = 60;
   localparam int CREDITS = 8;
   localparam int FETCH_CREDITS = 4;
@@ -981,6 +988,7 @@ module rop_tb;
   longint first_ready_cycle = -1;
   longint reset_release_cycle = -1;
   longint first_accept_after_reset = -1;
+  bit ready_awaited = 1'b0;
   bit frag_hold [4] = '{default: 1'b0};
   logic [95:0] frag_hold_data [4] = '{default: '0};
   bit wb_block = 1'b0;
@@ -1052,6 +1060,7 @@ module rop_tb;
     if (!judge) return;
 
     // ready during the clear sweep
+    ready_awaited = first_ready_cycle < 0;
     for (int p = 0; p < 4; p++) begin
       if (sample_frag_ready[p] && guard_left > 0)
         fail($sformatf("sc%0d_frag_ready asserted %0d cycles after the core reset, before the clear sweep can end",
@@ -1059,6 +1068,20 @@ module rop_tb;
       if (sample_frag_ready[p] && first_ready_cycle < 0) first_ready_cycle = cycle;
     end
     if (guard_left > 0) guard_left--;
+
+    // length of the clear-only sweep
+    if (ready_awaited && first_ready_cycle >= 0 && reset_release_cycle >= 0) begin
+      int ready_cycles;
+      int ready_ports;
+      ready_cycles = int'(first_ready_cycle - reset_release_cycle);
+      ready_ports = 0;
+      for (int p = 0; p < 4; p++) if (sample_frag_ready[p]) ready_ports |= 1 << p;
+      $display("cycle %0d: clear sweep: fragment inputs ready %0d cycles after the core reset (sc3 to sc0 %b), at least %0d",
+               cycle, ready_cycles, 4'(ready_ports), CLEAR_SWEEP_MIN_CYCLES);
+      if (ready_cycles < CLEAR_SWEEP_MIN_CYCLES)
+        fail($sformatf("clear sweep: fragment inputs ready %0d cycles after the core reset, fewer than %0d (%0d SWEEPs, one every %0d cycles)",
+                       ready_cycles, CLEAR_SWEEP_MIN_CYCLES, SWEEP_INDICES, SWEEP_SPACING));
+    end
 
     // own driver protocol
     for (int p = 0; p < 4; p++) begin
