@@ -185,6 +185,9 @@ include scripts/slice_bench.mk
 # Planted RTL faults that the top's testbench must catch
 include scripts/fault_cases.mk
 
+# Metal spacing by edge length and metal bends over the whole layout
+include scripts/metal_shapes.mk
+
 # Sign-off of both levels from the RTL: the sign-off command on each level,
 # then the project's own checks
 .PHONY: signoff own-checks
@@ -201,18 +204,18 @@ own-checks:
 	status=0; \
 	$(MAKE) -k check-floorplan-slice check-floorplan-top check-slvt-slice check-slvt-top \
 	  check-supply-slice check-supply-top check-bump-sources check-loop-bound x-check one-minus-mutant || status=1; \
-	$(MAKE) -k flat-timing scan-shift LEVEL=rop_slice || status=1; \
-	$(MAKE) -k flat-timing scan-shift LEVEL=rop || status=1; \
+	$(MAKE) -k flat-timing scan-shift check-metal-shapes LEVEL=rop_slice || status=1; \
+	$(MAKE) -k flat-timing scan-shift check-metal-shapes LEVEL=rop || status=1; \
 	exit $$status
 
 # Continuous integration: the function checks of each level, and in parallel
 # the slice through global placement with its checks and the constraints of
-# both levels
+# both levels, then the case checks and the planted RTL faults
 .PHONY: ci ci-function ci-function-top ci-function-slice ci-flow global-place-slice
 
 ci:
 	$(MAKE) -j3 ci-function-top ci-function-slice ci-flow
-	$(MAKE) route-attempts-case
+	$(MAKE) -k route-attempts-case metal-shapes-case slice-bench slice-bench-mutant sweep-spacing-fault
 
 # Case check of the ECO route's retries on stand-in router logs
 .PHONY: route-attempts-case

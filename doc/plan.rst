@@ -1661,6 +1661,15 @@ spacing up sends a SWEEP every two cycles and readies the inputs after 271,
 which ``make sweep-spacing-fault`` and the faults group of the top's sign-off
 plant and see failing.
 
+The sign-off command's drc group runs the kit's deck on a sample of the
+windows of a large die, and that deck misses some M1 to M3 gaps at short
+edges. The same group therefore also runs our own deck,
+``scripts/metal_shapes.drc``, over the whole layout. It checks M1 to M3
+spacing by the lengths of both facing edges, as the design rule manual's M1
+to M3 tables give it, and that no shape on M4 to M7 bends. The four spacing
+rules that the flow's stock block breaks too are left out of sign-off and
+counted by ``make check-metal-shapes``.
+
 Request buffer count after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

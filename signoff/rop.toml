@@ -9,6 +9,12 @@ synth = "build/rop/synth.v"
 odb = "build/rop/final.odb"
 gds = "build/rop/final.gds"
 
+# The kit's deck checks a sample of a large die's windows and misses some M1
+# to M3 gaps at short edges, so the whole layout also goes through our own
+# rules for metal bends and for spacing by edge length.
+[decks]
+own = ["scripts/metal_shapes.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rop_func.sdc"]

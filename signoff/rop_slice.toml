@@ -6,6 +6,12 @@ synth = "build/rop_slice/synth.v"
 odb = "build/rop_slice/final.odb"
 gds = "build/rop_slice/final.gds"
 
+# The kit's deck checks a sample of a large die's windows and misses some M1
+# to M3 gaps at short edges, so the whole layout also goes through our own
+# rules for metal bends and for spacing by edge length.
+[decks]
+own = ["scripts/metal_shapes.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rop_slice_func.sdc"]
