@@ -411,6 +411,13 @@ recorded in `bench-rtl10`_, `bench-rtl12`_ and `bench-rtl14`_, and those of
 the resolve's first-stage enable (bench-rtl11, fn-rtl11-top) in
 `top-route-12`_.
 
+The slice's own testbench, the clear sweep's length in the top's bench, the
+metal check over the whole layout and the function runs on those
+testbenches (fn-s21-top, fn-s21-top-mutants, fn-s21-slice and their faults
+runs) are recorded in `fn-s21`_, with the slice's layout rebuilt as
+s21-slice.
+
+.. _fn-s21: fn-s21.rst
 .. _bench-rtl10: bench-rtl10.rst
 .. _bench-rtl12: bench-rtl12.rst
 .. _bench-rtl14: bench-rtl14.rst

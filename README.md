@@ -134,10 +134,10 @@ stall count 17, 20 and 139 against 14, and the design excludes none of them.
 The figures below come from the runs named in each row: top-route-12 and its
 sign-off in groups (top-route-12e-*) for the top's layout (RTL of da1c323),
 slice-route-5 for the signed-off slice (RTL of cd4f66f, checkout of f4e5095),
-bench-rtl14, fn-rtl14-top and fn-rtl14-slice (bench, coverage and
-mutants at both levels, RTL and testbench of commit 8ae0f8b) for the
-function,
-and older top passes where a check has not run since.
+bench-rtl14 and fn-rtl14-top for the rate and the loop (RTL and testbench
+of commit 8ae0f8b), fn-s21-top, fn-s21-top-mutants and fn-s21-slice for
+coverage and mutants at both levels (RTL of cd4f66f, testbenches as in
+record fn-s21), and older top passes where a check has not run since.
 [runs/README.rst](runs/README.rst) lists every run.
 
 | target | specification | measured | run |
@@ -149,22 +149,22 @@ and older top passes where a check has not run since.
 | SLVT share | at most 35% | slice 29.2% placed, top 20.4% after the ECO (19.7% at the global route) | own checks on slice-route-5 and top-route-12 |
 | slice utilization | 54% | 48.6% placed, 54.3% with the planned 15% growth, 54.5% routed | own floorplan check and sign-off on slice-route-5 |
 | channels between slices | at most 12 um | 9.966 to 10.030 um | own floorplan check on the top placed at commit 81ac9e3 |
-| slice DRC and LVS | no class beyond a stock block's | DRC (54 of 270 windows) and LVS pass | slice-route-5 sign-off |
+| slice DRC and LVS | no class beyond a stock block's | DRC (54 of 270 windows) and LVS pass; on the rebuilt slice the own deck passes its 15 rules over the whole die, and `check-metal-shapes` counts 27,212 markers in the four M1 and M3 spacing rules that the stock block breaks too | slice-route-5 sign-off; s21-slice-drc and `check-metal-shapes` on s21-slice |
 | static IR drop | 3% (1% slice, 2% top) | slice 0.25% (VDD), 0.24% (VSS); top 1.06% (VDD), 1.08% (VSS) fed at 136 bumps, with M8 at a 7.2 um pitch and M9 4.8 um wide | slice-route-5 sign-off, top-route-12e sign-off |
 | top global route | no overflow | none, 17.9% of the resources used, 2,076 signal nets across the midline | top-route-12 |
 | top detailed route | no violation | 21 after thirteen passes (open): 10 M7 shorts and one V6 marker at the bottom row's pin row, 6 M6 markers at the edges of slices 1 and 2, 4 M3 markers in the distributor; 13 on top-route-10, 31 on top-route-11 | top-route-12, top-route-10, top-route-11 |
-| top DRC and LVS | no class beyond a stock block's | LVS: 12 shorts, those of the detailed route, no open of 104,636 nets (open); DRC on 548 of 2,738 windows of the third pass: one rule beyond a stock block's, M6.AUX.3 with 2 markers on the detailed route's M6 short over slice 0 (open), not run on later passes | top-route-12e and top-route-7r sign-off |
+| top DRC and LVS | no class beyond a stock block's | LVS: 12 shorts, those of the detailed route, no open of 104,636 nets (open); DRC on 548 of 2,738 windows of the third pass: one rule beyond a stock block's, M6.AUX.3 with 2 markers on the detailed route's M6 short over slice 0 (open), not run on later passes; the top built at 1b3b209 has an M6 bend at (559.676, 103.360) um outside the windows drawn by default (open); the own deck over the whole die has not run on a top | top-route-12e and top-route-7r sign-off, fn-s21 |
 | top power | none | 230.1 mW at TT on the workload, each slice at the 24.57 mW of its own run | top-route-12e sign-off, slice-s16b |
 | clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | not measured on top-route-12 (the clocks group had not ended); sixth pass: skew on clk 27.8 ps at SS, 0 of 850 port registers over; clock slew 88.7 ps at TT at 1 of 21,847 pins, u_divider_sync/data_out (open); fifth pass: 32.0 ps and 134.7 ps at 14 pins; fourth pass: 36.4 ps and 55.1 ps, both pass | top-route-10r, top-route-9r and top-route-8r sign-off |
 | gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
 | sustained blend rate | at least 7.0 samples per cycle | 7.11 on the workload (4x2 blocks), 7.05 in scanline order; in column, Morton, 8x8-tile and random order 6.14, 6.92, 6.99 and 5.97 (open) | bench `test=workload` and `order_rate_scanline`, fn-rtl14-top; bench-rtl14 |
 | programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 20 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in `table_full` and `table_blends` and in the ordinary runs | bench `test=loop`, fn-rtl14-top |
-| coverage | 90% of lines and branches | 97.9% lines, 97.8% branches (slice); 99.5% lines, 99.3% branches (top) | fn-rtl14-slice, fn-rtl14-top |
+| coverage | 90% of lines and branches | 99.7% lines, 99.7% branches (slice, with its own testbench; 97.9% and 97.8% by the top's bench alone); 99.5% lines, 99.3% branches (top) | fn-s21-slice, fn-s21-top |
 | slice size | 54,000 cells planned, 1.5x ceiling | 68,795 cells, buffers and ties aside | slice-route-5 sign-off |
 | top size | 32,000 cells planned, 1.5x ceiling (48,000) | 64,303 cells, buffers and ties aside (open) | top-route-12e sign-off (synthesis of da1c323) |
-| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 (survivors 6, 91 and 109, described below) | fn-rtl14-top |
-| mutants, slice | as at the top | 29 of 30, 19 of 20 (survivors 7 and 100, described below) | fn-rtl14-slice |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 (survivors 6, 91 and 109, described below) | fn-s21-top-mutants |
+| mutants, slice | as at the top | 29 of 30, 20 of 20 (survivor 7, described below) | fn-s21-slice |
 | kit update | ECO on the signed-off databases, no banned cell left, outlines, pins and macros kept | slice of RTL 83cea82: SIGNOFF PASS on the updated kit, setup +0.7 ps, hold +5.0 ps, no banned cell, outline, pins and macros unchanged, 18,247 instances changed; not carried to the current slice (open); top: stages run to the global route on a top that is not signed off, no banned instance left, outline, pins and slices kept, not routed (open) | kit-slice-s11 sign-off, kit-top-1 |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending)
@@ -176,8 +176,9 @@ fed straight from the band, and the tile state taken off the request
 repeaters).
 
 Mutants that the bars allow but no test catches yet, in the draws of
-fn-rtl12-top, fn-rtl13-top and fn-rtl12b-slice (RTL of 91d441f) and of
-fn-rtl14-top and fn-rtl14-slice (RTL of 8ae0f8b):
+fn-rtl12-top, fn-rtl13-top and fn-rtl12b-slice (RTL of 91d441f), of
+fn-rtl14-top and fn-rtl14-slice (RTL of 8ae0f8b) and of fn-s21-top-mutants
+and fn-s21-slice (RTL of cd4f66f):
 
 * At the top, number 91 leaves slice 4's request-buffer count out of the
   core reset, the change that fn-rtl11-top drew as 92. A core reset of the
@@ -217,17 +218,21 @@ fn-rtl14-top and fn-rtl14-slice (RTL of 8ae0f8b):
   4c85de0), which fills every slice's table twice with FETCHes retired by
   two partial STOREs each, catches it in the run fn-rtl12b-slice, and fails
   on copies of the RTL with that change in any one slice.
-* At the slice, number 100 (an urgent bit's reset value, drawn as 99 by
-  fn-rtl12b-slice) is argued
-  equivalent, since the bit is read only while its entry is busy and
-  released and allocation clears it, and number 7 (the resolve data left
-  out of reset) changes only the slice's resolve data pin while its valid
-  is low, which the top never loads. Neither argument is a proof.
+* At the slice, number 7 (the resolve data left out of reset) changes
+  only the slice's resolve data pin while its valid is low, which the top
+  never loads and the slice's own testbench does not judge. The argument is
+  not a proof. Number 100 of fn-rtl14-slice (an urgent bit's reset value,
+  drawn as 99 by fn-rtl12b-slice), which was argued equivalent, is caught in
+  fn-s21-slice by the slice's own testbench (first by its run `test=basic`).
 
-The slice's coverage stays below its earlier 99.7% of lines because every
-request finds the slice's head register free, so its request buffer
-(`rop_slice_request`) is never written in a legal run, and at the top only
-`test=powerup_random` reaches it from a random start.
+The slice's coverage by the top's bench alone stays at 97.9% of lines,
+because the top sends a SWEEP only when the slice will take it at once, so
+every request finds the slice's head register free and its request buffer
+(`rop_slice_request`) is written only from the random start of
+`test=powerup_random`. The slice's own testbench (`tb/rop_slice_tb.sv`)
+withholds the resolve credits behind a resolving SWEEP and fills that buffer,
+and with it the slice's coverage is 99.7% of lines (fn-s21-slice). At a
+release only the top's bench counts.
 
 The own checks give, on the routed slice of slice-route-1 (the same RTL and
 placement): flat timing passes in every mode and corner (func SS setup
@@ -324,7 +329,7 @@ counts as signed off.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | the SRAM's generator, LEF, Liberty (estimates) and behavioural model |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking testbenches of the top and of the slice |
 | `model/` | the bit-exact reference model, the case generator and the Murphi models |
 | `tests/cases/` | cases written by the model |
 | `constraints/` | SDC by level and mode |
@@ -348,7 +353,12 @@ run --early` on the placed slice and the synthesized top, and then the case
 check of the ECO route's retries (`make route-attempts-case`), which runs
 `flow/stages/route_attempts.sh` on router logs of `tests/cases/route_attempts`
 and fails when a handled error is not retried or an unhandled or repeated
-one is. The function checks of the two levels, run side by side as `make
+one is, the cases of the metal check (`make metal-shapes-case`), the slice's
+own testbench at both blend widths (`make slice-bench`) and the two planted
+RTL faults (`make slice-bench-mutant`, `make sweep-spacing-fault`). The
+sign-off configurations also plant those two faults in their `faults` group,
+which `make ci` does not run. The time of `make ci` with the last four
+steps has not been measured in CI. The function checks of the two levels, run side by side as `make
 ci` runs them, took 21 minutes at the top on four pinned cores and 14 minutes
 at the slice on three (runs fn-rtl10-top and fn-rtl10-slice, RTL and
 testbench of commit 38686ad), most of it the mutant checks. The whole of
@@ -389,6 +399,12 @@ The project's own checks, each seen to fail once on a bad input:
 | `scan-shift` | every chain traced from scan_in to scan_out in the final netlist, no scan_in reaching any pin but SI, then shifted in Icarus (four-state) at the slice and in Verilator (two-state, random start values) at the top | an SI tied low, an SE tied low, `tests/cases/checks/scan_in_to_d.v` |
 | `x-check` | Icarus run of the RTL in which no control output of `rop` is unknown after both resets at their minimum length, or after each alone | a writeback FIFO without its reset |
 | `order-rates` | the bench's tests `order_rate_scanline`, `order_rate_columns` and `order_rate_morton` in Verilator, each of which fails below 7.0 samples per cycle; it fails on the current design in column and Morton order (listed in `signoff/pending`) | the read queue of two entries (scanline 6.44, bench-before14) |
+| `slice-bench` | every run of the slice's own testbench in `signoff/rop_slice.toml`, built in Verilator with four and with two blend lanes | the planted fault of `slice-bench-mutant`, which fails all eight runs at both widths |
+| `slice-bench-mutant` | the slice's request buffer keeping its count when a request leaves (`tests/cases/faults/request_occupancy_kept.patch`) applied to a copy of the RTL, which the slice bench must fail at both widths | a fault patch that does not apply, and one that changes only a comment |
+| `sweep-spacing-fault` | the tile controller counting its SWEEP spacing up instead of down (`tests/cases/faults/sweep_spacing_up.patch`) applied to a copy of the RTL, on which the bench's runs of `reset_core` and `powerup_random` must each fail on the length of the clear-only sweep | a fault patch that does not apply |
+| `check-metal-shapes` (`LEVEL=rop_slice` or `rop`) | `scripts/metal_shapes.drc` in KLayout over the whole GDS: M1 to M3 spacing by the lengths of both facing edges (S.1 to S.5 of the design rule manual's M1 to M3 tables) and bends of M4 to M7; markers in the four rules that the stock block breaks too are counted, and any other marker fails | the layouts of `metal-shapes-case` |
+| `metal-shapes-case` | one small layout for each of eight rules, written by `tests/cases/checks/metal_shapes_cases.py`, each of which must give markers in its own rule alone, and one with every gap at its limit that must give none | the eight layouts that break a rule |
+| `metal-shapes-stock` | the flow's stock block gcd, built with the flow's own settings under `build/stock`, breaks exactly the rules that `scripts/metal_shapes.drc` counts as stock | a stock list without M1.S.5 |
 | `one-minus-mutant` | all 65,536 inputs of `rop_fp16_one_minus` against mutant 4 of mutants-4, made in a temporary folder, compared on the sum that the blender takes | bit 4 of the same exponent test stuck at 0 (1,536 inputs differ), run every time |
 
 Other targets: `make place-slice`, `make place-top` (with every stage before
