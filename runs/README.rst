@@ -417,6 +417,10 @@ testbenches (fn-s21-top, fn-s21-top-mutants, fn-s21-slice and their faults
 runs) are recorded in `fn-s21`_, with the slice's layout rebuilt as
 s21-slice.
 
+The top on the current RTL through its global route, on the rebuilt
+slice's views, is recorded in `top-route-15`_.
+
+.. _top-route-15: top-route-15.rst
 .. _fn-s21: fn-s21.rst
 .. _bench-rtl10: bench-rtl10.rst
 .. _bench-rtl12: bench-rtl12.rst

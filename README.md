@@ -53,7 +53,10 @@ their launch and capture clocks equal. The resolve's second stage misses by
 44 ps even then (record top-probe-5). On the views of the signed-off
 slice-route-5 the top has been placed again as top-route-14 (setup -1.3 ps
 and hold -15.6 ps on placement estimates), and its stages from the clock tree
-on have not ended (record top-route-14). The
+on have not ended (record top-route-14). The same placement, on the views of the
+slice rebuilt at 1b3b209 (s21-slice), reached its global route as
+top-route-15 with no overflow, at -81.9 ps of setup (TNS -49.5 ns) and
++10.0 ps of hold (record top-route-15). The
 top has not been routed on this RTL. Its latest routed layout is
 top-route-12 (record top-route-12): RTL of commit da1c323, the flow of commit 9068329 from
 synthesis through the detailed route, and the ECO of commit 5a41261, which
