@@ -4291,7 +4291,7 @@ module rop_tb;
 
   localparam real RATE_MINIMUM = 7.0;
 
-  // pixel n of a layer: rows, columns, or Morton order with x in the even bits of n
+  // pixel n of a layer: rows, columns, rows of 8x8 blocks each by rows, or Morton order with x in the even bits of n
   function automatic void layer_pixel(input string order, input int n, output logic [4:0] x, output logic [4:0] y);
     logic [9:0] code;
     code = 10'(n);
@@ -4303,6 +4303,10 @@ module rop_tb;
       "columns": begin
         x = code[9:5];
         y = code[4:0];
+      end
+      "blocks": begin
+        x = {code[7:6], code[2:0]};
+        y = {code[9:8], code[5:3]};
       end
       default: begin
         for (int b = 0; b < 5; b++) begin
@@ -4485,6 +4489,7 @@ module rop_tb;
       "order_rate_scanline": run_order_rate("scanline");
       "order_rate_columns": run_order_rate("columns");
       "order_rate_morton": run_order_rate("morton");
+      "order_rate_blocks": run_order_rate("blocks");
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
