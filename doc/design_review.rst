@@ -219,7 +219,9 @@ has not yet run.
      - The read queue holds sixteen BLENDs, so a row's BLENDs are answered
        and return their credits. Scanline order gives 7.05, and no other
        order measured falls below the design that answered at release by
-       more than 0.01. Column, Morton, 8x8-tile and random orders stay
+       more than 0.01. Column, Morton, 8x8-block and random orders stay
        under 7.0, as they were before the read queue, and stand open.
+       Answering a BLEND that waits for the sweep at its admission lifts
+       them but breaks the loop bound (record bench-s22).
      - ``test=order_rate_scanline``
      - passes

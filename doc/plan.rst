@@ -238,6 +238,14 @@ wait there unanswered, each holding a credit, as the interface requires. With
 the first layer of each tile sent in sweep order and the others as named,
 Morton order reached 7.11 and column order 6.84.
 
+Answering a BLEND that waits for the sweep as soon as it is admitted would
+return its credit at once. That lifted column, Morton and 8x8-block order to
+6.68, 7.03 and 7.07 (record bench-s22), but the table then holds BLENDs that
+no cluster counts. The clusters send more operations than a slice has
+entries for, a FETCH waits in the top behind them, and the blend loop
+reached 22 cycles. The design therefore answers a BLEND only after its
+release, and these orders stay below the target.
+
 The top keeps a count of free entries for each slice, restored by
 ``entry_credit``, and sends a BLEND or FETCH only when the slice has a free
 entry. The slice pulses ``entry_credit`` one cycle after the entry is freed,

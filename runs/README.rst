@@ -411,6 +411,10 @@ recorded in `bench-rtl10`_, `bench-rtl12`_ and `bench-rtl14`_, and those of
 the resolve's first-stage enable (bench-rtl11, fn-rtl11-top) in
 `top-route-12`_.
 
+An attempt at the rate in column, Morton and 8x8-block order, which answered
+a BLEND that waits for the sweep at its admission and was not taken, is
+recorded in `bench-s22`_.
+
 The slice's own testbench, the clear sweep's length in the top's bench, the
 metal check over the whole layout and the function runs on those
 testbenches (fn-s21-top, fn-s21-top-mutants, fn-s21-slice and their faults
@@ -425,5 +429,6 @@ slice's views, is recorded in `top-route-15`_.
 .. _bench-rtl10: bench-rtl10.rst
 .. _bench-rtl12: bench-rtl12.rst
 .. _bench-rtl14: bench-rtl14.rst
+.. _bench-s22: bench-s22.rst
 
 .. _blend-lanes: blend-lanes.rst
