@@ -423,8 +423,11 @@ s21-slice.
 
 The top on the current RTL through its global route, on the rebuilt
 slice's views, is recorded in `top-route-15`_.
+The same run with delay buffers taken out ahead of late branches of the
+clock tree is recorded in `top-route-16`_.
 
 .. _top-route-15: top-route-15.rst
+.. _top-route-16: top-route-16.rst
 .. _fn-s21: fn-s21.rst
 .. _bench-rtl10: bench-rtl10.rst
 .. _bench-rtl12: bench-rtl12.rst

@@ -664,6 +664,98 @@ while {[worst_of $offset] > 1.0} {
 }
 puts "[llength $removed_chain] buffers taken out of the register tree's chain: $removed_chain"
 
+# Delay buffers ahead of late branches
+# The tree builder's latency balance brings a clock gate's input to the
+# registers' arrival and leaves out the gate and the tree behind it, so on
+# top-route-13 the registers of the port inputs' ordered queues came 53 ps
+# after the median on estimates and 63 ps on the global route, behind delay
+# buffers of its own (top-probe-5). In each round the delay buffer whose
+# registers are latest against the registers on clk at SS, by more than 10
+# ps, comes out. It stays out if that brings its registers nearer by more
+# than a picosecond without leaving them more than 15 ps early at FF, and
+# otherwise goes back and is not tried again.
+proc branch_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $iterm]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    foreach output_name {Y GCLK} {
+      set output [$inst findITerm $output_name]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[branch_registers [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    set registers [branch_registers [[$inst findITerm Y] getNet]]
+    if {[llength $registers]} {
+      dict set branches [$inst getName] $registers
+    }
+  }
+}
+
+proc branch_offset {registers} {
+  lassign [placement_mean $registers] late early
+  lassign [register_mean clk] core_late core_early
+  return [list [expr {$late - $core_late}] [expr {$early - $core_early}]]
+}
+
+set branch_removed {}
+set branch_tried {}
+for {set round 0} {$round < 40} {incr round} {
+  set arrivals {}
+  foreach name [dict get $register_sets clk] {
+    dict set arrivals $name [lindex [placement_arrival $name] 0]
+  }
+  lassign [register_mean clk] core_late
+  set worst ""
+  set worst_offset 10.0
+  dict for {name registers} $branches {
+    if {[dict exists $branch_tried $name]} {
+      continue
+    }
+    set sum 0.0
+    foreach register $registers {
+      if {![dict exists $arrivals $register]} {
+        dict set arrivals $register [lindex [placement_arrival $register] 0]
+      }
+      set sum [expr {$sum + [dict get $arrivals $register]}]
+    }
+    set offset [expr {$sum / [llength $registers] - $core_late}]
+    if {$offset > $worst_offset} {
+      set worst $name
+      set worst_offset $offset
+    }
+  }
+  if {$worst eq ""} {
+    break
+  }
+  dict set branch_tried $worst 1
+  set registers [dict get $branches $worst]
+  set before [branch_offset $registers]
+  set record [take_out [$block findInst $worst]]
+  set after [branch_offset $registers]
+  puts [format "delay buffer %s ahead of %d registers: offset %+.1f/%+.1f ps, without it %+.1f/%+.1f ps (SS/FF)" \
+    $worst [llength $registers] {*}$before {*}$after]
+  if {[lindex $after 0] < [lindex $before 0] - 1.0 && [lindex $after 1] > -15.0} {
+    lappend branch_removed $worst
+    continue
+  }
+  put_back $record
+}
+puts "[llength $branch_removed] delay buffers taken out ahead of late branches: $branch_removed"
+
 balance balance_offset slices top
 balance channel_offset channel {}
 balance divider_offset divider {}
