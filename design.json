@@ -86,7 +86,7 @@
       "+test=formats",
       "+test=order",
       "+test=random +seed=1",
-      "+test=tiles,sweep_pace,order_rate_scanline",
+      "+test=tiles,sweep_pace,order_rate_scanline,order_rate_morton,order_rate_blocks",
       "+test=loop",
       "+test=wbstall,sweep_stall",
       "+test=reset_core",

@@ -4,12 +4,13 @@ Design review
 The plan was given with the requirements for review before any design work,
 and every finding below was worked through a concrete case and fixed in the
 plan. Rows 1 to 11 are the findings on the first plan, rows 12 to 17 the
-findings on the fixed plan, and rows 18 and 19 cases found at the ports after
-RTL freeze, whose fixes changed the slice's read sequencer and its read queue. The bench runs are named by their ``test=``
+findings on the fixed plan, and rows 18 to 20 cases found at the ports after
+RTL freeze, whose fixes changed the slice's read sequencer, its read queue and
+the admission of the next tile during a sweep. The bench runs are named by their ``test=``
 argument, and ``make model`` runs the Murphi models. A status of passes means
 that the covering runs passed, the bench with all twelve runs under ``signoff
 run --only bench`` in run fn-rtl14-top and the models under ``make model``
-(3 min 30 s, with the message model cut to one credit per cluster). Open means
+(about 3 min 40 s, with the message model cut to one credit per cluster). Open means
 that a run has shown the case unresolved, and planned that the covering run
 has not yet run.
 
@@ -221,7 +222,23 @@ has not yet run.
        order measured falls below the design that answered at release by
        more than 0.01. Column, Morton, 8x8-block and random orders stay
        under 7.0, as they were before the read queue, and stand open.
-       Answering a BLEND that waits for the sweep at its admission lifts
-       them but breaks the loop bound (record bench-s22).
      - ``test=order_rate_scanline``
+     - passes
+   * - 20
+     - The workload's four tiles are sent with each layer in Morton order or
+       in 8x8 blocks. The next tile's first layer meets pixel indices that
+       the sweep has not cleared, the merge admits nothing past the first
+       of them, and its BLENDs wait in the ports' queues unanswered, holding
+       all 32 credits. The rate falls to 6.92 and 6.99 samples per cycle.
+     - high
+     - The next tile's operations go to the slices once SWEEP 0 is out and
+       wait there for the SWEEP of their index. A slice answers up to four
+       such BLENDs at admission, in four entries that the top does not
+       count, so the 32 that it counts stay with operations that the
+       clusters count and the loop bound holds. Answering every such BLEND
+       took the loop to 22 cycles (record bench-s22). Column order (6.32)
+       and random order (6.19) stay under 7.0 and stand open.
+     - ``test=order_rate_morton``, ``test=order_rate_blocks``, the limit
+       case of ``test=order``, ``table_ahead`` in ``test=loop``, the slice
+       bench's ``test=sweep_ahead``, ``model/murphi/protocol.m``
      - passes

@@ -259,7 +259,8 @@ port.
      - out
      - 2
      - ``clk``
-     - number of fragment-table entries freed this cycle (0 to 3)
+     - number of entries given back to the top's count this cycle (0 to 2),
+       one for each FETCH retired and each BLEND answered
    * - ``idle``
      - out
      - 1
@@ -298,8 +299,8 @@ port.
      - 1
      - ``clk``
      - first beat of a FETCH released by any retirement, a STORE's or a
-       BLEND's, including the single zero beat of an empty mask, which has
-       priority
+       BLEND's, or by its SWEEP, including the single zero beat of an empty
+       mask, which has priority
    * - ``rsp_credit``
      - in
      - 1
@@ -367,6 +368,18 @@ slice holds resolve credits for them. Until then it stays at the head, the
 requests behind it wait, and the blend pipeline holds. The top sends a SWEEP
 only when the slice will take it at once.
 
+A SWEEP of index 0 starts a sweep in the slice, and the SWEEP of index 127
+ends it. While a sweep runs, a REQ_BLEND or REQ_FETCH for a pixel index at or
+above that of the next SWEEP waits in the fragment table whatever the
+pixel's count, and the SWEEP of its index releases the oldest operation
+waiting there, as a retirement does. The top sends no BLEND or FETCH of the
+next tile ahead of SWEEP 0. The slice has 36 entries. The top counts 32 of
+them, and the other four hold BLENDs answered ahead of the sweep. A BLEND
+that waits for the sweep is answered when the slice takes it, as long as
+fewer than four BLENDs answered so hold entries, that is, have not yet moved
+into the read queue. It goes back to the top's count with that answer, and
+later moves into the read queue without a second beat. Any other BLEND is answered after its release.
+
 Operation fields
 ----------------
 
@@ -419,9 +432,11 @@ Fetch return fields
      - tag
      - order tag of the operation answered
 
-Each ordered operation is answered once, after it is released. A BLEND's
-answer can wait after its release until the slice has room to queue its
-reads.
+Each ordered operation is answered once, after it is released, except that
+a BLEND of the next tile at a pixel index that the running sweep has not yet
+cleared is answered when its slice takes it, as long as fewer than four
+BLENDs answered so hold entries in that slice. A BLEND's answer can wait after its release until the slice has
+room to queue its reads.
 
 .. list-table::
    :header-rows: 1
@@ -605,9 +620,9 @@ Rules for the shader cluster
    STORE that retires it is taken. Within those eight it has at most four
    unanswered FETCHes, because eight released FETCHes for one port break the
    15-cycle bound of the programmable-blend loop. An answered FETCH holds its
-   entry of the slice's 32-entry fragment table until its STORE, an answered
-   BLEND holds none, and the top sends an ordered operation only to a slice
-   with a free entry. With the four
+   entry of the slice's fragment table until its STORE, an answered BLEND
+   holds none of the 32 entries that the top counts, and the top sends an
+   ordered operation only to a slice with a free entry. With the four
    clusters' 32 outstanding operations all in one slice, the next FETCH at a
    pixel therefore has its entry before the earlier FETCH's STORE, and does
    not wait in the top for the entry that the STORE frees, which would take
@@ -688,12 +703,15 @@ Where requests meet
      - It and all later ordered operations wait until that sweep has
        finished.
    * - next tile's operation at a pixel index not yet swept
-     - It waits until the SWEEP of that index has been sent, and sees the
-       cleared pixel.
+     - It is sent to its slice once SWEEP 0 has been sent and waits there
+       until the SWEEP of its index, then sees the cleared pixel. A FETCH is
+       answered by its data after that. A BLEND is answered at once while
+       fewer than four BLENDs answered so hold entries in its slice, and
+       otherwise after its release.
    * - stalled writeback during a sweep
      - The sweep stops in the top with at most four SWEEPs ahead of the
-       resolve. STOREs, operations at indices already swept and fetch returns
-       continue.
+       resolve. STOREs, operations at indices already swept, answers of
+       BLENDs ahead of the sweep and fetch returns continue.
    * - AXI read and write to one register in one cycle
      - The read returns the value before the write.
    * - AXI read and write to different registers in one cycle

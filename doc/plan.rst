@@ -101,7 +101,9 @@ one beat of zero color, and a TILE_END by one beat of zero color that the top
 sends itself. These answers are the credit returns of the shader ports. The
 slice sends a released BLEND's answer in the first cycle in which no FETCH
 beat takes the response output and its read queue has room, so the answer
-does not wait for the BLEND's reads.
+does not wait for the BLEND's reads. The one exception is a BLEND of the
+next tile that waits for the sweep to clear its pixel, which its slice may
+answer at admission, as the tile sweep's rule 6 gives.
 
 A released BLEND reads each covered sample, blends it with its color (or takes
 its color unchanged when blending is disabled) and writes it back with the
@@ -133,7 +135,9 @@ A released TILE_END is handled by the top, as described under the tile sweep.
 Fragment table and counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice has 128 outstanding counts and a 32-entry fragment table. An entry
+Each slice has 128 outstanding counts and a fragment table of 36 entries,
+32 for operations that the clusters count and four for BLENDs answered ahead
+of the sweep. An entry
 is free, waiting or released, and holds the operation, its port, pixel index,
 mask, tag and color, with an age order among the entries. The interlock takes
 one admission and one retirement per cycle. A STORE's retirement goes before
@@ -144,13 +148,16 @@ BLEND reads can go on during a hold. Their samples wait in a five-entry queue
 in front of the blender, whose slots the read sequencer reserves before it
 issues a read.
 
-An entry is taken at admission and freed when a BLEND is answered or when a
-FETCH retires, so a count never exceeds 33 (32 waiting entries and one
-released BLEND whose entry is already free) and six bits hold it. Every
-entry is therefore held by an operation that the interface counts as
-outstanding. The four clusters can have 32 ordered operations outstanding,
-all for one slice, which is why the table has 32 entries, and with every
-cluster within its eight the next FETCH at a pixel always finds an entry.
+An entry is taken at admission and freed when a released BLEND moves into
+the read queue or when a FETCH retires, so a count never exceeds 37 (36
+waiting entries and one released BLEND whose entry is already free) and six
+bits hold it. The top counts 32 entries for each slice. An entry goes back to
+that count when its BLEND is answered or its FETCH retires. Of the entries
+that the top counts as taken, each is therefore held by an operation that the
+interface counts as outstanding. The four clusters can have 32 ordered
+operations outstanding, all for one slice, which is why the top counts 32,
+and with every cluster within its eight the next FETCH at a pixel always
+finds an entry.
 The interface counts an answered FETCH as outstanding until 16 cycles after
 its STORE, because its entry stays taken until the STORE and the entry credit
 then takes about nine cycles to reach the distributor. Without that rule, 32
@@ -159,6 +166,14 @@ pixels would wait in the top for the entry that its predecessor's STORE
 frees, a loop of 21 cycles. A BLEND's entry credit leaves with its answer and
 reaches the distributor before any operation that the cluster sends on that
 answer.
+
+A BLEND answered ahead of the sweep keeps its entry after its credit has
+gone back, which is what the four further entries are for. The slice counts
+them and answers a waiting BLEND so only while one is free, so they never
+hold more than four entries and the 32 that the top counts stay for the
+operations that the clusters count. Without the limit the clusters send more
+operations than a slice has entries for, a FETCH waits in the top behind
+them, and the blend loop reached 22 cycles (record bench-s22).
 
 The read queue holds sixteen answered BLENDs. While it is full, a released
 BLEND keeps its entry and its answer waits, so its cluster still counts it.
@@ -232,19 +247,43 @@ queue, which answered a BLEND at its release and kept it in the table:
 
 Sixteen entries are the fewest with which no order falls below the design
 that answered at release by more than 0.01, and 32 gave the same figures.
-The orders that stay under 7.0 do so with any depth. The first layer of the
-next tile meets pixels that the sweep has not yet cleared, and its BLENDs
-wait there unanswered, each holding a credit, as the interface requires. With
-the first layer of each tile sent in sweep order and the others as named,
-Morton order reached 7.11 and column order 6.84.
 
-Answering a BLEND that waits for the sweep as soon as it is admitted would
-return its credit at once. That lifted column, Morton and 8x8-block order to
-6.68, 7.03 and 7.07 (record bench-s22), but the table then holds BLENDs that
-no cluster counts. The clusters send more operations than a slice has
-entries for, a FETCH waits in the top behind them, and the blend loop
-reached 22 cycles. The design therefore answers a BLEND only after its
-release, and these orders stay below the target.
+Column, Morton, 8x8-block and random order stayed under 7.0 with any depth.
+The first layer of the next tile meets pixels that the sweep has not yet
+cleared, and while its BLENDs waited there unanswered, each held a credit.
+Four entries for BLENDs answered ahead of the sweep give these rates (record
+bench-s22), and eight and sixteen gave 7.02 and 7.03 in Morton order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - order of a layer's pixels
+     - answer after release
+     - four answered ahead
+   * - 4x2 blocks (the workload), 2x2 quads
+     - 7.11
+     - 7.11
+   * - scanline
+     - 7.05
+     - 7.07
+   * - 8x8 blocks, each in scanline order
+     - 6.99
+     - 7.07
+   * - Morton
+     - 6.92
+     - 7.01
+   * - columns
+     - 6.14
+     - 6.32
+   * - random
+     - 5.97
+     - 6.19
+
+Column order stays under 7.0 with any number of such entries (6.68 with
+every waiting BLEND answered). Its TILE_END is held about 71 cycles while
+the last column's 32 BLENDs drain through two slices, and in the sweep's
+first half only the few operations below the sweep's index can run.
 
 The top keeps a count of free entries for each slice, restored by
 ``entry_credit``, and sends a BLEND or FETCH only when the slice has a free
@@ -260,10 +299,10 @@ the expected tag and the newest one sent, which 32 credits and 16-bit tags
 ensure.
 
 The admission and retirement loop is the slice's critical path. In one cycle it
-updates the count, matches a retirement against 32 entries on a 7-bit pixel
-index, selects the oldest waiting entry, releases it, and lets an admission to
-the same pixel see the result. It is built first and is estimated at about
-740 ps with derate and uncertainty.
+updates the count, matches a retirement or a SWEEP against 36 entries on a
+7-bit pixel index, selects the oldest waiting entry, releases it, and lets an
+admission to the same pixel see the result. It is built first and was
+estimated at about 740 ps with derate and uncertainty for 32 entries.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -273,7 +312,8 @@ with Rumur outside CI. Each checks ownership (at most one released and
 unretired operation per pixel), data (a read returns what the earlier
 operations at the pixel left), order (a pixel releases its operations in tag
 order) and progress. Progress is checked by Rumur's deadlock check and by the
-invariant that a pixel with outstanding work always has a released operation.
+invariant that a pixel with outstanding work always has a released operation,
+or in the message model waits for the sweep to clear it.
 
 .. list-table::
    :header-rows: 1
@@ -285,33 +325,46 @@ invariant that a pixel with outstanding work always has a released operation.
      - time
      - result
    * - messages
-     - 2 clusters with 1 credit each, 4 tags, 2 pixels, 2 samples, 2 table
-       entries, 1 answered BLEND in flight
-     - 501,970
-     - 46 s
+     - 2 clusters with 1 credit each, 4 tags, 3 pixels, 2 samples, 2 table
+       entries counted by the top and 1 for a BLEND answered ahead of the
+       sweep, 1 answered BLEND in flight
+     - 1,712,339
+     - 56 s
      - no error
    * - interlock
-     - 2 pixels, 2 samples, 2 table entries, a read queue of 1, 2 blend
+     - 2 pixels, 2 samples, 2 table entries counted by the top and 1 for a
+       BLEND answered ahead of the sweep, a read queue of 1, 2 blend
        stages, 2 tags
-     - 859,680
-     - 70 s
+     - 3,787,424
+     - 134 s
      - no error
    * - interlock, admission before retirement
      - as the interlock model
-     - 383 to 1,630
+     - 1,239 to 2,051
      - under 1 s
      - fails, as it must
+   * - interlock, a release by a SWEEP setting the answer owed after the
+       same cycle's answer has cleared it
+     - as the interlock model
+     - 2,785 to 2,859
+     - under 1 s
+     - fails, as it must: the BLEND is answered twice
 
 The message model follows the clusters, their ordered FIFOs, the merge and one
 slice with its fragment table, STORE matching, TILE_END and the sweep. A
 message that its state does not expect is an error, for example an answer to a
 cluster that holds all its credits, a retirement at a pixel with nothing
-outstanding, a sweep that meets outstanding work, or a STORE that matches two
-entries. It was cut to one credit per cluster, because with two it explored
-12.7 million states in 286 s without finishing. It therefore leaves out a port
+outstanding, a sweep that meets released work, or a STORE that matches two
+entries. Its invariants also hold that the top counts every entry but those
+of BLENDs answered ahead of the sweep, and that a counted operation at the
+merge head never waits for an entry. With the limit on ahead answers taken
+out of a copy, that invariant failed in 13 steps: two BLENDs answered ahead
+took both free entries, and the next counted BLEND found none. It was cut to
+one credit per cluster, because with two it explored 13.1 million states in
+300 s without finishing. It therefore leaves out a port
 FIFO that holds two operations and a cluster with two operations outstanding.
 Masks of ordered operations are empty or full, and partial coverage comes from
-the STOREs. Answers and STOREs arrive at once, one slice holds both pixels, a
+the STOREs. Answers and STOREs arrive at once, one slice holds every pixel, a
 core reset is covered by the start state, and resets in mid-transfer are left
 to the testbench.
 
@@ -319,9 +372,13 @@ The interlock model takes one rule firing as one clock cycle of the slice
 interlock, with the read sequencer, the STORE write, the blend pipeline, the
 retirement and the admission in that order within the cycle. A released
 BLEND's answer moves it from the table into the read queue and frees its
-entry, and the queue's head reads only in a cycle without a FETCH read. It
-leaves out TILE_END and the sweep, the response output and the channel
-credits, and unmatched STOREs. Its tags are one bit wide. With three table
+entry, and the queue's head reads only in a cycle without a FETCH read. A
+SWEEP is a request at the head in pixel order that releases the oldest
+waiting entry at its pixel without touching the count, and a BLEND admitted
+ahead of it is answered early while the ahead entry is free. It leaves out
+TILE_END itself, the resolve credits, the count's one-cycle-late decrement,
+the response output beyond one stalled cycle, the channel credits, and
+unmatched STOREs. Its tags are one bit wide. With three table
 entries it had not finished after 30 minutes (15.4 million states), so it has
 two, and with two pixels a queue of two could never be full while a BLEND
 waits for it, so its queue has one entry.
@@ -645,7 +702,7 @@ The TILE_END rules are these.
    tile's TILE_END admitted during the previous sweep would overwrite state
    still in use and start a second sweep.
 2. After a TILE_END is admitted, no further ordered operation is sent to the
-   slices until its sweep has started.
+   slices until SWEEP 0 of its sweep has been sent.
 3. The TILE_END is released when all eight slices have their 32 entry credits
    back and show ``idle``. Its answer beat goes to its port, the two
    states are copied as above and the sweep starts. The tile controller
@@ -663,10 +720,19 @@ The TILE_END rules are these.
    of every slice at least four cycles earlier. Each slice then has the
    resolve credits to take its SWEEP in the cycle in which it reaches the
    head of its request buffer, whether or not other operations wait.
-5. An ordered operation of the next tile for pixel index p may be sent once
-   SWEEP p has been sent to its slice. A request that reaches a slice after
-   its SWEEP of pixel p sees the cleared pixel. A SWEEP never meets outstanding
-   work at its pixel.
+5. An ordered operation of the next tile may be sent at any pixel index once
+   SWEEP 0 has been sent. Each slice keeps the index of its next SWEEP, from
+   SWEEP 0 to the end of SWEEP 127. An operation admitted at that index or
+   above waits in the fragment table, and the SWEEP of its pixel releases the
+   oldest operation waiting there, as a retirement does. A SWEEP and an
+   admission are both the request at the head of the slice's buffer, so they
+   never meet in one cycle. A request that reaches a slice after its SWEEP of
+   pixel p sees the cleared pixel. A SWEEP never meets released work at its
+   pixel, since the TILE_END was released with every slice idle.
+6. A BLEND admitted to wait for the sweep is answered at once if fewer than
+   four BLENDs answered so hold entries in its slice (until they move into
+   the read queue), and otherwise after its release like any other. The
+   section on the fragment table explains why.
 
 Blending of the next tile therefore continues during a sweep, at about three
 quarters of the rate, since the sweep takes one read cycle and one write cycle
@@ -758,8 +824,8 @@ Slice units and pipeline
    * - request input
      - registers the request channel at the pins, eight-entry buffer
    * - interlock
-     - 128 outstanding counts, the 32-entry fragment table, one admission and
-       one retirement per cycle
+     - 128 outstanding counts, the 36-entry fragment table, one admission and
+       one retirement or SWEEP per cycle
    * - read sequencer
      - one sample read per cycle for released FETCHes and, from the
        sixteen-entry read queue, answered BLENDs, four in one cycle for a SWEEP
@@ -921,6 +987,15 @@ FETCH's port taking its returns at once, and three of them miss the bound.
      - Within the bound. Every table entry belongs to an operation that its
        cluster counts, so B finds an entry at once, and its reads go ahead
        of the BLENDs' queued reads.
+   * - ``table_ahead``: with the writeback held, a slice holds four BLENDs
+       answered ahead of the sweep and 30 operations waiting for it, the
+       clusters hold all 32 credits, and FETCH B at the pixel of answered
+       FETCH A is stored 40 cycles after B; in slice 0 and in slice 5
+     - 11
+     - Within the bound, with 36 operations holding entries. The four
+       entries beyond the 32 that the top counts take the BLENDs answered
+       ahead, so B finds an entry. A copy of the RTL without them dropped B
+       and failed.
 
 The first beat's priority thus ends at the port's arbiter and at the head of
 the top's response buffers, and the bound of 15 cycles is missed. The causes
@@ -1157,7 +1232,8 @@ Slice size
 
 The slice is wider than tall so that the 2:1 die leaves room for the band.
 Note that the fragment table alone holds about 3,100 flops (32 entries of
-about 97 bits), and with the counts and the buffers the slice may come nearer
+about 97 bits, before the four entries for BLENDs answered ahead of the
+sweep), and with the counts and the buffers the slice may come nearer
 5,500 flops than 4,300. At that count the slice grows to about 138 x 103 um
 and the die to about 593 x 296 um, with the same band.
 
@@ -1581,6 +1657,8 @@ Budgets
        48,000 logic cells, open)
    * - ordered operations in flight
      - 4 ports x 8 credits = 32, and 32 fragment-table entries per slice
+       that the top counts, besides four for BLENDs answered ahead of the
+       sweep
    * - unanswered FETCHes per cluster
      - 4
    * - peak blend rate
@@ -1628,8 +1706,8 @@ results of each scenario, and writes the test cases in ``tests/cases/``. Two
 Murphi models check the protocol, as described under protocol models.
 ``model/murphi/protocol.m`` models the messages between the clusters, the top
 and the slices, and ``model/murphi/interlock.m`` models the interlock pipeline
-cycle by cycle with its tables. ``make model`` runs them in about 3 min 30 s
-with two threads on one shared core and passes. The self-checking top-level testbench is written
+cycle by cycle with its tables. ``make model`` runs them in about 3 min 40 s
+with two threads and passes. The self-checking top-level testbench is written
 from the interface specification. Its run ``test=workload`` prints ``FIGURE
 samples_per_cycle``, and each run measures the programmable-blend loops that
 it can time. All twelve runs pass under ``signoff run --only bench`` (run
@@ -1637,8 +1715,8 @@ bench-rtl12). The command takes at most twelve runs, so four of them hold
 several tests, each after a reset of both domains: ``tiles,sweep_pace``,
 ``wbstall,sweep_stall``,
 ``reset_axi,status_reset,release_axi_reset,drop_in_axi_reset`` and ``loop``,
-which also runs ``table_full``, ``table_refill``, ``table_blends`` and the
-four directed loop cases.
+which also runs ``table_full``, ``table_refill``, ``table_blends``,
+``table_ahead`` and the four directed loop cases.
 The cases that the design review found, and the runs that cover them,
 are listed in the design review.
 
@@ -1652,7 +1730,15 @@ buffer behind it until the credits return. The bench counts every request,
 entry, response and resolve credit, and checks each answer, fetch beat and
 resolve sample against a small model of the stored words. To keep that model
 exact, blending is either disabled or, in the UNORM formats, limited to the
-factors ZERO and ONE. Sign-off counts it as an extra bench of the slice in its
+factors ZERO and ONE. Its sweeps also carry operations of the next tile at
+indices not yet swept. In the run ``test=sweep_ahead`` seven BLENDs and four
+FETCHes wait behind SWEEP 0 of a resolving and of a clear-only sweep, and the
+table is then filled to its 36 entries. The run checks that exactly the first
+four of those BLENDs are answered ahead of the sweep, and four more once they
+have left the table, that each SWEEP releases the oldest operation at its
+pixel on the cleared color, and that the entry credits follow
+``entry_credit``. It fails on copies of the RTL with three or with five
+entries for BLENDs answered ahead. Sign-off counts it as an extra bench of the slice in its
 coverage and mutant checks, and ``make slice-bench`` runs it with
 ``BLEND_LANES`` at 4 and at 2. ``make slice-bench-mutant`` applies a planted
 fault to a copy of the RTL, a request buffer that keeps its count when a

@@ -208,8 +208,6 @@ module rop
   logic [SLICES-1:0]     slice_open;
   logic                  ordered_open;
   logic                  tile_end_open;
-  logic                  sweep_active;
-  logic [7:0]            sweep_next;
   logic [1:0]            admit_valid;
   logic [3:0]            admit_port;
   logic [5:0]            admit_slice;
@@ -258,8 +256,6 @@ module rop
     .slice_open(slice_open),
     .ordered_open(ordered_open),
     .tile_end_open(tile_end_open),
-    .sweep_active(sweep_active),
-    .sweep_next(sweep_next),
     .admit_valid(admit_valid),
     .admit_port(admit_port),
     .admit_slice(admit_slice),
@@ -286,8 +282,6 @@ module rop
     .sweep_issue(sweep_issue),
     .ordered_open(ordered_open),
     .tile_end_open(tile_end_open),
-    .sweep_active(sweep_active),
-    .sweep_next(sweep_next),
     .resolve_pair(resolve_pair),
     .resolve_empty(resolve_empty),
     .answer_valid(answer_valid),

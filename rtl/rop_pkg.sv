@@ -50,6 +50,11 @@ package rop_pkg;
   localparam int TAG_BITS = 16;
   localparam int COLOR_BITS = 64;
   localparam int TABLE_ENTRIES = 32;
+  // Entries besides the 32 for BLENDs answered while they wait for the sweep,
+  // which no cluster counts. Four are the fewest with which Morton and 8x8-block
+  // order keep 7.0 samples per cycle.
+  localparam int AHEAD_ENTRIES = 4;
+  localparam int SLICE_ENTRIES = TABLE_ENTRIES + AHEAD_ENTRIES;
   // Answered BLENDs wait for their reads here, out of the fragment table. A
   // scanline row puts eight BLENDs and a column sixteen into one slice, and a
   // shallower queue leaves them holding the clusters' credits.

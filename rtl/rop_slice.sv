@@ -70,24 +70,24 @@ module rop_slice
   logic        sweep_ready;
   logic        hold;
 
-  logic [TABLE_ENTRIES-1:0]        entry_released;
-  logic [TABLE_ENTRIES-1:0]        entry_fetch;
-  logic [TABLE_ENTRIES-1:0]        entry_urgent;
-  logic [TABLE_ENTRIES-1:0]        entry_answer;
-  logic [TABLE_ENTRIES-1:0]        entry_token;
-  logic [TABLE_ENTRIES-1:0][3:0]   entry_reads;
-  logic [TABLE_ENTRIES-1:0][6:0]   entry_pixel;
-  logic [TABLE_ENTRIES-1:0][15:0]  entry_tag;
-  logic [TABLE_ENTRIES-1:0][1:0]   entry_port;
-  logic [TABLE_ENTRIES-1:0][63:0]  entry_color;
-  logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] entry_older;
+  logic [SLICE_ENTRIES-1:0]        entry_released;
+  logic [SLICE_ENTRIES-1:0]        entry_fetch;
+  logic [SLICE_ENTRIES-1:0]        entry_urgent;
+  logic [SLICE_ENTRIES-1:0]        entry_answer;
+  logic [SLICE_ENTRIES-1:0]        entry_token;
+  logic [SLICE_ENTRIES-1:0][3:0]   entry_reads;
+  logic [SLICE_ENTRIES-1:0][6:0]   entry_pixel;
+  logic [SLICE_ENTRIES-1:0][15:0]  entry_tag;
+  logic [SLICE_ENTRIES-1:0][1:0]   entry_port;
+  logic [SLICE_ENTRIES-1:0][63:0]  entry_color;
+  logic [SLICE_ENTRIES-1:0][SLICE_ENTRIES-1:0] entry_older;
   logic [3:0]  store_write;
 
-  logic [TABLE_ENTRIES-1:0] release_entry;
+  logic [SLICE_ENTRIES-1:0] release_entry;
   logic [6:0]               retire_pixel;
-  logic [TABLE_ENTRIES-1:0] advance;
-  logic [TABLE_ENTRIES-1:0] answered;
-  logic [TABLE_ENTRIES-1:0] read_done;
+  logic [SLICE_ENTRIES-1:0] advance;
+  logic [SLICE_ENTRIES-1:0] answered;
+  logic [SLICE_ENTRIES-1:0] read_done;
   logic                     read_freed;
   logic [3:0]               read_enable;
   logic [6:0]               read_address;
@@ -190,6 +190,8 @@ module rop_slice
     .scan_en(scan_en),
     .admit(take_admit),
     .store(take_store),
+    .sweep(take_sweep),
+    .head_write(head_write),
     .head_fetch(head_fetch),
     .head_port(head_port),
     .head_pixel(head_pixel),

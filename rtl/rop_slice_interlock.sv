@@ -1,9 +1,12 @@
 // Ordering interlock of the slice. It keeps the outstanding count of each of
-// the 128 pixels and a 32-entry fragment table whose entries are free, waiting
+// the 128 pixels and a 36-entry fragment table whose entries are free, waiting
 // or released, with their age order in a matrix of one bit per entry pair. Each
-// cycle takes at most one retirement (a STORE's, else the blender's) that
-// releases the oldest waiting entry of its pixel, and one admission that sees
-// the state after that retirement.
+// cycle takes at most one retirement (a STORE's, else the blender's) or one
+// SWEEP clear, either of which releases the oldest waiting entry of its pixel,
+// and one admission that sees the state after that retirement. While a sweep
+// runs, an admission to a pixel that it has not yet cleared waits for the
+// clear, and a BLEND admitted so is answered at once while one of the
+// AHEAD_ENTRIES entries beyond the clusters' 32 is free for it.
 module rop_slice_interlock
   import rop_pkg::*;
 (
@@ -13,6 +16,8 @@ module rop_slice_interlock
 
   input  logic        admit,
   input  logic        store,
+  input  logic        sweep,
+  input  logic        head_write,
   input  logic        head_fetch,
   input  logic [1:0]  head_port,
   input  logic [6:0]  head_pixel,
@@ -23,25 +28,25 @@ module rop_slice_interlock
   input  logic        blend_retire,
   input  logic [6:0]  blend_pixel,
 
-  input  logic [TABLE_ENTRIES-1:0] advance,
-  input  logic [TABLE_ENTRIES-1:0] answered,
-  input  logic [TABLE_ENTRIES-1:0] read_done,
+  input  logic [SLICE_ENTRIES-1:0] advance,
+  input  logic [SLICE_ENTRIES-1:0] answered,
+  input  logic [SLICE_ENTRIES-1:0] read_done,
   input  logic                     read_freed,
 
-  output logic [TABLE_ENTRIES-1:0]        release_entry,
+  output logic [SLICE_ENTRIES-1:0]        release_entry,
   output logic [6:0]                      retire_pixel,
 
-  output logic [TABLE_ENTRIES-1:0]        entry_released,
-  output logic [TABLE_ENTRIES-1:0]        entry_fetch,
-  output logic [TABLE_ENTRIES-1:0]        entry_urgent,
-  output logic [TABLE_ENTRIES-1:0]        entry_answer,
-  output logic [TABLE_ENTRIES-1:0]        entry_token,
-  output logic [TABLE_ENTRIES-1:0][3:0]   entry_reads,
-  output logic [TABLE_ENTRIES-1:0][6:0]   entry_pixel,
-  output logic [TABLE_ENTRIES-1:0][15:0]  entry_tag,
-  output logic [TABLE_ENTRIES-1:0][1:0]   entry_port,
-  output logic [TABLE_ENTRIES-1:0][63:0]  entry_color,
-  output logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] entry_older,
+  output logic [SLICE_ENTRIES-1:0]        entry_released,
+  output logic [SLICE_ENTRIES-1:0]        entry_fetch,
+  output logic [SLICE_ENTRIES-1:0]        entry_urgent,
+  output logic [SLICE_ENTRIES-1:0]        entry_answer,
+  output logic [SLICE_ENTRIES-1:0]        entry_token,
+  output logic [SLICE_ENTRIES-1:0][3:0]   entry_reads,
+  output logic [SLICE_ENTRIES-1:0][6:0]   entry_pixel,
+  output logic [SLICE_ENTRIES-1:0][15:0]  entry_tag,
+  output logic [SLICE_ENTRIES-1:0][1:0]   entry_port,
+  output logic [SLICE_ENTRIES-1:0][63:0]  entry_color,
+  output logic [SLICE_ENTRIES-1:0][SLICE_ENTRIES-1:0] entry_older,
 
   output logic [3:0]  store_write,
 
@@ -52,26 +57,32 @@ module rop_slice_interlock
 
   localparam int COUNT_BITS = 6;
 
-  logic [TABLE_ENTRIES-1:0] busy;
-  logic [TABLE_ENTRIES-1:0] released;
-  logic [TABLE_ENTRIES-1:0][3:0] remaining;
+  logic [SLICE_ENTRIES-1:0] busy;
+  logic [SLICE_ENTRIES-1:0] released;
+  logic [SLICE_ENTRIES-1:0][3:0] remaining;
 
-  logic [TABLE_ENTRIES-1:0] free_entry;
-  logic [TABLE_ENTRIES-1:0] first_free;
-  logic [TABLE_ENTRIES-1:0] allocate;
+  logic [SLICE_ENTRIES-1:0] free_entry;
+  logic [SLICE_ENTRIES-1:0] first_free;
+  logic [SLICE_ENTRIES-1:0] allocate;
   logic                     release_now;
+  logic                     head_cleared;
+  logic                     sweep_running;
+  logic [7:0]               clear_next;
+  logic                     ahead;
+  logic [SLICE_ENTRIES-1:0] early;
+  logic [$clog2(AHEAD_ENTRIES+1)-1:0] ahead_count;
 
-  logic [TABLE_ENTRIES-1:0] head_pixel_match;
-  logic [TABLE_ENTRIES-1:0] blend_pixel_match;
-  logic [TABLE_ENTRIES-1:0] store_match;
-  logic [TABLE_ENTRIES-1:0] store_ends;
+  logic [SLICE_ENTRIES-1:0] head_pixel_match;
+  logic [SLICE_ENTRIES-1:0] blend_pixel_match;
+  logic [SLICE_ENTRIES-1:0] store_match;
+  logic [SLICE_ENTRIES-1:0] store_ends;
   logic                     store_hit;
   logic [3:0]               store_remaining;
   logic                     store_retire;
 
   logic                     retire_valid;
-  logic [TABLE_ENTRIES-1:0] waiting_match;
-  logic [TABLE_ENTRIES-1:0] oldest_waiting;
+  logic [SLICE_ENTRIES-1:0] waiting_match;
+  logic [SLICE_ENTRIES-1:0] oldest_waiting;
   logic                     store_freed;
 
   logic [PIXELS_PER_SLICE-1:0][COUNT_BITS-1:0] count;
@@ -90,7 +101,7 @@ module rop_slice_interlock
   assign free_entry = ~busy;
 
   rop_slice_lowest #(
-    .WIDTH(TABLE_ENTRIES)
+    .WIDTH(SLICE_ENTRIES)
   ) u_first_free (
     .request(free_entry),
     .grant(first_free)
@@ -101,7 +112,7 @@ module rop_slice_interlock
   // STORE match on pixel and tag
   always_comb begin
     store_remaining = '0;
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
       head_pixel_match[i] = (entry_pixel[i] == head_pixel);
       blend_pixel_match[i] = (entry_pixel[i] == blend_pixel);
       store_match[i] = busy[i] & released[i] & entry_fetch[i] & head_pixel_match[i] & (entry_tag[i] == head_tag);
@@ -116,18 +127,33 @@ module rop_slice_interlock
 
   // Retirement and release of the oldest waiting entry. Both pixel compares
   // are made from registers, to keep the retirement's pixel select out of
-  // the loop.
-  assign retire_valid = store_retire | blend_retire;
-  assign retire_pixel = store ? head_pixel : blend_pixel;
+  // the loop. A STORE or SWEEP at the head holds the blender, so the select
+  // takes the head's pixel whenever the head claims the write ports.
+  assign retire_valid = store_retire | blend_retire | sweep;
+  assign retire_pixel = head_write ? head_pixel : blend_pixel;
 
   always_comb begin
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      waiting_match[i] = busy[i] & ~released[i] & (store ? head_pixel_match[i] : blend_pixel_match[i]);
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
+      waiting_match[i] = busy[i] & ~released[i] & (head_write ? head_pixel_match[i] : blend_pixel_match[i]);
+    end
+  end
+
+  // Sweep progress. SWEEP 0 starts a sweep and SWEEP 127 ends it. The top sends
+  // no ordered operation of the next tile ahead of SWEEP 0, so every admission
+  // at or above clear_next belongs to the next tile and waits for its clear.
+  assign sweep_running = ~clear_next[7];
+  assign head_cleared = ~sweep_running | (head_pixel < clear_next[6:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_next <= 8'd128;
+    end else if (sweep & (sweep_running | (head_pixel == '0))) begin
+      clear_next <= {1'b0, head_pixel} + 8'd1;
     end
   end
 
   rop_slice_age_select #(
-    .ENTRIES(TABLE_ENTRIES)
+    .ENTRIES(SLICE_ENTRIES)
   ) u_oldest_waiting (
     .candidate(waiting_match),
     .older(entry_older),
@@ -143,15 +169,31 @@ module rop_slice_interlock
   assign past_here = past_retire & (past_pixel == head_pixel);
   assign head_zero = count_zero[head_pixel] | (count_one[head_pixel] & past_here);
   assign head_one = (count_one[head_pixel] & ~past_here) | (count_two[head_pixel] & past_here);
-  assign release_now = head_zero | (head_one & blend_retire & (blend_pixel == head_pixel));
+  // Answers ahead of the sweep. Each takes one of the AHEAD_ENTRIES entries,
+  // which the top does not count, until it moves into the read queue, so the
+  // 32 operations that the clusters may have outstanding always find entries.
+  assign ahead = ~head_cleared & ~head_fetch & (ahead_count != AHEAD_ENTRIES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_count <= '0;
+    end else if (admit & ahead & ~|(read_done & early)) begin
+      ahead_count <= ahead_count + 1'b1;
+    end else if (~(admit & ahead) & |(read_done & early)) begin
+      ahead_count <= ahead_count - 1'b1;
+    end
+  end
+
+  assign release_now = head_cleared & (head_zero | (head_one & blend_retire & (blend_pixel == head_pixel)));
 
   // entry state
-  for (genvar i = 0; i < TABLE_ENTRIES; i++) begin : g_entry
+  for (genvar i = 0; i < SLICE_ENTRIES; i++) begin : g_entry
     logic        payload_clock;
     logic        busy_q;
     logic        released_q;
     logic        urgent_q;
     logic        answer_q;
+    logic        early_q;
     logic        token_q;
     logic [3:0]  reads_q;
     logic [3:0]  remaining_q;
@@ -162,13 +204,16 @@ module rop_slice_interlock
     logic [63:0] color_q;
 
     // Each entry steps its own read mask, so the sequencer's select is the only input.
-    // A released BLEND owes its answer until the sequencer sends it.
+    // A released BLEND owes its answer until the sequencer sends it. A BLEND that
+    // is answered ahead of the sweep owes it from admission, so that it holds no
+    // credit of its cluster while the sweep is behind it.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy_q <= 1'b0;
         released_q <= 1'b0;
         urgent_q <= 1'b0;
         answer_q <= 1'b0;
+        early_q <= 1'b0;
         token_q <= 1'b0;
         reads_q <= 4'b0000;
         remaining_q <= 4'b0000;
@@ -176,7 +221,8 @@ module rop_slice_interlock
         busy_q <= 1'b1;
         released_q <= release_now;
         urgent_q <= 1'b0;
-        answer_q <= release_now & ~head_fetch;
+        answer_q <= (release_now & ~head_fetch) | ahead;
+        early_q <= ahead;
         token_q <= (head_mask == 4'b0000);
         reads_q <= head_mask;
         remaining_q <= head_mask;
@@ -184,7 +230,7 @@ module rop_slice_interlock
         if (release_entry[i]) begin
           released_q <= 1'b1;
           urgent_q <= fetch_q;
-          answer_q <= ~fetch_q;
+          answer_q <= answer_q | (~fetch_q & ~early_q);
         end
         if (advance[i]) begin
           urgent_q <= 1'b0;
@@ -220,6 +266,7 @@ module rop_slice_interlock
     end
 
     assign busy[i] = busy_q;
+    assign early[i] = early_q;
     assign released[i] = released_q;
     assign remaining[i] = remaining_q;
     assign entry_released[i] = busy_q & released_q;
@@ -236,8 +283,8 @@ module rop_slice_interlock
 
   // Age matrix. One flop per entry pair says whether the lower index is the
   // older; a new entry becomes younger than every other.
-  for (genvar i = 0; i < TABLE_ENTRIES; i++) begin : g_age_row
-    for (genvar j = 0; j < TABLE_ENTRIES; j++) begin : g_age_column
+  for (genvar i = 0; i < SLICE_ENTRIES; i++) begin : g_age_row
+    for (genvar j = 0; j < SLICE_ENTRIES; j++) begin : g_age_column
       if (i < j) begin : g_pair
         logic lower_older;
 
@@ -263,7 +310,7 @@ module rop_slice_interlock
     if (!rst_n) begin
       past_retire <= 1'b0;
     end else begin
-      past_retire <= retire_valid;
+      past_retire <= store_retire | blend_retire;
     end
   end
 

@@ -4,8 +4,10 @@
 // and a FETCH released by a retirement skips the select. A released BLEND is
 // answered as soon as the response channel and the read queue have room, and
 // its answer moves it from the table into the read queue, which frees its
-// entry. The queue's reads go in order whenever no FETCH read takes the
-// memory, so a FETCH never waits behind the reads of released BLENDs.
+// entry. A BLEND waiting for the sweep is answered without a move, and moves
+// without a beat once the sweep releases it. The queue's reads go in order
+// whenever no FETCH read takes the memory, so a FETCH never waits behind the
+// reads of released BLENDs.
 module rop_slice_sequencer
   import rop_pkg::*;
 (
@@ -17,24 +19,24 @@ module rop_slice_sequencer
   input  logic        rsp_credit,
   input  logic        blend_return,
 
-  input  logic [TABLE_ENTRIES-1:0]        release_entry,
+  input  logic [SLICE_ENTRIES-1:0]        release_entry,
   input  logic [6:0]                      retire_pixel,
 
-  input  logic [TABLE_ENTRIES-1:0]        entry_released,
-  input  logic [TABLE_ENTRIES-1:0]        entry_fetch,
-  input  logic [TABLE_ENTRIES-1:0]        entry_urgent,
-  input  logic [TABLE_ENTRIES-1:0]        entry_answer,
-  input  logic [TABLE_ENTRIES-1:0]        entry_token,
-  input  logic [TABLE_ENTRIES-1:0][3:0]   entry_reads,
-  input  logic [TABLE_ENTRIES-1:0][6:0]   entry_pixel,
-  input  logic [TABLE_ENTRIES-1:0][15:0]  entry_tag,
-  input  logic [TABLE_ENTRIES-1:0][1:0]   entry_port,
-  input  logic [TABLE_ENTRIES-1:0][63:0]  entry_color,
-  input  logic [TABLE_ENTRIES-1:0][TABLE_ENTRIES-1:0] entry_older,
+  input  logic [SLICE_ENTRIES-1:0]        entry_released,
+  input  logic [SLICE_ENTRIES-1:0]        entry_fetch,
+  input  logic [SLICE_ENTRIES-1:0]        entry_urgent,
+  input  logic [SLICE_ENTRIES-1:0]        entry_answer,
+  input  logic [SLICE_ENTRIES-1:0]        entry_token,
+  input  logic [SLICE_ENTRIES-1:0][3:0]   entry_reads,
+  input  logic [SLICE_ENTRIES-1:0][6:0]   entry_pixel,
+  input  logic [SLICE_ENTRIES-1:0][15:0]  entry_tag,
+  input  logic [SLICE_ENTRIES-1:0][1:0]   entry_port,
+  input  logic [SLICE_ENTRIES-1:0][63:0]  entry_color,
+  input  logic [SLICE_ENTRIES-1:0][SLICE_ENTRIES-1:0] entry_older,
 
-  output logic [TABLE_ENTRIES-1:0] advance,
-  output logic [TABLE_ENTRIES-1:0] answered,
-  output logic [TABLE_ENTRIES-1:0] read_done,
+  output logic [SLICE_ENTRIES-1:0] advance,
+  output logic [SLICE_ENTRIES-1:0] answered,
+  output logic [SLICE_ENTRIES-1:0] read_done,
   output logic                     read_freed,
 
   output logic [3:0]  read_enable,
@@ -68,12 +70,12 @@ module rop_slice_sequencer
   logic take_response;
   logic take_blend;
 
-  logic [TABLE_ENTRIES-1:0][3:0] first_read;
-  logic [TABLE_ENTRIES-1:0] eligible;
-  logic [TABLE_ENTRIES-1:0] urgent_eligible;
-  logic [TABLE_ENTRIES-1:0] first_urgent;
-  logic [TABLE_ENTRIES-1:0] oldest_eligible;
-  logic [TABLE_ENTRIES-1:0] pick;
+  logic [SLICE_ENTRIES-1:0][3:0] first_read;
+  logic [SLICE_ENTRIES-1:0] eligible;
+  logic [SLICE_ENTRIES-1:0] urgent_eligible;
+  logic [SLICE_ENTRIES-1:0] first_urgent;
+  logic [SLICE_ENTRIES-1:0] oldest_eligible;
+  logic [SLICE_ENTRIES-1:0] pick;
   logic                     select_valid;
   logic                     select_enable;
 
@@ -87,11 +89,11 @@ module rop_slice_sequencer
   logic                     pending_token;
   logic [6:0]               pending_pixel;
   logic [3:0]               pending_sample;
-  logic [TABLE_ENTRIES-1:0] pending_entry;
+  logic [SLICE_ENTRIES-1:0] pending_entry;
   logic                     pending_go;
   logic                     pending_clock;
 
-  logic [TABLE_ENTRIES-1:0] fast_entry;
+  logic [SLICE_ENTRIES-1:0] fast_entry;
   logic [6:0]               fast_pixel;
   logic                     fast_valid;
   logic                     fast_token;
@@ -99,11 +101,13 @@ module rop_slice_sequencer
   logic [3:0]               fast_sample;
   logic                     fast_go;
 
-  logic [TABLE_ENTRIES-1:0] answer_request;
-  logic [TABLE_ENTRIES-1:0] answer_pick;
+  logic [SLICE_ENTRIES-1:0] answer_request;
+  logic [SLICE_ENTRIES-1:0] answer_pick;
   logic                     answer_any;
   logic                     answer_waiting;
   logic                     answer_go;
+  logic                     answer_beat;
+  logic                     answer_move;
 
   logic [QUEUE_BITS:0]                       queue_count;
   logic                                      queue_room;
@@ -133,7 +137,7 @@ module rop_slice_sequencer
   logic                     issue_go;
   logic                     step_load;
   logic                     step_clock;
-  logic [TABLE_ENTRIES-1:0] response_entry;
+  logic [SLICE_ENTRIES-1:0] response_entry;
 
   // first read of a released FETCH
   always_ff @(posedge clk) begin
@@ -151,7 +155,7 @@ module rop_slice_sequencer
   always_comb begin
     fast_token = 1'b0;
     fast_reads = '0;
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
       fast_token = fast_token | (fast_entry[i] & entry_token[i]);
       fast_reads = fast_reads | ({4{fast_entry[i]}} & entry_reads[i]);
     end
@@ -179,12 +183,15 @@ module rop_slice_sequencer
   assign read_enable = issue_go ? issue_sample : 4'b0000;
   assign read_address = fast_go ? fast_pixel : (pending_go ? pending_pixel : slot_pixel[head_slot]);
 
-  // release answers, oldest first, each moving its BLEND into the read queue
+  // Answers and moves, oldest first. A released BLEND moves into the read
+  // queue and sends its beat if it still owes one. A waiting BLEND that owes
+  // its beat sends it and stays.
   assign queue_room = queue_count != (QUEUE_BITS+1)'(READ_QUEUE_DEPTH);
-  assign answer_request = entry_answer & {TABLE_ENTRIES{queue_room}};
+  assign answer_request = (entry_answer & ~entry_released)
+                          | (entry_released & ~entry_fetch & {SLICE_ENTRIES{queue_room}});
 
   rop_slice_age_select #(
-    .ENTRIES(TABLE_ENTRIES)
+    .ENTRIES(SLICE_ENTRIES)
   ) u_answer_pick (
     .candidate(answer_request),
     .older(entry_older),
@@ -193,9 +200,13 @@ module rop_slice_sequencer
 
   assign answer_any = |answer_request;
   assign answer_go = answer_any & response_available & ~fast_go & ~pending_go;
+  assign answer_beat = |(answer_pick & entry_answer);
+  assign answer_move = |(answer_pick & entry_released);
   assign answered = answer_go ? answer_pick : '0;
-  assign read_done = answered;
-  assign read_freed = answer_go;
+  assign read_done = answer_go ? (answer_pick & entry_released) : '0;
+  // An entry goes back to the top's count with its beat. One answered ahead of
+  // the sweep has gone back already when it moves.
+  assign read_freed = answer_go & answer_beat;
 
   // The select sees the answers of the previous cycle, so the 32-entry OR
   // stays off its path. A stale bit only moves a FETCH read by one cycle.
@@ -212,7 +223,7 @@ module rop_slice_sequencer
   // first read in flight is left out even when that read is blocked, which
   // keeps the block and credit terms off the select.
   always_comb begin
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
       first_read[i] = entry_reads[i] & ~(entry_reads[i] - 4'd1);
       eligible[i] = entry_released[i] & entry_fetch[i] & ((|entry_reads[i]) | entry_token[i]) & ~fast_entry[i]
                     & response_available & (entry_urgent[i] | ~answer_waiting);
@@ -222,14 +233,14 @@ module rop_slice_sequencer
   assign urgent_eligible = eligible & entry_urgent;
 
   rop_slice_lowest #(
-    .WIDTH(TABLE_ENTRIES)
+    .WIDTH(SLICE_ENTRIES)
   ) u_first_urgent (
     .request(urgent_eligible),
     .grant(first_urgent)
   );
 
   rop_slice_age_select #(
-    .ENTRIES(TABLE_ENTRIES)
+    .ENTRIES(SLICE_ENTRIES)
   ) u_oldest_eligible (
     .candidate(eligible),
     .older(entry_older),
@@ -245,7 +256,7 @@ module rop_slice_sequencer
     pick_token = 1'b0;
     pick_sample = '0;
     pick_pixel = '0;
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
       pick_urgent = pick_urgent | (pick[i] & entry_urgent[i]);
       pick_token = pick_token | (pick[i] & entry_token[i]);
       pick_sample = pick_sample | ({4{pick[i]}} & first_read[i]);
@@ -279,9 +290,9 @@ module rop_slice_sequencer
     pending_entry <= pick;
   end
 
-  // Read queue. The answered BLEND's payload is taken from the table in the
-  // cycle after its answer, through the same select as its tag, and the
-  // count includes that push so that the answer never finds the queue full.
+  // Read queue. A moved BLEND's payload is taken from the table in the cycle
+  // after its move, through the same select as its tag, and the count
+  // includes that push so that a move never finds the queue full.
   assign head_valid = slot_valid[head_slot];
   assign head_reads = slot_reads[head_slot];
   assign head_token = slot_token[head_slot];
@@ -296,10 +307,10 @@ module rop_slice_sequencer
       head_slot <= '0;
       slot_valid <= '0;
     end else begin
-      push_valid <= answer_go;
-      if (answer_go & ~(queue_go & head_last)) begin
+      push_valid <= answer_go & answer_move;
+      if (answer_go & answer_move & ~(queue_go & head_last)) begin
         queue_count <= queue_count + 1'b1;
-      end else if (~answer_go & queue_go & head_last) begin
+      end else if (~(answer_go & answer_move) & queue_go & head_last) begin
         queue_count <= queue_count - 1'b1;
       end
       if (push_valid) begin
@@ -344,7 +355,7 @@ module rop_slice_sequencer
   end
 
   // credits
-  assign take_response = fast_go | pending_go | answer_go;
+  assign take_response = fast_go | pending_go | (answer_go & answer_beat);
   assign take_blend = queue_go;
 
   // Credits and slots are counted in thermometer code, so that taking and
@@ -401,7 +412,7 @@ module rop_slice_sequencer
 
   // An empty FETCH answers with one zero beat, and a BLEND's only beat is its answer.
   always_ff @(posedge step_clock) begin
-    step_answer <= answer_go | (fast_go & fast_token) | (pending_go & pending_token);
+    step_answer <= (answer_go & answer_beat) | (fast_go & fast_token) | (pending_go & pending_token);
     step_first <= fast_go | (pending_go & pending_urgent);
     step_write <= ~head_token;
     step_last <= head_last;
@@ -411,9 +422,9 @@ module rop_slice_sequencer
     blend_color <= slot_color[head_slot];
   end
 
-  // The payload of the answered entry is selected one cycle after the answer,
-  // so the wide mux is off the select's path. The entry is freed by the
-  // answer and written again at the earliest at the end of the next cycle.
+  // The payload of the picked entry is selected one cycle after the pick, so
+  // the wide mux is off the select's path. A moved entry is freed by the pick
+  // and written again at the earliest at the end of the next cycle.
   always_comb begin
     push_pixel = '0;
     push_reads = '0;
@@ -421,7 +432,7 @@ module rop_slice_sequencer
     push_color = '0;
     step_tag = '0;
     step_port = '0;
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
       push_pixel = push_pixel | ({7{response_entry[i]}} & entry_pixel[i]);
       push_reads = push_reads | ({4{response_entry[i]}} & entry_reads[i]);
       push_token = push_token | (response_entry[i] & entry_token[i]);

@@ -18,8 +18,6 @@ module rop_top_merge
   input  logic [SLICES-1:0]    slice_open,
   input  logic                 ordered_open,
   input  logic                 tile_end_open,
-  input  logic                 sweep_active,
-  input  logic [7:0]           sweep_next,
   output logic [1:0]           admit_valid,
   output logic [3:0]           admit_port,
   output logic [5:0]           admit_slice,
@@ -37,7 +35,6 @@ module rop_top_merge
   logic [PORTS-1:0]    tile_end;
   logic [PORTS-1:0]    port_open;
   logic [2:0]          port_slice [PORTS];
-  logic [PIXEL_BITS-1:0] port_pixel [PORTS];
   logic [PORTS-1:0]    first_ordered;
   logic [PORTS-1:0]    first_tile_end;
   logic [PORTS-1:0]    second_ok;
@@ -57,20 +54,18 @@ module rop_top_merge
 
   // per port checks
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic [4:0]          x;
-    logic [4:0]          y;
+    logic [1:0]          x;
+    logic                y;
     logic [TAG_BITS-1:0] tag;
 
-    assign x = head_data[p*96 + FD_X +: 5];
-    assign y = head_data[p*96 + FD_Y +: 5];
+    assign x = head_data[p*96 + FD_X +: 2];
+    assign y = head_data[p*96 + FD_Y];
     assign tag = head_data[p*96 + FD_TAG +: TAG_BITS];
-    assign port_slice[p] = {y[0], x[1:0]};
-    assign port_pixel[p] = {y[4:1], x[4:2]};
+    assign port_slice[p] = {y, x};
     assign match_first[p] = head_valid[p] && (tag == expected);
     assign match_second[p] = head_valid[p] && (tag == expected_next);
     assign tile_end[p] = head_data[p*96 + FD_OP +: 2] == OP_TILE_END;
-    assign port_open[p] = ordered_open && slice_open[port_slice[p]]
-                          && (!sweep_active || ({1'b0, port_pixel[p]} < sweep_next));
+    assign port_open[p] = ordered_open && slice_open[port_slice[p]];
     assign first_ordered[p] = match_first[p] && !tile_end[p] && port_open[p];
     assign first_tile_end[p] = match_first[p] && tile_end[p] && tile_end_open;
     assign second_ok[p] = match_second[p] && !tile_end[p] && port_open[p];

@@ -5,7 +5,8 @@
 // current format to the sweep format and the shadow registers to the current
 // state, and starts the sweep of indices 0 to 127, at most one every four
 // cycles and each only when every slice will have the resolve credits to take
-// it at once. The sweep ends once its samples are resolved.
+// it at once. Ordered operations go on once SWEEP 0 is out. The sweep ends once
+// its samples are resolved.
 module rop_top_tile_control
   import rop_pkg::*;
 (
@@ -24,8 +25,6 @@ module rop_top_tile_control
   input  logic                  sweep_issue,
   output logic                  ordered_open,
   output logic                  tile_end_open,
-  output logic                  sweep_active,
-  output logic [7:0]            sweep_next,
   input  logic                  resolve_pair,
   input  logic                  resolve_empty,
   output logic [PORTS-1:0]      answer_valid,
@@ -116,9 +115,9 @@ module rop_top_tile_control
   end
 
   assign sweep_index = sent[6:0];
-  assign sweep_active = phase == SWEEP;
-  assign sweep_next = sent;
-  assign ordered_open = phase != HELD;
+  // The slices hold an operation of the next tile until the sweep has cleared its
+  // pixel, but they learn of the sweep from SWEEP 0, so nothing goes ahead of it.
+  assign ordered_open = (phase != HELD) && !((phase == SWEEP) && (sent == 8'd0));
   assign tile_end_open = phase == IDLE;
   assign sweep_busy = (phase == START) || (phase == SWEEP) || (phase == DRAIN);
 

@@ -3,9 +3,12 @@ bench-s22
 
 The sustained rate stays under 7.0 samples per cycle when each layer of the
 workload's four RGBA16F tiles comes in column, Morton or 8x8-block order
-(6.14, 6.92 and 6.99 on the current RTL, record bench-rtl14). This run tried
-the repair that the cause points to, measured it, and found that it breaks
-the 15-cycle bound of the programmable-blend loop. The RTL was not changed.
+(6.14, 6.92 and 6.99 on the RTL of commit bc39db7, record bench-rtl14). This
+run tried the repair that the cause points to, measured it, and found that it
+breaks the 15-cycle bound of the programmable-blend loop. A second version,
+which answers at most four BLENDs per slice ahead of the sweep in four
+entries of their own, keeps the bound and lifts Morton and 8x8-block order
+over 7.0. That version is the RTL repair that follows this record.
 
 The cause
 ---------
@@ -112,12 +115,74 @@ slice. A table with room for those BLENDs besides the 32 counted operations
 would keep the bound, at the cost of a larger match in the interlock's
 one-cycle loop. That was not tried.
 
-Result
-------
-
-The repair is not in the tree, and the rate in column, Morton and 8x8-block
-order stays open as ``rate_pixel_order`` in ``signoff/pending``. Of the
-other bench runs (``signoff``'s twelve plusargs entries, run by hand on the
-patched RTL), the ten besides ``order`` and ``loop`` ended in BENCH PASS,
-and the workload's figure was 7.11 samples per cycle. Neither the slice
+Of the other bench runs (``signoff``'s twelve plusargs entries, run by hand
+on the patched RTL), the ten besides ``order`` and ``loop`` ended in BENCH
+PASS, and the workload's figure was 7.11 samples per cycle. Neither the slice
 testbench nor the ordering models were run on the patch.
+
+Answers ahead of the sweep, limited
+-----------------------------------
+
+The argument above holds for every entry that the top counts. So the second
+version gives each slice entries beyond the 32 that the top counts
+(``AHEAD_ENTRIES``), answers a BLEND that waits for the sweep at its
+admission only while one of them is free, and gives the entry back to the
+top's count with the answer. Such a BLEND keeps its physical entry until it
+moves into the read queue, and it is the only kind of entry that the top
+does not count. A BLEND that finds them all taken waits unanswered, as
+before. The entries that the top counts are then always held by operations
+that the clusters count, as the loop bound needs.
+
+The same bench on copies of the RTL with this version gave these rates
+(seed 1, ``make order-rates`` for the order tests and ``+test=workload
++scenario=FILE`` on the scenarios of ``model/order_survey.py`` for the
+others).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - order of a layer's pixels
+     - 4 entries
+     - 8 entries
+     - 16 entries
+     - 32 entries
+   * - 4x2 blocks, 2x2 quads
+     - 7.11
+     -
+     -
+     -
+   * - scanline, and with odd rows reversed
+     - 7.07
+     -
+     - 7.07
+     -
+   * - 8x8 blocks
+     - 7.07
+     - 7.07
+     - 7.07
+     -
+   * - Morton
+     - 7.01
+     - 7.02
+     - 7.03
+     -
+   * - columns
+     - 6.32
+     - 6.33
+     - 6.50
+     - 6.68
+   * - random
+     - 6.19
+     -
+     -
+     -
+
+Four entries are the fewest tried with which Morton and 8x8-block order
+pass, and 96 gave the same 6.68 in column order as 32, so column order
+stays under 7.0 with this repair, as the first version showed. With four
+entries the twelve bench runs of sign-off ended in BENCH PASS except the
+``order`` run, whose sweep guard case checks the old rule, and the ``loop``
+run read 13 cycles at most for the 81 loops during a sweep, 14 in
+``loop_sweep_pairs`` and 11 at most in ``table_full`` and ``table_blends``,
+which are the counts of bench-rtl14 for those cases.

@@ -177,8 +177,8 @@ one-minus-mutant:
 	@IVERILOG=$(IVERILOG) VVP=$(VVP) $(CHECK_PINNED) scripts/one_minus_mutant.sh
 
 # Sustained rate with each layer's pixels in scanline, column, Morton and 8x8-block order
-# Sign-off runs the scanline test with the bench. The column, Morton and
-# 8x8-block tests fail on the current design and run only here.
+# Sign-off runs the scanline, Morton and 8x8-block tests with the bench. The
+# column test fails on the current design and runs only here.
 ORDER_DIR = build/rop/order_rates
 ORDER_TESTS ?= order_rate_scanline order_rate_columns order_rate_morton order_rate_blocks
 BENCH_SOURCES = $(TOP_RTL) tb/rop_tb_pkg.sv tb/rop_tb.sv

@@ -73,6 +73,7 @@ plusargs = [
   "+test=random +seed=2",
   "+test=random +seed=3",
   "+test=reset +seed=1",
+  "+test=sweep_ahead",
 ]
 
 # Planted RTL fault that the slice's own testbench must catch

@@ -8,6 +8,7 @@ module rop_slice_tb;
   localparam int RSP_DEPTH = 6;
   localparam int RSV_DEPTH = 12;
   localparam int ENTRIES = 32;
+  localparam int AHEAD_BLENDS = 4;
   localparam int PIXELS = 128;
   localparam int SAMPLES = 4;
 
@@ -19,6 +20,7 @@ module rop_slice_tb;
   localparam int WATCHDOG_CYCLES = 3000;
   localparam longint CYCLE_LIMIT = 200000;
   localparam int MAX_OPERATIONS = 8192;
+  localparam int HELD_LIMIT = 16;
 
   localparam logic [1:0] REQ_BLEND = 2'd0;
   localparam logic [1:0] REQ_FETCH = 2'd1;
@@ -55,6 +57,7 @@ module rop_slice_tb;
   int hold_percent = 0;
   int ahead_percent = 0;
   int sweep_operation_percent = 30;
+  int unswept_percent = 0;
   int gap_percent = 10;
   int hot_percent = 40;
   int store_delay_max = 4;
@@ -65,6 +68,7 @@ module rop_slice_tb;
   int empty_percent = 10;
   int format_choice = 0;
   bit reset_test = 1'b0;
+  bit ahead_test = 1'b0;
   int formats_list [$];
 
   // ports of the design
@@ -132,6 +136,7 @@ module rop_slice_tb;
   // credits held by the bench as the top
   int req_credits = REQ_DEPTH;
   int entry_credits = ENTRIES;
+  bit entry_excess = 1'b0;
   int rsp_outstanding = 0;
   int rsp_owed = 0;
   bit rsp_stalled = 1'b0;
@@ -158,10 +163,15 @@ module rop_slice_tb;
   int buffer_fills = 0;
   int first_required = 0;
   int first_forbidden = 0;
+  int held_sent = 0;
+  int ahead_seen = 0;
+  int ahead_latency = 0;
+  int ahead_cases = 0;
   bit quiet = 1'b0;
 
   // stimulus queues; STOREs go first, as the top sends them
   request_t store_queue [$];
+  bit stores_held = 1'b0;
   request_t order_queue [$];
   planned_store_t store_plan [$];
   logic [15:0] next_tag = '0;
@@ -171,9 +181,19 @@ module rop_slice_tb;
   logic [63:0] stored [PIXELS][SAMPLES];
   bit known [PIXELS];
   bit fresh [PIXELS];
+  bit touched [PIXELS];
   int pixel_queue [PIXELS][$];
   logic [63:0] resolve_expected [$];
   int resolve_pixel [$];
+
+  // sweep state of the slice, from SWEEP 0 to the end of SWEEP 127
+  bit sweep_running = 1'b0;
+  int sweep_next = 0;
+  int held_open = 0;
+  int blends_unreleased = 0;
+  int held_blends_unreleased = 0;
+  int blends_unanswered = 0;
+  int ahead_open = 0;
 
   int operations = 0;
   logic [1:0] operation_op [MAX_OPERATIONS];
@@ -185,6 +205,9 @@ module rop_slice_tb;
   logic [3:0] operation_remaining [MAX_OPERATIONS];
   bit operation_released [MAX_OPERATIONS];
   bit operation_answered [MAX_OPERATIONS];
+  bit operation_held [MAX_OPERATIONS];
+  bit operation_ahead [MAX_OPERATIONS];
+  longint operation_sent [MAX_OPERATIONS];
   int operation_first [MAX_OPERATIONS];
   int operation_beats [MAX_OPERATIONS];
   int operation_seen [MAX_OPERATIONS];
@@ -235,6 +258,8 @@ module rop_slice_tb;
              requests_sent, credits_received, beats_received, resolve_received, drops_seen, drops_expected);
     $display("request buffer filled behind a waiting SWEEP %0d times, rsp_first checked on %0d FETCHes released by a retirement and %0d released at admission",
              buffer_fills, first_required, first_forbidden);
+    $display("%0d operations held for the sweep, %0d BLENDs answered ahead of it, at most %0d cycles after they were sent, %0d directed sweeps ahead",
+             held_sent, ahead_seen, ahead_latency, ahead_cases);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0 && run_complete) begin
       $display("BENCH PASS");
@@ -327,14 +352,23 @@ module rop_slice_tb;
     return result;
   endfunction
 
-  // model: an operation reaches the head of its pixel
+  function automatic bit waits_for_sweep(input int pixel);
+    return sweep_running && pixel >= sweep_next;
+  endfunction
+
+  // model: an operation reaches the head of its pixel, which the sweep has cleared
   function automatic void advance(input int pixel);
+    if (waits_for_sweep(pixel)) return;
     while (pixel_queue[pixel].size() > 0) begin
       int id = pixel_queue[pixel][0];
       if (operation_released[id]) return;
       operation_released[id] = 1'b1;
+      if (operation_held[id]) held_open--;
       if (!known[pixel]) fail($sformatf("bench: pixel %0d read before the bench cleared it", pixel));
       if (operation_op[id] == REQ_BLEND) begin
+        blends_unreleased--;
+        if (operation_held[id]) held_blends_unreleased--;
+        if (operation_ahead[id]) ahead_open--;
         for (int s = 0; s < SAMPLES; s++) begin
           if (operation_mask[id][s]) begin
             stored[pixel][s] = masked_write(stored[pixel][s],
@@ -403,16 +437,30 @@ module rop_slice_tb;
         operation_remaining[id] = request.mask;
         operation_released[id] = 1'b0;
         operation_answered[id] = 1'b0;
+        operation_held[id] = waits_for_sweep(pixel);
+        operation_ahead[id] = 1'b0;
+        operation_sent[id] = cycle;
         operation_seen[id] = 0;
         operation_beats[id] = 0;
-        // A FETCH behind an unretired FETCH can only be released by a
+        // A FETCH behind an unretired operation can only be released by a
         // retirement, and one at a pixel untouched since the slice was seen
-        // idle is released at its admission.
+        // idle is released at its admission. For a FETCH that its SWEEP
+        // releases, rsp_first is left free.
         operation_first[id] = -1;
         if (request.op == REQ_FETCH) begin
           if (pixel_queue[pixel].size() > 0) operation_first[id] = 1;
-          else if (fresh[pixel]) operation_first[id] = 0;
+          else if (fresh[pixel] && !operation_held[id]) operation_first[id] = 0;
           fetches_open++;
+        end else begin
+          blends_unreleased++;
+          blends_unanswered++;
+          if (operation_held[id]) held_blends_unreleased++;
+        end
+        if (operation_held[id]) begin
+          held_open++;
+          held_sent++;
+        end else begin
+          touched[pixel] = 1'b1;
         end
         if (tag_owner[request.tag] >= 0) fail($sformatf("bench: tag %h reused", request.tag));
         tag_owner[request.tag] = id;
@@ -424,8 +472,12 @@ module rop_slice_tb;
       end
       REQ_STORE: model_store(request);
       default: begin
-        if (!fresh[pixel] || pixel_queue[pixel].size() > 0) begin
-          fail($sformatf("bench: SWEEP of pixel %0d sent with work outstanding there", pixel));
+        // Only operations held for this SWEEP may be at its pixel.
+        if (touched[pixel]) begin
+          fail($sformatf("bench: SWEEP of pixel %0d sent after work there that it does not hold", pixel));
+        end
+        if (sweep_running && pixel != sweep_next) begin
+          fail($sformatf("bench: SWEEP %0d sent while SWEEP %0d is due", pixel, sweep_next));
         end
         if (request.mask[0]) begin
           if (!known[pixel]) fail($sformatf("bench: resolving SWEEP of uncleared pixel %0d", pixel));
@@ -438,6 +490,14 @@ module rop_slice_tb;
           stored[pixel][s] = pack_color(state_clear, state_format);
         end
         known[pixel] = 1'b1;
+
+        // SWEEP 0 starts a sweep and SWEEP 127 ends it. Any other SWEEP
+        // outside a sweep clears or resolves its pixel and holds nothing.
+        if (pixel == 0 || sweep_running) begin
+          sweep_running = (pixel != PIXELS - 1);
+          sweep_next = pixel + 1;
+        end
+        advance(pixel);
       end
     endcase
   endfunction
@@ -519,6 +579,7 @@ module rop_slice_tb;
   task automatic observe();
     int id;
     int n;
+    int limit;
 
     // request and entry credits
     if (req_credit) begin
@@ -529,16 +590,24 @@ module rop_slice_tb;
     end
     if (entry_credit != 2'd0) begin
       last_progress = cycle;
+      if (entry_credit == 2'd3) fail("entry_credit of 3, above the two entries that one cycle can give back");
       entry_credits += int'(entry_credit);
       if (entry_credits > ENTRIES) begin
         fail($sformatf("surplus entry_credit: %0d entries free of %0d", entry_credits, ENTRIES));
         entry_credits = ENTRIES;
       end
     end
-    if (entry_credits + fetches_open > ENTRIES) begin
-      fail($sformatf("entry credit returned while %0d FETCHes hold their entries and %0d entries are back",
-                     fetches_open, entry_credits));
+
+    // An entry comes back for each FETCH retired and each BLEND answered.
+    // Unreleased BLENDs can have answered only ahead of the sweep, at most
+    // four at a time.
+    limit = ENTRIES - fetches_open - blends_unreleased +
+            ((held_blends_unreleased < AHEAD_BLENDS) ? held_blends_unreleased : AHEAD_BLENDS);
+    if (entry_credits > limit && !entry_excess) begin
+      fail($sformatf("%0d entry credits back, at most %0d with %0d FETCHes open and %0d BLENDs unreleased, %0d of them held for the sweep",
+                     entry_credits, limit, fetches_open, blends_unreleased, held_blends_unreleased));
     end
+    entry_excess = (entry_credits > limit);
 
     // dropped STOREs
     if (store_drop) begin
@@ -566,12 +635,30 @@ module rop_slice_tb;
         if (operation_op[id] == REQ_BLEND) begin
           if (rsp_color != 64'd0) fail($sformatf("BLEND %h answered with color %h", rsp_tag, rsp_color));
           if (rsp_first) fail($sformatf("rsp_first on the answer of BLEND %h", rsp_tag));
+          if (!operation_released[id]) begin
+            if (!operation_held[id]) begin
+              fail($sformatf("BLEND %h at pixel %0d answered before its release, not held for the sweep",
+                             rsp_tag, operation_pixel[id]));
+            end
+            operation_ahead[id] = 1'b1;
+            ahead_open++;
+            ahead_seen++;
+            if (int'(cycle - operation_sent[id]) > ahead_latency) ahead_latency = int'(cycle - operation_sent[id]);
+            if (ahead_open > AHEAD_BLENDS) begin
+              fail($sformatf("BLEND %h at pixel %0d is answered ahead of the sweep with %0d others unreleased",
+                             rsp_tag, operation_pixel[id], ahead_open - 1));
+            end
+          end
           operation_answered[id] = 1'b1;
           tag_answered[rsp_tag] = 1'b1;
           unanswered--;
+          blends_unanswered--;
         end else begin
           n = operation_seen[id];
-          if (!operation_released[id]) begin
+          if (!operation_released[id] && operation_held[id]) begin
+            fail($sformatf("FETCH %h at pixel %0d answered before the SWEEP of its index or the operation ahead of it",
+                           rsp_tag, operation_pixel[id]));
+          end else if (!operation_released[id]) begin
             fail($sformatf("FETCH %h at pixel %0d answered before the operation ahead of it retired",
                            rsp_tag, operation_pixel[id]));
           end else if (rsp_color !== operation_beat[id][n]) begin
@@ -677,7 +764,7 @@ module rop_slice_tb;
     end
 
     if (req_credits > 0 && !chance(gap_percent)) begin
-      if (store_queue.size() > 0) begin
+      if (store_queue.size() > 0 && !stores_held) begin
         request = store_queue.pop_front();
         have = 1'b1;
       end else if (order_queue.size() > 0) begin
@@ -726,7 +813,7 @@ module rop_slice_tb;
       // A quiet point: every credit is back, nothing is sent or owed, and
       // idle has held, so every count in the slice is zero.
       if (idle && req_credits == REQ_DEPTH && entry_credits == ENTRIES && unanswered == 0 && fetches_open == 0 &&
-          cycle - last_send_cycle > 3 && store_queue.size() == 0 && order_queue.size() == 0 &&
+          held_open == 0 && cycle - last_send_cycle > 3 && store_queue.size() == 0 && order_queue.size() == 0 &&
           store_plan.size() == 0 && resolve_expected.size() == 0 && rsv_owed == 0 && rsv_outstanding == 0 &&
           rsp_owed == 0 && rsp_outstanding == 0) begin
         idle_run++;
@@ -735,7 +822,10 @@ module rop_slice_tb;
       end
       quiet = (idle_run >= 3);
       if (quiet) begin
-        for (int p = 0; p < PIXELS; p++) fresh[p] = 1'b1;
+        for (int p = 0; p < PIXELS; p++) begin
+          fresh[p] = 1'b1;
+          touched[p] = 1'b0;
+        end
       end
 
       if (cycle - last_progress > WATCHDOG_CYCLES) begin
@@ -764,12 +854,22 @@ module rop_slice_tb;
       pixel_queue[p].delete();
       known[p] = 1'b0;
       fresh[p] = 1'b1;
+      touched[p] = 1'b0;
     end
+    sweep_running = 1'b0;
+    sweep_next = 0;
+    held_open = 0;
+    blends_unreleased = 0;
+    held_blends_unreleased = 0;
+    blends_unanswered = 0;
+    ahead_open = 0;
+    stores_held = 1'b0;
     for (int id = 0; id < operations; id++) begin
       tag_owner[operation_tag[id]] = -1;
     end
     req_credits = REQ_DEPTH;
     entry_credits = ENTRIES;
+    entry_excess = 1'b0;
     rsp_outstanding = 0;
     rsp_owed = 0;
     rsp_stall_left = 0;
@@ -898,6 +998,28 @@ module rop_slice_tb;
     else push_ordered(REQ_FETCH, pixel, random_mask());
   endfunction
 
+  // an operation of the next tile at a pixel that the sweep has not reached
+  function automatic void push_unswept_operation(input int low);
+    int candidates [$];
+    int pixel;
+    for (int i = 0; i < 4; i++) begin
+      if (hot_pixels[i] >= low) candidates.push_back(hot_pixels[i]);
+    end
+    if (candidates.size() > 0 && chance(hot_percent)) pixel = candidates[pick(0, candidates.size() - 1)];
+    else pixel = pick(low, PIXELS - 1);
+    push_ordered(chance(50) ? REQ_BLEND : REQ_FETCH, pixel, random_mask());
+  endfunction
+
+  // An ordered operation goes into the queue only with an entry credit for
+  // it, so that it never stops the SWEEPs behind it.
+  function automatic bit entry_for_next();
+    int queued = 0;
+    foreach (order_queue[i]) begin
+      if (order_queue[i].op != REQ_SWEEP) queued++;
+    end
+    return entry_credits > queued;
+  endfunction
+
   task automatic traffic(input int count);
     for (int i = 0; i < count; i++) begin
       wait_for_room();
@@ -976,8 +1098,10 @@ module rop_slice_tb;
     rsv_hold = 1'b0;
   endtask
 
-  // the sweep of a tile end, with the next tile's operations at swept pixels
-  task automatic sweep(input bit hold, input bit paced, input int operation_percent, input bit reset_in_hold);
+  // The sweep of a tile end, with the next tile's operations at swept pixels
+  // and, in a sweep without a hold, some ahead of it.
+  task automatic sweep(input bit hold, input bit paced, input int operation_percent,
+                       input int unswept_operation_percent, input bit reset_in_hold);
     int hold_at = hold ? pick(0, PIXELS - 7) : -1;
     int i = 0;
     while (i < PIXELS) begin
@@ -993,9 +1117,191 @@ module rop_slice_tb;
       end
       push_ordered(REQ_SWEEP, i, 4'b0001);
       if (chance(operation_percent)) push_random_operation(i);
+      if (hold_at < 0 && i < PIXELS - 1 && chance(unswept_operation_percent) &&
+          held_open + order_queue.size() < HELD_LIMIT && entry_for_next()) begin
+        push_unswept_operation(i + 1);
+      end
       step();
       i++;
     end
+  endtask
+
+  function automatic logic [15:0] push_tagged(input logic [1:0] op, input int pixel, input logic [3:0] mask);
+    logic [15:0] tag = next_tag;
+    push_ordered(op, pixel, mask);
+    return tag;
+  endfunction
+
+  task automatic wait_sent(input string where);
+    int waited = 0;
+    while (order_queue.size() > 0) begin
+      step();
+      waited++;
+      if (waited > WAIT_LIMIT_CYCLES) stop_run($sformatf("%s: %0d requests never sent", where, order_queue.size()));
+    end
+  endtask
+
+  task automatic wait_answered(input logic [15:0] tag, input string what);
+    int waited = 0;
+    while (!tag_answered[tag]) begin
+      step();
+      waited++;
+      if (waited > WAIT_LIMIT_CYCLES) stop_run($sformatf("%s %h never answered", what, tag));
+    end
+  endtask
+
+  task automatic send_sweep(input int pixel, input logic [3:0] mask);
+    if (mask[0]) begin
+      while (resolving_pushed - pixels_credited >= 4) step();
+    end
+    push_ordered(REQ_SWEEP, pixel, mask);
+  endtask
+
+  // With nothing moving, every entry of a retired FETCH or answered BLEND is back.
+  function automatic void check_entries(input string where);
+    int expected = ENTRIES - fetches_open - blends_unanswered;
+    if (entry_credits != expected) begin
+      fail($sformatf("%s: %0d entry credits back, expected %0d with %0d FETCHes open and %0d BLENDs unanswered",
+                     where, entry_credits, expected, fetches_open, blends_unanswered));
+    end
+  endfunction
+
+  // The first AHEAD_BLENDS of a round of held BLENDs are answered ahead of
+  // the sweep, and the others wait for their release.
+  function automatic void check_ahead(input logic [15:0] tags [$], input string where);
+    for (int k = 0; k < tags.size(); k++) begin
+      if (k < AHEAD_BLENDS && !tag_answered[tags[k]]) begin
+        fail($sformatf("%s: held BLEND %0d of %0d (tag %h) not answered ahead of the sweep",
+                       where, k + 1, tags.size(), tags[k]));
+      end
+      if (k >= AHEAD_BLENDS && tag_answered[tags[k]]) begin
+        fail($sformatf("%s: held BLEND %0d of %0d (tag %h) answered ahead of the sweep",
+                       where, k + 1, tags.size(), tags[k]));
+      end
+    end
+  endfunction
+
+  // A full sweep with the next tile's operations ahead of it. Seven BLENDs
+  // and four FETCHes wait first, then the table is filled to its 36 entries.
+  // At pixel P a BLEND answered ahead, FETCH A, BLEND B and FETCH C must
+  // leave in that order after SWEEP P, and at pixel Q FETCH D and then
+  // FETCH E after SWEEP Q.
+  task automatic sweep_ahead(input bit resolving);
+    logic [3:0] sweep_mask = {3'b000, resolving};
+    int pixel_p = pick(8, 16);
+    int pixel_q = pixel_p + 1;
+    int pixel_y = pixel_p + 4;
+    int pixel_low = pixel_p + 8;
+    int high [3];
+    logic [15:0] round [$];
+    logic [15:0] tag_a;
+    logic [15:0] tag_b;
+    logic [15:0] tag_c;
+    logic [15:0] tag_d;
+    logic [15:0] tag_e;
+    logic [15:0] tag_f;
+    logic [15:0] tag_g;
+    int filled = 0;
+    string where;
+
+    ahead_cases++;
+    if (resolving) where = "resolving sweep ahead";
+    else where = "clear-only sweep ahead";
+    for (int i = 0; i < 3; i++) high[i] = pick(64, PIXELS - 1);
+
+    // BLENDs overwrite whole samples, so each FETCH shows which BLEND went before it
+    @(negedge clk);
+    state_blend[14] = 1'b0;
+    state_write_mask = 4'hf;
+    repeat (3) step();
+
+    // first round, sent right behind SWEEP 0
+    send_sweep(0, sweep_mask);
+    round.push_back(push_tagged(REQ_BLEND, pixel_p, 4'hf));
+    tag_a = push_tagged(REQ_FETCH, pixel_p, 4'(pick(1, 15)));
+    round.push_back(push_tagged(REQ_BLEND, pixel_y, random_mask()));
+    tag_d = push_tagged(REQ_FETCH, pixel_q, 4'(pick(1, 15)));
+    round.push_back(push_tagged(REQ_BLEND, pixel_y + 1, random_mask()));
+    round.push_back(push_tagged(REQ_BLEND, pixel_y + 2, 4'b0000));
+    tag_b = push_tagged(REQ_BLEND, pixel_p, 4'hf);
+    round.push_back(tag_b);
+    tag_e = push_tagged(REQ_FETCH, pixel_q, random_mask());
+    round.push_back(push_tagged(REQ_BLEND, high[0], random_mask()));
+    tag_c = push_tagged(REQ_FETCH, pixel_p, 4'(pick(1, 15)));
+    round.push_back(push_tagged(REQ_BLEND, high[1], random_mask()));
+    wait_sent(where);
+    repeat (HOLD_WINDOW_CYCLES) step();
+    check_ahead(round, {where, ", first round"});
+    check_entries({where, ", first round"});
+    if (idle) fail($sformatf("%s: idle high with %0d operations held for the sweep", where, held_open));
+
+    // every entry taken, the four ahead and the 32 that the top counts
+    tag_f = push_tagged(REQ_FETCH, pixel_low, 4'(pick(1, 15)));
+    tag_g = push_tagged(REQ_BLEND, pixel_low + 1, random_mask());
+    wait_sent(where);
+    while (entry_credits > 0) begin
+      int pixel = chance(60) ? high[pick(0, 2)] : pick(64, PIXELS - 1);
+      push_ordered(chance(50) ? REQ_BLEND : REQ_FETCH, pixel, random_mask());
+      wait_sent(where);
+      filled++;
+      if (filled > ENTRIES + AHEAD_BLENDS) begin
+        fail($sformatf("%s: entry credits keep coming back with %0d operations held", where, held_open));
+        break;
+      end
+    end
+    repeat (HOLD_WINDOW_CYCLES) step();
+    if (req_credits != REQ_DEPTH) begin
+      fail($sformatf("%s: %0d requests left in the request buffer with %0d operations held",
+                     where, REQ_DEPTH - req_credits, held_open));
+    end
+    if (unanswered != held_open - AHEAD_BLENDS) begin
+      fail($sformatf("%s: %0d of %0d held operations answered, expected %0d",
+                     where, held_open - unanswered, held_open, AHEAD_BLENDS));
+    end
+    check_entries({where, ", table full"});
+    if (idle) fail($sformatf("%s: idle high with %0d operations held for the sweep", where, held_open));
+
+    // SWEEPs up to Q with the STOREs held back: only the oldest can leave each pixel
+    stores_held = 1'b1;
+    for (int i = 1; i <= pixel_q; i++) send_sweep(i, sweep_mask);
+    wait_sent(where);
+    repeat (HOLD_WINDOW_CYCLES) step();
+    if (!tag_answered[tag_a]) fail($sformatf("%s: FETCH A %h at pixel %0d not answered after SWEEP %0d", where, tag_a, pixel_p, pixel_p));
+    if (!tag_answered[tag_d]) fail($sformatf("%s: FETCH D %h at pixel %0d not answered after SWEEP %0d", where, tag_d, pixel_q, pixel_q));
+    if (tag_answered[tag_b]) fail($sformatf("%s: BLEND B %h answered while FETCH A ahead of it waits for its STORE", where, tag_b));
+    if (operation_seen[tag_owner[tag_c]] > 0) fail($sformatf("%s: FETCH C %h answered ahead of FETCH A's STORE", where, tag_c));
+    if (operation_seen[tag_owner[tag_e]] > 0) fail($sformatf("%s: FETCH E %h answered ahead of FETCH D's STORE", where, tag_e));
+    stores_held = 1'b0;
+    wait_answered(tag_b, "BLEND B");
+    wait_answered(tag_c, "FETCH C");
+    wait_answered(tag_e, "FETCH E");
+
+    // The first round's low pixels are swept, and their BLENDs answered
+    // ahead leave the table, so four more can be answered ahead.
+    for (int i = pixel_q + 1; i <= pixel_low + 1; i++) send_sweep(i, sweep_mask);
+    wait_sent(where);
+    wait_answered(tag_f, "FETCH");
+    wait_answered(tag_g, "BLEND");
+    while (store_plan.size() > 0 || store_queue.size() > 0) step();
+    repeat (HOLD_WINDOW_CYCLES) step();
+    check_entries({where, ", first round swept"});
+    round.delete();
+    for (int k = 0; k < AHEAD_BLENDS + 2; k++) begin
+      round.push_back(push_tagged(REQ_BLEND, pick(64, PIXELS - 1), random_mask()));
+    end
+    wait_sent(where);
+    repeat (HOLD_WINDOW_CYCLES) step();
+    check_ahead(round, {where, ", second round"});
+    check_entries({where, ", second round"});
+
+    // rest of the sweep, with operations at swept pixels and ahead
+    for (int i = pixel_low + 2; i < PIXELS; i++) begin
+      send_sweep(i, sweep_mask);
+      if (chance(sweep_operation_percent) && entry_for_next()) push_random_operation(i);
+      if (i < PIXELS - 1 && chance(unswept_percent) && entry_for_next()) push_unswept_operation(i + 1);
+      step();
+    end
+    wait_sent(where);
   endtask
 
   task automatic end_tile(input int tile);
@@ -1011,7 +1317,7 @@ module rop_slice_tb;
     @(negedge clk);
     sweep_format = state_format;
     repeat (3) step();
-    sweep(1'b0, 1'b1, 0, 1'b0);
+    sweep(1'b0, 1'b1, 0, 0, 1'b0);
     wait_for_quiet("readback sweep");
     silence = 1'b1;
     repeat (SILENCE_CYCLES) begin
@@ -1027,11 +1333,11 @@ module rop_slice_tb;
       traffic(operations_per_tile);
       end_tile(tile);
       if (reset_in_first_hold && tile == 0) begin
-        sweep(1'b1, 1'b1, sweep_operation_percent, 1'b1);
+        sweep(1'b1, 1'b1, sweep_operation_percent, 0, 1'b1);
         repeat (pick(0, 12)) step();
         return;
       end
-      sweep(chance(hold_percent), !chance(ahead_percent), sweep_operation_percent, 1'b0);
+      sweep(chance(hold_percent), !chance(ahead_percent), sweep_operation_percent, unswept_percent, 1'b0);
     end
   endtask
 
@@ -1049,6 +1355,7 @@ module rop_slice_tb;
     case (test_name)
       "basic": begin
         tiles = 2;
+        unswept_percent = 20;
         format_choice = 0;
       end
       "queue": begin
@@ -1061,6 +1368,7 @@ module rop_slice_tb;
         tiles = 6;
         operations_per_tile = 80;
         hold_percent = 50;
+        unswept_percent = 20;
         formats_list = '{1, 2, 0, 3, 2, 1, 0};
       end
       "random": begin
@@ -1069,6 +1377,7 @@ module rop_slice_tb;
         hold_percent = 50;
         ahead_percent = 50;
         sweep_operation_percent = pick(10, 60);
+        unswept_percent = pick(0, 40);
         gap_percent = pick(0, 30);
         hot_percent = pick(0, 80);
         store_delay_max = pick(0, 20);
@@ -1083,6 +1392,14 @@ module rop_slice_tb;
         hold_percent = 100;
         format_choice = -1;
         reset_test = 1'b1;
+      end
+      "sweep_ahead": begin
+        operations_per_tile = 80;
+        unswept_percent = 30;
+        rsp_credit_percent = 100;
+        store_delay_max = 4;
+        format_choice = -1;
+        ahead_test = 1'b1;
       end
       default: begin
         stop_run($sformatf("unknown test %s", test_name));
@@ -1102,7 +1419,17 @@ module rop_slice_tb;
       apply_reset(RESET_CYCLES);
       clear_sweep();
     end
-    run_tiles(tiles, 1'b0);
+    if (ahead_test) begin
+      traffic(operations_per_tile);
+      end_tile(0);
+      sweep_ahead(1'b1);
+      traffic(operations_per_tile);
+      end_tile(1);
+      sweep_ahead(1'b0);
+      traffic(operations_per_tile);
+    end else begin
+      run_tiles(tiles, 1'b0);
+    end
     finish_checks();
     run_complete = 1'b1;
     finish_run();

@@ -1203,8 +1203,8 @@ module rop_tb;
   // A loop counts when its next FETCH, and every operation between it and the retired FETCH that is not yet
   // answered, had reached the unit by the STORE: taken at its port, and its pixel index passed by the previous
   // tile's sweep, at least six cycles plus one per such operation before. The sweep is known to have passed an
-  // index when a writeback beat of that block or later is valid, or when an operation of the next tile at that
-  // index or later is answered.
+  // index when a writeback beat of that block or later is valid, or when a FETCH of the next tile at that index or
+  // later returns a beat. A BLEND of the next tile may be answered ahead of the sweep, so its answer shows nothing.
   function automatic bit loop_eligible(input int target, input int next);
     int pending;
     longint ready_cycle;
@@ -1288,7 +1288,7 @@ module rop_tb;
         fail($sformatf("blend loop of %0d cycles (> %0d): STORE accepted at cycle %0d, first beat of FETCH tag %h at (%0d,%0d) on port %0d",
                        loop, loop_case_bound, op_loop_start[index], op_tag[index], op_x[index], op_y[index], port));
     end
-    if (op_beats_got[index] == 0 && op_kind[index] != OP_TILE_END && op_tile[index] > 0)
+    if (op_beats_got[index] == 0 && op_kind[index] == OP_FETCH && op_tile[index] > 0)
       mark_swept(op_tile[index] - 1, pixel_index(op_x[index], op_y[index]));
     op_beats_got[index]++;
     if (op_beats_got[index] == count) begin
@@ -1831,6 +1831,10 @@ module rop_tb;
     int third;
     int other;
     int number;
+    int ahead_blends [$];
+    int ahead_slices [$];
+    int ahead_fetches [$];
+    int ahead_checked [2] = '{2, 5};
     logic [4:0] x;
     logic [4:0] y;
     number = 0;
@@ -1920,8 +1924,9 @@ module rop_tb;
       run_timed_phase("age order at one pixel");
     end
 
-    // Message model, sweep guard: with the writeback held, the next tile's operations at pixel indices that the
-    // sweep has not reached are held, and then read the cleared pixel or their own write
+    // Message model, sweep guard: with the writeback held, the next tile's FETCHes at pixel index 127 stay
+    // unanswered, while the BLEND there, the only one waiting for the sweep in slice 6, is answered ahead of it.
+    // All of them then read the cleared pixel or their own write.
     phase_clear();
     for (int i = 0; i < 4; i++) first = gen_op(2'(i), OP_BLEND, 5'(28 + i), 5'd31, 4'hf, test_color(4100 + i));
     gen_state(2'd0, 4'hf, 64'h3c00_3800_3400_3000);
@@ -1935,10 +1940,79 @@ module rop_tb;
     start_phase();
     while (op_state[first] != 3) @(negedge clk);
     wait_cycles(300);
-    if (op_beats_got[second] != 0 || op_beats_got[third] != 0)
-      fail("an operation of the next tile at an index that the held sweep has not reached was answered");
+    if (op_state[second] < 2 || op_state[third] < 2 || op_state[other] < 2)
+      fail("bench: an operation of the next tile was not taken while the writeback was held");
+    if (op_beats_got[second] != 0 || op_beats_got[other] != 0)
+      fail("a FETCH of the next tile at an index that the held sweep has not reached was answered");
+    if (op_state[third] != 3)
+      fail("the only BLEND waiting for the held sweep in slice 6 was not answered ahead of it");
+    else
+      $display("BLEND waiting for the held sweep answered %0d cycles after the TILE_END's answer",
+               op_answer_cycle[third] - op_answer_cycle[first]);
     wb_block = 1'b0;
     wait_phase("operations behind the sweep");
+
+    // Answers ahead of the sweep: six BLENDs of the next tile in slice 2 and four in slice 5, all at indices that
+    // the held sweep has not reached. A slice answers at most four so, and each while fewer than four are, so
+    // exactly the four oldest of each slice must be answered before the writeback moves. A FETCH behind each
+    // BLEND of slice 2 then reads its color.
+    phase_clear();
+    gen_state(2'd0, 4'hf, 64'h3000_3400_3800_3c00);
+    wb_block = 1'b1;
+    first = gen_op(2'd1, OP_TILE_END, 0, 0, 0, 0);
+    ahead_blends.delete();
+    ahead_slices.delete();
+    for (int i = 0; i < 10; i++) begin
+      int slice;
+      int index;
+      slice = (i < 8 && i % 2 == 1) ? 5 : 2;
+      index = 127 - 7 * i;
+      ahead_blends.push_back(gen_op(2'(i % 4), OP_BLEND, slice_x(slice, index), slice_y(slice, index), 4'hf,
+                                    test_color(4300 + i)));
+      ahead_slices.push_back(slice);
+    end
+    ahead_fetches.delete();
+    foreach (ahead_blends[i]) begin
+      if (ahead_slices[i] != 2) continue;
+      other = gen_op(2'((i + 1) % 4), OP_FETCH, op_x[ahead_blends[i]], op_y[ahead_blends[i]], 4'hf, 64'h0);
+      void'(gen_store(2'((i + 1) % 4), op_tag[other], op_x[other], op_y[other], 4'h0, 64'h0));
+      ahead_fetches.push_back(other);
+    end
+    start_phase();
+    while (op_state[first] != 3) @(negedge clk);
+    wait_cycles(300);
+    foreach (ahead_blends[i])
+      if (op_state[ahead_blends[i]] < 2)
+        fail("bench: a BLEND of the next tile was not taken while the writeback was held");
+    foreach (ahead_fetches[i])
+      if (op_beats_got[ahead_fetches[i]] != 0)
+        fail($sformatf("FETCH tag %h at index %0d of slice 2 answered while the held sweep had not reached it",
+                       op_tag[ahead_fetches[i]], pixel_index(op_x[ahead_fetches[i]], op_y[ahead_fetches[i]])));
+    foreach (ahead_checked[c]) begin
+      int s;
+      int position;
+      int answered;
+      s = ahead_checked[c];
+      position = 0;
+      answered = 0;
+      foreach (ahead_blends[i]) begin
+        bit expected;
+        string outcome;
+        if (ahead_slices[i] != s) continue;
+        expected = position < 4;
+        outcome = expected ? "was not answered" : "was answered beyond the four allowed";
+        if ((op_state[ahead_blends[i]] == 3) != expected)
+          fail($sformatf("answers ahead of the sweep: BLEND tag %h, number %0d of slice %0d at index %0d, %s with the writeback held",
+                         op_tag[ahead_blends[i]], position + 1, s,
+                         pixel_index(op_x[ahead_blends[i]], op_y[ahead_blends[i]]), outcome));
+        if (op_state[ahead_blends[i]] == 3) answered++;
+        position++;
+      end
+      $display("slice %0d: %0d of its %0d BLENDs waiting for the held sweep answered ahead of it", s, answered,
+               position);
+    end
+    wb_block = 1'b0;
+    wait_phase("BLENDs answered ahead of the sweep");
 
     // Message model, TILE_END guard: a TILE_END that arrives while the sweep runs waits, and with it an operation
     // at a pixel index that the running sweep has already cleared
@@ -3813,6 +3887,129 @@ module rop_tb;
     end
   endtask
 
+  // With the writeback held, so that the sweep stops after its first few SWEEPs, slice s takes four BLENDs of the
+  // next tile that it answers ahead of the sweep, FETCH A at swept index 0, FETCH W at index 64 and 29 BLENDs at
+  // indices 65 to 93 that wait for the sweep, and FETCH B behind A. The clusters then hold all 32 credits and the
+  // slice 36 entries. A's STORE is taken 40 cycles after B. W stays unanswered until the writeback moves, so the
+  // sweep has not reached index 64 and no waiting operation has left the table.
+  task automatic run_table_ahead();
+    int slices [2] = '{0, 5};
+    int quota [4] = '{6, 7, 8, 8};
+    begin_loop_case();
+    foreach (slices[r]) begin
+      int s;
+      int tile_end;
+      int fetch_a;
+      int store_a;
+      int fetch_w;
+      int fetch_b;
+      int store_b;
+      int last_end;
+      int ahead [$];
+      int waiting [$];
+      int left [4];
+      int port;
+      int answered_ahead;
+      int still_waiting;
+      int credits_held;
+      int in_use;
+      bit ready;
+      longint start;
+      s = slices[r];
+      phase_clear();
+      gen_state(2'd0, 4'hf, test_color(30000 + r));
+      tile_end = gen_op(2'd1, OP_TILE_END, 0, 0, 0, 0);
+      for (int i = 0; i < 4; i++)
+        ahead.push_back(gen_op(2'(i), OP_BLEND, slice_x(s, 124 + i), slice_y(s, 124 + i), 4'hf,
+                               test_color(30100 + 64 * r + i)));
+      fetch_a = gen_op(2'd0, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+      store_a = gen_store_of(2'd0, fetch_a, 4'hf, test_color(30002 + 8 * r));
+      fetch_w = gen_op(2'd1, OP_FETCH, slice_x(s, 64), slice_y(s, 64), 4'hf, 64'h0);
+      void'(gen_store_of(2'd1, fetch_w, 4'hf, test_color(30003 + 8 * r)));
+      waiting.push_back(fetch_w);
+
+      // each port's eight, with A and B on port 0 and W on port 1
+      left = quota;
+      port = 0;
+      for (int k = 0; k < 29; k++) begin
+        do port = (port + 1) % 4; while (left[port] == 0);
+        left[port]--;
+        waiting.push_back(gen_op(2'(port), OP_BLEND, slice_x(s, 65 + k), slice_y(s, 65 + k), 4'hf,
+                                 test_color(30104 + 64 * r + k)));
+      end
+      fetch_b = gen_op(2'd0, OP_FETCH, slice_x(s, 0), slice_y(s, 0), 4'hf, 64'h0);
+      store_b = gen_store_of(2'd0, fetch_b, 4'hf, test_color(30004 + 8 * r));
+      last_end = gen_op(2'd0, OP_TILE_END, 0, 0, 0, 0);
+      op_after_store[last_end] = store_b;
+      op_anchor[fetch_b] = fetch_a;
+      op_anchor_delay[fetch_b] = HELD;
+      store_anchor[store_a] = fetch_b;
+      store_anchor_delay[store_a] = 40;
+      wb_block = 1'b1;
+      start_phase();
+
+      // B once every other operation is taken and A and the four BLENDs are answered
+      start = cycle;
+      ready = 1'b0;
+      while (!ready && cycle < start + 1000) begin
+        @(negedge clk);
+        ready = op_state[fetch_a] == 3;
+        foreach (ahead[i]) ready &= op_state[ahead[i]] == 3;
+        foreach (waiting[i]) ready &= op_state[waiting[i]] >= 2;
+      end
+      if (!ready) begin
+        foreach (ahead[i])
+          if (op_state[ahead[i]] != 3)
+            fail($sformatf("table_ahead in slice %0d: BLEND tag %h, number %0d waiting for the held sweep, not answered ahead of it",
+                           s, op_tag[ahead[i]], i + 1));
+        foreach (waiting[i])
+          if (op_state[waiting[i]] < 2)
+            fail($sformatf("bench: table_ahead in slice %0d: %s tag %h not taken in 1000 cycles", s,
+                           op_name(op_kind[waiting[i]]), op_tag[waiting[i]]));
+      end
+      op_anchor_delay[fetch_b] = 0;
+
+      // entries in use when A's STORE is taken
+      while (store_state[store_a] != 2) @(negedge clk);
+      answered_ahead = 0;
+      foreach (ahead[i]) if (op_state[ahead[i]] == 3) answered_ahead++;
+      still_waiting = 0;
+      foreach (waiting[i]) if (op_state[waiting[i]] == 2) still_waiting++;
+      credits_held = 0;
+      for (int p = 0; p < 4; p++) credits_held += outstanding[p];
+      in_use = answered_ahead + still_waiting + int'(op_state[fetch_a] == 3) + int'(op_state[fetch_b] == 2);
+      $display("table_ahead in slice %0d at A's STORE: %0d BLENDs answered ahead of the sweep, %0d operations waiting for it, A answered, B taken: %0d operations holding entries, the clusters at %0d of their 32 credits",
+               s, answered_ahead, still_waiting, in_use, credits_held);
+      if (in_use != 36 || credits_held != 32)
+        fail($sformatf("bench: table_ahead in slice %0d: %0d operations holding entries and %0d credits held at A's STORE, planned 36 and 32",
+                       s, in_use, credits_held));
+      if (store_accept[store_a] != op_accept[fetch_b] + 40)
+        fail($sformatf("bench: A's STORE taken %0d cycles after B, planned 40", store_accept[store_a] - op_accept[fetch_b]));
+
+      while (op_beats_got[fetch_b] == 0 && cycle < store_accept[store_a] + 300) @(negedge clk);
+      if (op_beats_got[fetch_b] == 0)
+        fail($sformatf("table_ahead in slice %0d: FETCH B not answered in 300 cycles after A's STORE, with 36 operations holding entries",
+                       s));
+      else
+        $display("table_ahead in slice %0d: B's first beat %0d cycles after A's STORE (limit %0d)", s,
+                 op_answer_cycle[fetch_b] - store_accept[store_a], LOOP_BOUND);
+
+      // still held until the writeback moves
+      while (store_state[store_b] != 2 && cycle < store_accept[store_a] + 400) @(negedge clk);
+      wait_cycles(40);
+      if (op_state[fetch_w] == 3 || op_beats_got[fetch_w] > 0)
+        fail($sformatf("table_ahead in slice %0d: FETCH W at index 64 answered while the writeback was held", s));
+      foreach (waiting[i])
+        if (waiting[i] != fetch_w && op_state[waiting[i]] == 3)
+          fail($sformatf("table_ahead in slice %0d: BLEND tag %h at index %0d answered ahead of the held sweep beyond the four allowed",
+                         s, op_tag[waiting[i]], pixel_index(op_x[waiting[i]], op_y[waiting[i]])));
+      wb_block = 1'b0;
+      wait_phase("36 entries in one slice during a held sweep");
+      check_drops();
+    end
+    end_loop_case("table_ahead", 2, 1'b1);
+  endtask
+
   // Every slice in turn gets 32 answered FETCHes, which take every entry of its fragment table, and each is retired
   // by two partial STOREs sent on another port. Right after they retire, 32 more FETCHes at the same pixels take
   // every entry again, read back both halves and are retired the same way with the halves swapped. The STOREs of a
@@ -4446,6 +4643,8 @@ module rop_tb;
         restart_unit();
         run_table_blends();
         restart_unit();
+        run_table_ahead();
+        restart_unit();
         run_loop_distributor();
         restart_unit();
         run_loop_port_beats();
@@ -4479,6 +4678,7 @@ module rop_tb;
       "sweep_stall": run_sweep_stall();
       "table_full": run_table_full();
       "table_blends": run_table_blends();
+      "table_ahead": run_table_ahead();
       "table_refill": run_table_refill();
       "release_axi_reset": run_release_axi_reset();
       "loop_distributor": run_loop_distributor();

@@ -1,13 +1,22 @@
--- Ordering protocol of the unit at message level, one slice holding both pixels
+-- Ordering protocol of the unit at message level, one slice holding every pixel
 
 const
   CLUSTERS: 2;
   CREDITS: 1;
   TAGS: 4;
-  PIXELS: 2;
+  PIXELS: 3;
   SAMPLES: 2;
-  ENTRIES: 2;
   PIPE_DEPTH: 1;
+
+  -- The top counts ENTRIES of the table, as many as the clusters' credits.
+  -- The other AHEAD_ENTRIES hold BLENDs answered ahead of the sweep.
+  ENTRIES: 2;
+  AHEAD_ENTRIES: 1;
+  TABLE: ENTRIES + AHEAD_ENTRIES;
+
+  -- A waiting BLEND is answered ahead only while one of AHEAD_ENTRIES is
+  -- free. Setting this to false answers every one, which must fail.
+  AHEAD_LIMIT: true;
 
 type
   ClusterId: 0..CLUSTERS - 1;
@@ -28,7 +37,9 @@ type
   end;
 
   -- The fragment table is kept oldest first, so its index is the age order.
-  -- ahead and tile are checking state only.
+  -- earlier, tile and held are checking state only. early marks a BLEND
+  -- answered ahead of the sweep, whose entry the top no longer counts, and
+  -- held an operation that waits for the sweep to clear its pixel.
   Entry: record
     state: EntryState;
     op: Operation;
@@ -37,7 +48,9 @@ type
     port: ClusterId;
     mask: Mask;
     tile: Tile;
-    ahead: 0..ENTRIES;
+    earlier: 0..TABLE + PIPE_DEPTH;
+    early: boolean;
+    held: boolean;
   end;
 
   PendingStore: record
@@ -46,10 +59,12 @@ type
     remaining: Mask;
   end;
 
+  -- An answered FETCH stays in pending, and holds its credit, until the
+  -- STORE that retires it.
   Cluster: record
     credits: 0..CREDITS;
-    pendingCount: 0..ENTRIES;
-    pending: array [0..ENTRIES - 1] of PendingStore;
+    pendingCount: 0..CREDITS;
+    pending: array [0..CREDITS - 1] of PendingStore;
   end;
 
 var
@@ -66,10 +81,11 @@ var
   sweepActive: boolean;
   sweepResolve: boolean;
   sweepNext: Pixel;
+  entryCredits: 0..ENTRIES;
 
-  outstanding: array [Pixel] of 0..ENTRIES + PIPE_DEPTH;
-  tableCount: 0..ENTRIES;
-  table: array [0..ENTRIES - 1] of Entry;
+  outstanding: array [Pixel] of 0..TABLE + PIPE_DEPTH;
+  tableCount: 0..TABLE;
+  table: array [0..TABLE - 1] of Entry;
   pipeCount: 0..PIPE_DEPTH;
   pipe: array [0..PIPE_DEPTH - 1] of Pixel;
   storeDropped: boolean;
@@ -100,12 +116,19 @@ begin
   return t + 1;
 end;
 
-function EntriesAt(p: Pixel): 0..ENTRIES;
+-- A pixel that the running sweep has not yet cleared. The slice learns of a
+-- sweep from SWEEP 0, so until then it treats every pixel as cleared.
+function AwaitsSweep(p: Pixel): boolean;
+begin
+  return sweepActive & sweepNext > 0 & p >= sweepNext;
+end;
+
+function EntriesAt(p: Pixel): 0..TABLE;
 var
-  n: 0..ENTRIES;
+  n: 0..TABLE;
 begin
   n := 0;
-  for e: 0..ENTRIES - 1 do
+  for e: 0..TABLE - 1 do
     if e < tableCount then
       if table[e].pixel = p then
         n := n + 1;
@@ -130,14 +153,48 @@ begin
   return n;
 end;
 
-function Unanswered(c: ClusterId): 0..ENTRIES + 1;
+function EarlyBlends(): 0..TABLE;
 var
-  n: 0..ENTRIES + 1;
+  n: 0..TABLE;
 begin
   n := 0;
-  for e: 0..ENTRIES - 1 do
+  for e: 0..TABLE - 1 do
     if e < tableCount then
-      if table[e].port = c & (table[e].state = WAITING | table[e].op = BLEND) then
+      if table[e].early then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function ReleasedFetches(c: ClusterId): 0..TABLE;
+var
+  n: 0..TABLE;
+begin
+  n := 0;
+  for e: 0..TABLE - 1 do
+    if e < tableCount then
+      if table[e].port = c & table[e].op = FETCH & table[e].state = RELEASED then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- Operations of a cluster that it still counts and that are in the top or the
+-- slice without an answer. A released FETCH is answered but is counted by
+-- pending instead, until its STORE.
+function Unanswered(c: ClusterId): 0..TABLE + 1;
+var
+  n: 0..TABLE + 1;
+begin
+  n := 0;
+  for e: 0..TABLE - 1 do
+    if e < tableCount then
+      if table[e].port = c & !table[e].early &
+         !(table[e].op = FETCH & table[e].state = RELEASED) then
         n := n + 1;
       end;
     end;
@@ -148,6 +205,11 @@ begin
     end;
   end;
   return n;
+end;
+
+function HeadMatches(c: ClusterId): boolean;
+begin
+  return orderedCount[c] > 0 & ordered[c][0].tag = expectTag;
 end;
 
 -- Queue helpers
@@ -163,14 +225,14 @@ begin
   orderedCount[c] := orderedCount[c] - 1;
 end;
 
-procedure RemoveEntry(e: 0..ENTRIES - 1);
+procedure RemoveEntry(e: 0..TABLE - 1);
 begin
-  for i: 0..ENTRIES - 2 do
+  for i: 0..TABLE - 2 do
     if i >= e then
       table[i] := table[i + 1];
     end;
   end;
-  undefine table[ENTRIES - 1];
+  undefine table[TABLE - 1];
   tableCount := tableCount - 1;
 end;
 
@@ -185,14 +247,14 @@ begin
   pipeCount := pipeCount - 1;
 end;
 
-procedure RemovePending(c: ClusterId; j: 0..ENTRIES - 1);
+procedure RemovePending(c: ClusterId; j: 0..CREDITS - 1);
 begin
-  for i: 0..ENTRIES - 2 do
-    if i >= j then
+  for i: 0..CREDITS - 1 do
+    if i >= j & i + 1 < cluster[c].pendingCount then
       cluster[c].pending[i] := cluster[c].pending[i + 1];
     end;
   end;
-  undefine cluster[c].pending[ENTRIES - 1];
+  undefine cluster[c].pending[CREDITS - 1];
   cluster[c].pendingCount := cluster[c].pendingCount - 1;
 end;
 
@@ -207,55 +269,57 @@ begin
   end;
 end;
 
--- Answer, the credit return. The cluster takes it at once, because fetch
--- returns never wait and a later take only narrows what the cluster can do.
+-- Credits. The cluster takes every answer at once, because fetch returns
+-- never wait and a later take only narrows what the cluster can do. A FETCH's
+-- answer gives no credit back, since the cluster counts the FETCH until its
+-- STORE.
+
+procedure ReturnCredit(c: ClusterId);
+begin
+  assert cluster[c].credits < CREDITS "credit returned to a cluster with every credit back";
+  cluster[c].credits := cluster[c].credits + 1;
+end;
+
+procedure ReturnEntry();
+begin
+  assert entryCredits < ENTRIES "entry credit returned to a full count";
+  entryCredits := entryCredits + 1;
+end;
 
 procedure SendAnswer(c: ClusterId; op: Operation; t: Tag; p: Pixel; m: Mask);
 var
-  n: 0..ENTRIES;
+  n: 0..CREDITS;
 begin
-  assert cluster[c].credits < CREDITS "answer to a cluster with every credit back";
-  cluster[c].credits := cluster[c].credits + 1;
   if op = FETCH then
     n := cluster[c].pendingCount;
-    assert n < ENTRIES "more released FETCHes than table entries";
+    assert n < CREDITS "more answered FETCHes than credits";
     cluster[c].pending[n].tag := t;
     cluster[c].pending[n].pixel := p;
     cluster[c].pending[n].remaining := m;
     cluster[c].pendingCount := n + 1;
+  else
+    ReturnCredit(c);
   end;
 end;
 
--- Retirement and release
+-- Release of the oldest waiting entry at a pixel, by a retirement or by the
+-- SWEEP that clears the pixel
 
-procedure Retire(p: Pixel);
+procedure ReleaseOldest(p: Pixel; byRetirement: boolean);
 var
   found: boolean;
 begin
-  assert outstanding[p] > 0 "retirement at a pixel with nothing outstanding";
-  outstanding[p] := outstanding[p] - 1;
-  for s: Sample do
-    unretiredWrite[p][s] := false;
-  end;
-
-  for e: 0..ENTRIES - 1 do
-    if e < tableCount then
-      if table[e].pixel = p & table[e].state = WAITING then
-        assert table[e].ahead > 0 "waiting entry with nothing ahead";
-        table[e].ahead := table[e].ahead - 1;
-      end;
-    end;
-  end;
-
-  -- oldest waiting entry of the pixel is released
   found := false;
-  for e: 0..ENTRIES - 1 do
+  for e: 0..TABLE - 1 do
     if !found & e < tableCount then
       if table[e].pixel = p & table[e].state = WAITING then
         found := true;
-        assert table[e].ahead = 0 "release before an earlier operation at the pixel retired";
+        assert table[e].earlier = 0 "release before an earlier operation at the pixel retired";
         assert table[e].tile = pixelTile[p] "release before the sweep cleared the pixel";
+        cover "a retirement releases an operation that waited for the sweep"
+          byRetirement & table[e].held;
         table[e].state := RELEASED;
+        table[e].held := false;
         if table[e].op = FETCH then
           CheckRead(p, table[e].mask);
           SendAnswer(table[e].port, FETCH, table[e].tag, p, table[e].mask);
@@ -266,6 +330,26 @@ begin
   if !found then
     assert outstanding[p] = 0 "count left with no waiting entry, so the pixel hangs";
   end;
+end;
+
+procedure Retire(p: Pixel);
+begin
+  assert outstanding[p] > 0 "retirement at a pixel with nothing outstanding";
+  outstanding[p] := outstanding[p] - 1;
+  for s: Sample do
+    unretiredWrite[p][s] := false;
+  end;
+
+  for e: 0..TABLE - 1 do
+    if e < tableCount then
+      if table[e].pixel = p & table[e].state = WAITING then
+        assert table[e].earlier > 0 "waiting entry with nothing earlier";
+        table[e].earlier := table[e].earlier - 1;
+      end;
+    end;
+  end;
+
+  ReleaseOldest(p, true);
 end;
 
 -- Reset state, kept by the tile buffer across a core reset
@@ -287,6 +371,7 @@ begin
   sweepActive := true;
   sweepResolve := false;
   sweepNext := 0;
+  entryCredits := ENTRIES;
   for p: Pixel do
     outstanding[p] := 0;
     pixelTile[p] := 1;
@@ -317,6 +402,8 @@ ruleset c: ClusterId; op: Operation; p: Pixel do
   begin
     n := orderedCount[c];
     assert n < CREDITS "ordered FIFO overflow";
+    cover "a cluster sends again while its BLEND answered ahead waits"
+      exists e: 0..TABLE - 1 do e < tableCount & table[e].early & table[e].port = c end;
     ordered[c][n].op := op;
     ordered[c][n].tag := nextTag;
     if op != TILE_END then
@@ -333,11 +420,11 @@ end;
 procedure StoreArrives(c: ClusterId; t: Tag; p: Pixel; m: Mask);
 var
   found: boolean;
-  match: 0..ENTRIES - 1;
+  match: 0..TABLE - 1;
   retire: boolean;
 begin
   found := false;
-  for e: 0..ENTRIES - 1 do
+  for e: 0..TABLE - 1 do
     if e < tableCount then
       if table[e].state = RELEASED & table[e].op = FETCH & table[e].pixel = p & table[e].tag = t then
         assert !found "two released FETCHes match one STORE";
@@ -363,6 +450,7 @@ begin
     end;
     if retire then
       RemoveEntry(match);
+      ReturnEntry();
       Retire(p);
     end;
   end;
@@ -371,9 +459,11 @@ end;
 -- Cluster sends a STORE for a fetched fragment. Each STORE writes at least one
 -- remaining sample or ends the fragment, so a cluster sends a bounded number.
 -- The STORE path never waits behind an ordered operation, so its transit is
--- taken as part of the send.
+-- taken as part of the send. The cluster counts the FETCH until 16 cycles
+-- after its last STORE, by which time the entry credit has reached the top,
+-- so both come back here.
 
-ruleset c: ClusterId; j: 0..ENTRIES - 1; m0: boolean; m1: boolean do
+ruleset c: ClusterId; j: 0..CREDITS - 1; m0: boolean; m1: boolean do
   rule "cluster sends STORE"
     j < cluster[c].pendingCount &
     ((!m0 & !m1) | Empty(cluster[c].pending[j].remaining) |
@@ -382,6 +472,7 @@ ruleset c: ClusterId; j: 0..ENTRIES - 1; m0: boolean; m1: boolean do
   var
     m: Mask;
     done: boolean;
+    retires: boolean;
     t: Tag;
     p: Pixel;
   begin
@@ -395,19 +486,19 @@ ruleset c: ClusterId; j: 0..ENTRIES - 1; m0: boolean; m1: boolean do
         cluster[c].pending[j].remaining[s] := false;
       end;
     end;
-    if done | Empty(cluster[c].pending[j].remaining) then
+    retires := done | Empty(cluster[c].pending[j].remaining);
+    if retires then
       RemovePending(c, j);
     end;
     StoreArrives(c, t, p, m);
+    if retires then
+      ReturnCredit(c);
+    end;
   end;
 end;
 
--- Ordered merge, strictly in tag order
-
-function HeadMatches(c: ClusterId): boolean;
-begin
-  return orderedCount[c] > 0 & ordered[c][0].tag = expectTag;
-end;
+-- Ordered merge, strictly in tag order. Next-tile operations go at any pixel
+-- once SWEEP 0 has been sent, and only on the top's count of free entries.
 
 function CanAdmit(c: ClusterId): boolean;
 begin
@@ -417,8 +508,7 @@ begin
   if ordered[c][0].op = TILE_END then
     return !sweepActive & !tileEndHeld;
   end;
-  return !tileEndHeld & tableCount < ENTRIES &
-         !(sweepActive & ordered[c][0].pixel >= sweepNext);
+  return !tileEndHeld & entryCredits > 0 & !(sweepActive & sweepNext = 0);
 end;
 
 -- Masks of ordered operations are empty or full. Partial coverage is left to
@@ -434,6 +524,7 @@ ruleset c: ClusterId; m0: boolean; m1: boolean do
     message: OrderedMessage;
     p: Pixel;
     m: Mask;
+    e: 0..TABLE - 1;
   begin
     message := ordered[c][0];
     m[0] := m0;
@@ -451,29 +542,46 @@ ruleset c: ClusterId; m0: boolean; m1: boolean do
       tileEndPort := c;
       admitTile := 1 - admitTile;
     else
+      assert tableCount < TABLE "operation sent to a slice with no free entry";
+      entryCredits := entryCredits - 1;
       p := message.pixel;
-      table[tableCount].op := message.op;
-      table[tableCount].pixel := p;
+      e := tableCount;
+      table[e].op := message.op;
+      table[e].pixel := p;
       if message.op = FETCH then
-        table[tableCount].tag := message.tag;
+        table[e].tag := message.tag;
       end;
-      table[tableCount].port := c;
-      table[tableCount].mask := m;
-      table[tableCount].tile := admitTile;
-      table[tableCount].ahead := outstanding[p];
+      table[e].port := c;
+      table[e].mask := m;
+      table[e].tile := admitTile;
+      table[e].earlier := outstanding[p];
+      table[e].early := false;
+      table[e].held := AwaitsSweep(p);
       tableCount := tableCount + 1;
       outstanding[p] := outstanding[p] + 1;
 
-      if outstanding[p] = 1 then
+      if AwaitsSweep(p) then
+        table[e].state := WAITING;
+        if message.op = BLEND & (!AHEAD_LIMIT | EarlyBlends() < AHEAD_ENTRIES) then
+          table[e].early := true;
+          SendAnswer(c, BLEND, 0, p, m);
+          ReturnEntry();
+        end;
+        cover "a BLEND waits for the sweep unanswered, every ahead entry taken"
+          message.op = BLEND & !table[e].early;
+      elsif outstanding[p] = 1 then
         assert admitTile = pixelTile[p] "release before the sweep cleared the pixel";
-        table[tableCount - 1].state := RELEASED;
+        table[e].state := RELEASED;
         if message.op = FETCH then
           CheckRead(p, m);
           SendAnswer(c, FETCH, message.tag, p, m);
         end;
       else
-        table[tableCount - 1].state := WAITING;
+        table[e].state := WAITING;
       end;
+
+      cover "a counted FETCH takes the last entry while a BLEND answered ahead holds another"
+        message.op = FETCH & tableCount = TABLE & EarlyBlends() > 0;
     end;
   end;
 end;
@@ -481,7 +589,8 @@ end;
 -- TILE_END release once every count is zero and every entry is back
 
 rule "tile end released"
-  tileEndHeld & tableCount = 0 & pipeCount = 0 & (forall p: Pixel do outstanding[p] = 0 end)
+  tileEndHeld & tableCount = 0 & pipeCount = 0 & entryCredits = ENTRIES &
+  (forall p: Pixel do outstanding[p] = 0 end)
 ==>
 begin
   SendAnswer(tileEndPort, TILE_END, 0, 0, NoSamples());
@@ -492,46 +601,58 @@ begin
   sweepNext := 0;
 end;
 
--- Sweep, one pixel index per step
+-- Sweep, one pixel index per step. The SWEEP releases the oldest operation
+-- waiting at its pixel, as a retirement does, but leaves the count alone.
 
 rule "sweep step"
   sweepActive
 ==>
 var
   all: Mask;
+  p: Pixel;
 begin
-  assert outstanding[sweepNext] = 0 "sweep meets outstanding work at its pixel";
+  p := sweepNext;
+  assert PipeAt(p) = 0 &
+         (forall e: 0..TABLE - 1 do e < tableCount -> !(table[e].pixel = p & table[e].state = RELEASED) end)
+         "sweep meets released work at its pixel";
   if sweepResolve then
     for s: Sample do
       all[s] := true;
     end;
-    CheckRead(sweepNext, all);
+    CheckRead(p, all);
   end;
-  pixelTile[sweepNext] := 1 - pixelTile[sweepNext];
-  if sweepNext = PIXELS - 1 then
+  pixelTile[p] := 1 - pixelTile[p];
+  cover "the sweep clears a pixel with two operations waiting"
+    outstanding[p] > 1;
+  ReleaseOldest(p, false);
+
+  if p = PIXELS - 1 then
     sweepActive := false;
     undefine sweepResolve;
     undefine sweepNext;
   else
-    sweepNext := sweepNext + 1;
+    sweepNext := p + 1;
   end;
 end;
 
--- Answer of a released BLEND. It needs room in the read queue, and it moves
--- the BLEND out of the table, so the entry is freed with the answer. pipe
--- holds the answered BLENDs, in the read queue or the blend pipeline. An
--- empty BLEND goes the same way and writes nothing.
+-- A released BLEND moves out of the table into the read queue when the queue
+-- has room, and is answered then unless it was answered ahead. pipe holds the
+-- answered BLENDs, in the read queue or the blend pipeline. An empty BLEND goes
+-- the same way and writes nothing.
 
-ruleset e: 0..ENTRIES - 1 do
-  rule "blend answered"
+ruleset e: 0..TABLE - 1 do
+  rule "blend moves to the read queue"
     e < tableCount & pipeCount < PIPE_DEPTH & table[e].state = RELEASED & table[e].op = BLEND
   ==>
   begin
+    if !table[e].early then
       SendAnswer(table[e].port, BLEND, 0, table[e].pixel, table[e].mask);
-      CheckRead(table[e].pixel, table[e].mask);
-      pipe[pipeCount] := table[e].pixel;
-      pipeCount := pipeCount + 1;
-      RemoveEntry(e);
+      ReturnEntry();
+    end;
+    CheckRead(table[e].pixel, table[e].mask);
+    pipe[pipeCount] := table[e].pixel;
+    pipeCount := pipeCount + 1;
+    RemoveEntry(e);
   end;
 end;
 
@@ -554,15 +675,15 @@ end;
 
 invariant "ownership: one released and unretired operation per pixel"
   forall p: Pixel do
-    (forall e: 0..ENTRIES - 1 do
+    (forall e: 0..TABLE - 1 do
        e < tableCount -> !(table[e].pixel = p & table[e].state = RELEASED) end)
     |
     (forall k: 0..PIPE_DEPTH - 1 do k < pipeCount -> pipe[k] != p end)
   end;
 
 invariant "ownership: at most one released entry per pixel"
-  forall e: 0..ENTRIES - 1 do
-    forall f: 0..ENTRIES - 1 do
+  forall e: 0..TABLE - 1 do
+    forall f: 0..TABLE - 1 do
       (e < f & f < tableCount & table[e].pixel = table[f].pixel) ->
         !(table[e].state = RELEASED & table[f].state = RELEASED)
     end
@@ -575,11 +696,11 @@ invariant "ownership: at most one blend write per pixel"
     end
   end;
 
-invariant "a pixel with outstanding work has a released operation"
+invariant "a pixel with outstanding work has a released operation or waits for the sweep"
   forall p: Pixel do
     outstanding[p] > 0 ->
-      ((exists e: 0..ENTRIES - 1 do e < tableCount & table[e].pixel = p & table[e].state = RELEASED end) |
-       PipeAt(p) > 0)
+      ((exists e: 0..TABLE - 1 do e < tableCount & table[e].pixel = p & table[e].state = RELEASED end) |
+       PipeAt(p) > 0 | AwaitsSweep(p))
   end;
 
 invariant "count equals the operations outstanding at the pixel"
@@ -588,8 +709,8 @@ invariant "count equals the operations outstanding at the pixel"
   end;
 
 invariant "order: a waiting entry is younger than the released one at its pixel"
-  forall e: 0..ENTRIES - 1 do
-    forall f: 0..ENTRIES - 1 do
+  forall e: 0..TABLE - 1 do
+    forall f: 0..TABLE - 1 do
       (e < f & f < tableCount & table[e].pixel = table[f].pixel) ->
         !(table[e].state = WAITING & table[f].state = RELEASED)
     end
@@ -597,7 +718,30 @@ invariant "order: a waiting entry is younger than the released one at its pixel"
 
 invariant "every ordered operation answered exactly once"
   forall c: ClusterId do
-    cluster[c].credits + orderedCount[c] + Unanswered(c) = CREDITS
+    cluster[c].credits + orderedCount[c] + Unanswered(c) + cluster[c].pendingCount = CREDITS &
+    cluster[c].pendingCount = ReleasedFetches(c)
+  end;
+
+invariant "a fetched fragment of a cluster is a released FETCH of its port"
+  forall c: ClusterId do
+    forall j: 0..CREDITS - 1 do
+      j < cluster[c].pendingCount ->
+        exists e: 0..TABLE - 1 do
+          e < tableCount & table[e].port = c & table[e].op = FETCH & table[e].state = RELEASED &
+          table[e].tag = cluster[c].pending[j].tag & table[e].pixel = cluster[c].pending[j].pixel
+        end
+    end
+  end;
+
+invariant "the top counts every entry but those of BLENDs answered ahead"
+  entryCredits + tableCount - EarlyBlends() = ENTRIES;
+
+-- This is why the ahead answers are limited. Every other entry is held by an
+-- operation that its cluster counts, so a counted operation at the merge head
+-- finds one free unless uncounted BLENDs take more than the extra entries.
+invariant "a counted operation at the merge head never waits for an entry"
+  forall c: ClusterId do
+    (HeadMatches(c) & ordered[c][0].op != TILE_END) -> (entryCredits > 0 & tableCount < TABLE)
   end;
 
 invariant "no STORE dropped"

@@ -94,9 +94,9 @@ stage repairs after the global route, its kit update, which has not been
 routed at the top, and its size. The drc group has not run on the top since
 its third full pass (top-route-7), as the deck took 7,741 s there.
 
-RTL freeze is declared at commit cc6bc06. After it the RTL took seven
+RTL freeze is declared at commit cc6bc06. After it the RTL took eight
 repairs, each with the test that failed before it (records bench-rtl10,
-bench-rtl12 and bench-rtl14), and one change for timing with its reason (record
+bench-rtl12, bench-rtl14 and bench-s22), and one change for timing with its reason (record
 top-route-12):
 
 * STATUS.store_dropped is a flop of the register block, so it keeps its
@@ -122,12 +122,14 @@ top-route-12):
   to a count of up to 192 (`table_blends`, commit 91d441f);
 * the read queue holds sixteen BLENDs in place of two, so a layer sent in
   scanline order runs at 7.05 samples per cycle in place of 6.44
-  (`order_rate_scanline`, commit cd4f66f); column, Morton, 8x8-block and
-  random orders stay under 7.0, as they did before the read queue
-  (`rate_pixel_order` in the pending list, `make order-rates`); answering a
-  BLEND that waits for the sweep at its admission lifts them to 6.68, 7.03
-  and 7.07 but takes the blend loop to 22 cycles, so it was not taken
-  (run bench-s22);
+  (`order_rate_scanline`, commit cd4f66f);
+* the next tile's operations go to the slices once the sweep's first SWEEP
+  is out and wait there for their pixel's clear, and a slice answers up to
+  four waiting BLENDs at once in four entries that the top does not count,
+  so Morton and 8x8-block order run at 7.01 and 7.07 samples per cycle in
+  place of 6.92 and 6.99 (`order_rate_morton`, `order_rate_blocks`, run
+  bench-s22); column and random order stay under 7.0 at 6.32 and 6.19
+  (`rate_pixel_order` in the pending list, `make order-rates`);
 * the clock gates of the resolve's averaging units open on `pair_expected`,
   from registers alone, since their enable had waited for a slice's sample
   valid from the row and missed setup by 161.8 ps at top-route-11's tree
@@ -164,7 +166,7 @@ record fn-s21), and older top passes where a check has not run since.
 | clock tree, top | clock slew at TT at most 60 ps; port-register skew within 5% of the period | not measured on top-route-12 (the clocks group had not ended); sixth pass: skew on clk 27.8 ps at SS, 0 of 850 port registers over; clock slew 88.7 ps at TT at 1 of 21,847 pins, u_divider_sync/data_out (open); fifth pass: 32.0 ps and 134.7 ps at 14 pins; fourth pass: 36.4 ps and 55.1 ps, both pass | top-route-10r, top-route-9r and top-route-8r sign-off |
 | gate-level simulation, top | the bench on the synthesized and final netlists | 24 of 24 runs pass on the third full pass's database ahead of its ECO | top-route-7r sign-off |
 | routing layers | slice M1-M6, top M1-M7 | in the flow settings | own floorplan check |
-| sustained blend rate | at least 7.0 samples per cycle | 7.11 on the workload (4x2 blocks), 7.05 in scanline order; in column, Morton, 8x8-block and random order 6.14, 6.92, 6.99 and 5.97 (open) | bench `test=workload` and `order_rate_scanline`, fn-rtl14-top; bench-rtl14; `make order-rates` (8x8 blocks); bench-s22 |
+| sustained blend rate | at least 7.0 samples per cycle | 7.11 on the workload (4x2 blocks), 7.07 in scanline order, 7.01 in Morton order, 7.07 in 8x8 blocks; 6.32 in column order and 6.19 in a random order (open) | bench `test=workload`, `order_rate_scanline`, `order_rate_morton` and `order_rate_blocks` in sign-off's bench, `make order-rates`, bench-s22 |
 | programmable-blend loop | at most 15 cycles, a count of 14 as the bench counts | missed (open): counts 17, 20 and 139 in the directed collision cases `loop_distributor`, `loop_port_beats` and `loop_port_stall`, 14 in `loop_sweep_pairs`, 11 in `table_full` and `table_blends` and in the ordinary runs | bench `test=loop`, fn-rtl14-top |
 | coverage | 90% of lines and branches | 99.7% lines, 99.7% branches (slice, with its own testbench; 97.9% and 97.8% by the top's bench alone); 99.5% lines, 99.3% branches (top) | fn-s21-slice, fn-s21-top |
 | slice size | 54,000 cells planned, 1.5x ceiling | 68,795 cells, buffers and ties aside | slice-route-5 sign-off |
@@ -404,7 +406,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `join-spef-case` | the join and the annotation on the small two-level case in `tests/cases/checks/join_spef` | a slice SPEF without a port's net, a SPEF of another design, a top pin on no slice port, a top SPEF without a boundary net, the SPEF read without the join |
 | `scan-shift` | every chain traced from scan_in to scan_out in the final netlist, no scan_in reaching any pin but SI, then shifted in Icarus (four-state) at the slice and in Verilator (two-state, random start values) at the top | an SI tied low, an SE tied low, `tests/cases/checks/scan_in_to_d.v` |
 | `x-check` | Icarus run of the RTL in which no control output of `rop` is unknown after both resets at their minimum length, or after each alone | a writeback FIFO without its reset |
-| `order-rates` | the bench's tests `order_rate_scanline`, `order_rate_columns`, `order_rate_morton` and `order_rate_blocks` in Verilator, each of which fails below 7.0 samples per cycle; it fails on the current design in column, Morton and 8x8-block order (listed in `signoff/pending`) | the read queue of two entries (scanline 6.44, bench-before14) |
+| `order-rates` | the bench's tests `order_rate_scanline`, `order_rate_columns`, `order_rate_morton` and `order_rate_blocks` in Verilator, each of which fails below 7.0 samples per cycle; it fails on the current design in column order (listed in `signoff/pending`) | the read queue of two entries (scanline 6.44, bench-before14) |
 | `slice-bench` | every run of the slice's own testbench in `signoff/rop_slice.toml`, built in Verilator with four and with two blend lanes | the planted fault of `slice-bench-mutant`, which fails all eight runs at both widths |
 | `slice-bench-mutant` | the slice's request buffer keeping its count when a request leaves (`tests/cases/faults/request_occupancy_kept.patch`) applied to a copy of the RTL, which the slice bench must fail at both widths | a fault patch that does not apply, and one that changes only a comment |
 | `sweep-spacing-fault` | the tile controller counting its SWEEP spacing up instead of down (`tests/cases/faults/sweep_spacing_up.patch`) applied to a copy of the RTL, on which the bench's runs of `reset_core` and `powerup_random` must each fail on the length of the clear-only sweep | a fault patch that does not apply |
