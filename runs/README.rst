@@ -414,6 +414,8 @@ the resolve's first-stage enable (bench-rtl11, fn-rtl11-top) in
 An attempt at the rate in column, Morton and 8x8-block order, which answered
 a BLEND that waits for the sweep at its admission and was not taken, is
 recorded in `bench-s22`_.
+The function checks and the slice's layout on that repair are recorded in
+`fn-s22`_.
 
 The slice's own testbench, the clear sweep's length in the top's bench, the
 metal check over the whole layout and the function runs on those
@@ -433,5 +435,6 @@ clock tree is recorded in `top-route-16`_.
 .. _bench-rtl12: bench-rtl12.rst
 .. _bench-rtl14: bench-rtl14.rst
 .. _bench-s22: bench-s22.rst
+.. _fn-s22: fn-s22.rst
 
 .. _blend-lanes: blend-lanes.rst

@@ -18,6 +18,15 @@ over the bottom row.
 
 ## Status
 
+The RTL took a further repair at commit 0c9dbf8 (record bench-s22): the next
+tile's operations wait in the slices for the sweep, and up to four BLENDs
+per slice are answered ahead of it. It changes the slice and the top, so
+neither level is laid out and signed off on the current RTL. Its function
+checks pass at both levels (fn-s22-top and fn-s22-slice), and the slice's
+new layout (s22-slice) ends at -1.9 ps of setup and +6.6 ps of hold, with
+no sign-off yet (record fn-s22). The figures below are of the RTL before
+that repair.
+
 The RTL took three more repairs after freeze, at commits d9c7bc7, 91d441f
 and cd4f66f (records bench-rtl12 and bench-rtl14). The slice is signed off
 on the current RTL and the top is not. The top's layout and sign-off figures
